@@ -27,8 +27,10 @@ if {[info exists ::flow_stage]} {
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree builder spends skew on data paths unless it is bounded. Port
-# registers must stay within 30 ps of the mean arrival.
+# The tree builder spends skew on data paths unless it is bounded. At 25 ps
+# the record stages, which copy whole records between gated branches, paid
+# that skew back in hold: about 1,700 delay cells more than at 10 ps, for no
+# setup gained. Port registers must also stay within 30 ps of the mean.
 if {[info exists ::flow_stage] && $::flow_stage eq "cts"} {
-  lappend ::tree_options -max_skew 25
+  lappend ::tree_options -max_skew 10
 }
