@@ -19,6 +19,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 source flow/stage_procs.tcl
+source flow/netlist_procs.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -57,13 +58,6 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # Memories on the register tree
 # ----------------------------------------------------------------------------
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 
 # A leaf is gated if a clock gate stands between it and the clock port.
 proc gated {net} {
@@ -153,6 +147,217 @@ foreach memory $memories {
   incr index
 }
 global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains along the clock tree
+# ----------------------------------------------------------------------------
+
+# Placement stitched the chains by location, before the tree existed, so most
+# shift paths ran between leaves that share only the root of the tree. The
+# OCV derate on the unshared branches then took about 18 ps of hold at FF,
+# which delay cells had to give back. The chains are cut again from the tree:
+# the flip-flops of each clock are listed leaf by leaf in depth-first order of
+# its tree, later-arriving branches first, and the list is cut into that
+# clock's chains. A shift path then runs inside one leaf, or between leaves
+# that share all but their last buffers. Within a leaf the order is by nearest
+# neighbour.
+estimate_parasitics -placement
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc chain_cell {inst} {
+  regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]
+}
+
+# The scan input of the chain successor behind a net, through buffers and
+# inverters
+proc scan_load {net} {
+  global scan_in_pin
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $scan_in_pin && [[$inst getMaster] isSequential]} {
+      return $iterm
+    }
+    if {[chain_cell $inst]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
+# The pin on a net that leads to a port: the port itself, or the input of the
+# buffer that drives it.
+proc port_load {net bterm} {
+  if {[$bterm getNet] eq $net} { return $bterm }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![chain_cell $inst]} continue
+    if {[port_load [[$inst findITerm Y] getNet] $bterm] ne ""} { return $iterm }
+  }
+  return ""
+}
+
+proc remove_dead_buffers {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} continue
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set loaded 1 }
+    }
+    if {$loaded} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![chain_cell [$driver getInst]]} continue
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend nets $input
+    incr removed
+  }
+  return $removed
+}
+
+# Depth-first walk of a clock tree from one net. Scan flip-flops are listed
+# leaf by leaf, and the branches below a net are taken in order of falling
+# arrival at FF.
+proc tree_flops {net} {
+  global scan_in_pin
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential] && [$inst findITerm $scan_in_pin] ne "NULL"} {
+      lappend flops $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set pin "[$inst getName]/[[$output getMTerm] getName]"
+        lappend branches [list [$output getNet] [rise_arrival $pin fast]]
+      }
+    }
+  }
+  set order [nearest_order $flops]
+  foreach branch [lsort -real -decreasing -index 1 $branches] {
+    lappend order {*}[tree_flops [lindex $branch 0]]
+  }
+  return $order
+}
+
+proc nearest_order {flops} {
+  if {![llength $flops]} { return {} }
+  set entries [lmap flop $flops { concat $flop [centre $flop] }]
+  set entries [lsort -integer -index 1 $entries]
+  set entry [lindex $entries 0]
+  set entries [lrange $entries 1 end]
+  set order [list [lindex $entry 0]]
+  while {[llength $entries]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach candidate $entries {
+      set distance [expr {abs([lindex $candidate 1] - [lindex $entry 1]) + abs([lindex $candidate 2] - [lindex $entry 2])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+# Ends of the chains as placement left them: the net that feeds the first
+# scan input, and the pin that leads to the scan output.
+set chain 0
+set heads {}
+set tails {}
+set freed {}
+foreach {clock count} $scan_chains {
+  for {set index 0} {$index < $count} {incr index} {
+    set scan_in  [$block findBTerm "$scan_in_port\[$chain\]"]
+    set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+    set first [scan_load [$scan_in getNet]]
+    if {$first eq ""} { error "scan chain $chain: no flip-flop behind $scan_in_port\[$chain\]" }
+    lappend heads [$first getNet]
+    # The pin that moves is the input of the last cell on the way back that
+    # serves the scan output alone, so that logic sharing the wire keeps it.
+    set tail ""
+    set net [$scan_out getNet]
+    set alone 1
+    while 1 {
+      set driver [net_driver $net]
+      if {$driver eq ""} { error "scan chain $chain: $scan_out_port\[$chain\] has no driver" }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} break
+      if {![chain_cell $inst]} { error "scan chain $chain: logic ahead of $scan_out_port\[$chain\]" }
+      set input [$inst findITerm A]
+      if {$alone} { set tail $input }
+      set net [$input getNet]
+      set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $sinks] > 1 || [llength [$net getBTerms]]} { set alone 0 }
+    }
+    if {$tail eq ""} { set tail $scan_out }
+    lappend tails $tail
+    incr chain
+  }
+}
+
+set chain 0
+set restitched 0
+foreach {clock count} $scan_chains {
+  set root [[$block findBTerm $clock] getNet]
+  set flops [tree_flops $root]
+  set total [llength $flops]
+  if {$total < $count} { error "scan: clock $clock has $total scan flip-flops for $count chains" }
+  for {set index 0} {$index < $count} {incr index} {
+    set order [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+
+    # No chain may end on a synchronizer's first stage.
+    set end [expr {[llength $order] - 1}]
+    while {$end >= 0 && [first_stage [lindex $order $end]]} { incr end -1 }
+    if {$end < 0} { error "scan chain $chain holds only synchronizer stages" }
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+    set net [lindex $heads $chain]
+    foreach flop $order {
+      set iterm [$flop findITerm $scan_in_pin]
+      set old [$iterm getNet]
+      if {$old ne "NULL" && $old ne $net} { lappend freed $old }
+      $iterm disconnect
+      $iterm connect $net
+      set net [[$flop findITerm $scan_out_pin] getNet]
+    }
+    set tail [lindex $tails $chain]
+    set old [$tail getNet]
+    if {$old ne $net} {
+      lappend freed $old
+      $tail disconnect
+      $tail connect $net
+    }
+    incr restitched [llength $order]
+    puts "scan: chain $chain on $clock, [llength $order] flops along the tree"
+    incr chain
+  }
+}
+puts "scan: $restitched flops in $chain chains stitched along the clock trees,\
+  [remove_dead_buffers $freed] scan buffers removed"
 detailed_placement
 
 # ----------------------------------------------------------------------------

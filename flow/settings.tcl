@@ -180,6 +180,8 @@ set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
 set scan_chains       {clk 15 hclk 1}
+set scan_in_pin       SI
+set scan_out_pin      QN
 set async_inputs      {rst_n}
 
 # ----------------------------------------------------------------------------
