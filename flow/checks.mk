@@ -6,6 +6,7 @@ CHECKS_DIR      := $(BUILD)/checks
 SCAN_NETLIST    ?= $(PNR_DIR)/3_place.v
 SLVT_NETLIST    ?= $(PNR_DIR)/3_place.v
 XCHECK_NETLISTS ?= $(BUILD)/syn/mfe.v $(PNR_DIR)/3_place.v
+XCHECK_DESIGN   ?= design.json
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -22,7 +23,7 @@ scan-sim: $(SCAN_NETLIST)
 
 xcheck: $(XCHECK_NETLISTS)
 	@status=0; \
-	python3 scripts/reset_x_check.py --out $(CHECKS_DIR)/xcheck/rtl \
+	python3 scripts/reset_x_check.py --design $(XCHECK_DESIGN) --out $(CHECKS_DIR)/xcheck/rtl \
 	  --simulator $(CHECK_SIM) || status=1; \
 	for netlist in $(XCHECK_NETLISTS); do \
 	  name=$$(basename $$(dirname $$netlist))_$$(basename $$netlist .v); \
@@ -39,6 +40,26 @@ slvt-share: $(SLVT_NETLIST)
 	python3 scripts/slvt_share.py --netlist $(SLVT_NETLIST)
 
 # ----------------------------------------------------------------------------
+# Internal paths and crosstalk
+# ----------------------------------------------------------------------------
+
+# The budgets of the specification, section 8.3, and the bank read path that
+# revision B lengthens, at SS with sign-off's parasitics
+PATH_DEF    ?= $(PNR_DIR)/final.def
+PATH_SPEF   ?= $(BUILD)/signoff/mfe/parasitics/SS.spef
+PATH_REPORT ?= $(CHECKS_DIR)/path_budgets.rpt
+
+path-budgets: $(PATH_DEF) $(PATH_SPEF)
+	@mkdir -p $(dir $(PATH_REPORT))
+	PATH_DEF=$(PATH_DEF) PATH_SPEF=$(PATH_SPEF) PATH_REPORT=$(PATH_REPORT) \
+	  openroad -exit -no_splash -threads 4 flow/path_budgets.tcl > $(PATH_REPORT:.rpt=.log) 2>&1
+	cat $(PATH_REPORT)
+
+# Routed timing with the router's coupling model, an estimate only
+crosstalk: $(PNR_DIR)/6_final.odb
+	$(call crosstalk_run,$(PNR_DIR),$(CHECKS_DIR)/crosstalk.rpt)
+
+# ----------------------------------------------------------------------------
 # All three
 # ----------------------------------------------------------------------------
 
@@ -49,4 +70,4 @@ own-checks:
 	done; \
 	exit $$status
 
-.PHONY: scan-sim xcheck slvt-share own-checks
+.PHONY: scan-sim xcheck slvt-share own-checks path-budgets crosstalk

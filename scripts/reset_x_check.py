@@ -46,7 +46,8 @@ def netlist_files(path, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", help="gate-level netlist; the RTL of design.json if left out")
+    parser.add_argument("--netlist", help="gate-level netlist; the RTL of the design file if left out")
+    parser.add_argument("--design", default="design.json", help="design file that names the RTL")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
     parser.add_argument("--out", default="build/checks/xcheck")
@@ -60,7 +61,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     log = work / "reset_x.log"
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
         if args.netlist:
             if args.replace:
                 raise CheckError("--replace applies to the RTL only")
