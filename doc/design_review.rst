@@ -285,3 +285,112 @@ They are listed in the following table.
      - Handshake model. ``resets.short_core_reset_across_read``,
        ``resets.core_reset_during_read``,
        ``resets.core_reset_during_write``.
+
+Revision B
+==========
+
+The revision B plan (section 10 of the specification, with the self-trade
+text of the interface specification) changes the architecture, so it was
+reviewed the same way before its patch was written, with only the
+requirements and that plan as input. The faults found are listed in the
+following table. Cases that held included a rule change during a sweep and
+across a refresh replay, each reset alone during and right after a ``CTRL``
+write, every combination of the two flags under both rules, counters and
+published totals, and the chain-end rule of the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RB-1
+     - Under rule B with an aggressor whose ``stp`` is 0, the enable term is
+       0. The planned XNOR of owner bit 0 with the enable term inverts the
+       bit instead of failing the compare, so an aggressor of owner 0x002
+       cancels a resting order of owner 0x003 as a self-trade.
+     - High
+     - Owner bit 0 goes through a multiplexer that passes the complement
+       of the record's owner bit 0 while the enable term is 0, so the
+       compare fails whatever the owners are (section 10.5, item 3).
+     - ``ruleb.owner_differs_in_bit0``. Equivalence of the ECO netlist to
+       the patched RTL.
+   * - RB-2
+     - No revision B run or model was planned, so every run leaves
+       ``STP_RULE`` at 0 and RB-1 would pass the testbench. Nothing in
+       revision A reads the spare flag, so its copies by refresh, partial
+       head and cancel compaction were never checked.
+     - Medium
+     - Rule B is added to the reference model and a ``ruleb`` run to the
+       testbench, both as patches in ``eco/``. The run checks the flag
+       after each kind of record copy (section 10.1).
+     - ``ruleb.reserve_refresh_replay``,
+       ``ruleb.partial_head_keeps_flag``,
+       ``ruleb.cancel_compaction_keeps_flag``. Mutants and coverage on
+       revision B.
+   * - RB-3
+     - After a core reset ``STP_RULE`` is 0 and orders are taken within four
+       cycles, before software can write ``CTRL`` again, so two same-owner
+       orders without opt-in self-trade where rule B would let them trade.
+     - Medium
+     - Kept: the reset value selects rule A, as the requirements ask of the
+       control bit. The interface specification, section 8.1, and the
+       integration notes state that the order source must be held until the
+       ``CTRL`` write is answered when rule B must apply from the first
+       order.
+     - ``ruleb.core_reset_returns_rule_a``
+   * - RB-4
+     - The plan gave ``STP_RULE`` no data input or clock. Wired to the held
+       write data without the reset term, a core reset after a write of
+       0x3 would leave rule B set.
+     - Low
+     - ``STP_RULE`` shares the clock gate of ``ENABLE``, whose enable holds
+       the ``CTRL`` write and the reset, and loads 0 in reset (section
+       10.3).
+     - ``ruleb.core_reset_returns_rule_a``. Reset X check on revision B.
+   * - RB-5
+     - The planned scan insertion covered only the new links. Reconnecting
+       the old successor straight to a new flip-flop would bypass any delay
+       cell on the old link.
+     - Low
+     - The new flip-flop is spliced in on the driver side: the wire to the
+       old successor, with its delay cells, moves to the new flip-flop's
+       output (section 10.5, item 4).
+     - Scan shift simulation of revision B. Shift hold in its sign-off.
+   * - RB-6
+     - The plan's bank read figures did not agree: 871 - 256.9 ps is
+       614.1 ps, not the 589.7 ps quoted.
+     - Low
+     - Both figures are given, as the margin against the budget and as the
+       path's slack with clock arrival, uncertainty and setup (section 10.4).
+     - Path budget report of each revision.
+   * - RB-7
+     - With every frozen cell locked, the limit of 150 moved instances is
+       never used, and a new cell that finds no site has no fallback. The
+       buffers of the two nets to the 16 ports were not counted.
+     - Low
+     - A new cell without a site within 10 um unlocks the cells around it
+       for one more legalization, and every moved cell is counted. Repair
+       buffers the two nets, and they are counted with the added cells
+       (section 10.5).
+     - ``cells_moved`` goal of revision B's sign-off. ECO run record.
+   * - RB-8
+     - "An order not yet taken may take either rule" allows Q under the new
+       rule and R, taken after it, under the old one, which the design
+       cannot do and a testbench cannot check.
+     - Low
+     - The rule changes at one point of the order stream, bounded by the
+       status record before the write and the write's OKAY (interface
+       specification, section 4.3).
+     - ``ruleb.write_during_sweep``, ``ruleb.switch_between_orders``
+   * - RB-9
+     - Both revisions return the same ID, so software cannot tell them
+       apart.
+     - Low
+     - Kept, since the ID register is outside the change. With ``ENABLE``
+       clear, a write of 0x00000002 to ``CTRL`` reads back only in revision
+       B (interface specification, section 7.2).
+     - ``ruleb.revision_probe``

@@ -281,9 +281,9 @@ quantity that remains of the aggressor before a resting order is reached
 decides what happens to it. A resting order is reached only while that
 quantity is above zero. A reached resting order is handled as follows.
 
-* If its owner equals the aggressor's owner, it is cancelled whole, displayed
-  and reserve quantity alike. A self-trade record (section 5.2) carries its
-  displayed quantity. The aggressor's quantity is unchanged.
+* If it is a self-trade under the rule in force (below), it is cancelled
+  whole, displayed and reserve quantity alike. A self-trade record (section
+  5.2) carries its displayed quantity. The aggressor's quantity is unchanged.
 * Otherwise it trades ``min(displayed, remaining)``, and a fill record is
   sent. The aggressor's remaining quantity drops by that amount.
 * If it traded less than its displayed quantity, it stays at the head of its
@@ -296,6 +296,20 @@ quantity is above zero. A reached resting order is handled as follows.
   level as it now stands, so that the refreshed order can trade again behind
   the orders that were behind it.
 * Otherwise it leaves the book.
+
+A reached resting order is a self-trade when its owner equals the
+aggressor's owner and, under rule B, both the aggressor's ``stp`` flag and the
+resting order's own ``stp`` flag, stored when it rested, are set. Rule A
+applies in revision A, and in revision B while ``CTRL.STP_RULE`` is 0, its
+reset value. Under rule B a resting order of the same owner that is not a
+self-trade trades and is refreshed like any other.
+
+Each order is matched under one rule from start to end. A write of
+``CTRL.STP_RULE`` changes the rule at one point of the order stream. Orders
+whose status record was sent before the write's address phase keep the old
+rule, and orders transferred after its OKAY take the new one. Each order
+between these takes one rule or the other, and no order after one that took
+the new rule takes the old one.
 
 Reserve quantity never trades before it is refreshed. Hidden orders trade
 like other orders. The sweep ends when the remaining quantity is zero, or when
@@ -580,7 +594,10 @@ and ignore writes.
      - RW
      - 0x00000001
      - Bit 0 ``ENABLE``: orders are taken while set. Bit 1 ``STP_RULE``:
-       reserved, reads zero
+       revision A reserved, reads zero. Revision B selects self-trade rule B
+       when set (section 4.3), reset 0. The ID is the same in both
+       revisions. With ``ENABLE`` clear, a write of 0x00000002 reads back as
+       0x00000002 in revision B only
    * - 0x008
      - ``BAND_BASE``
      - RW
@@ -671,6 +688,9 @@ After a core reset the book is empty, the registers hold their reset values,
 the update buffer is empty and the credit counter holds ``FILL_CREDITS`` (16).
 ``ord_ready`` rises within 4 cycles after the reset ends, and an order word
 offered in the first cycle after the reset ends is taken without loss.
+In revision B the reset selects self-trade rule A (``CTRL`` = 0x00000001), and
+orders offered before software has written ``CTRL`` again are matched under
+it.
 
 8.2 AHB-Lite reset
 ------------------

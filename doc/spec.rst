@@ -506,7 +506,12 @@ Full scan uses 16 chains, 15 clocked by ``clk`` and one by ``hclk``, so no
 chain mixes clocks. No chain ends on the first stage of a synchronizer. Scan
 flip-flops are swapped in after the floorplan, and the chains are stitched by
 location after global placement. ``scan_out`` is driven low in the RTL until
-then.
+then. Once the clock trees are built, the chains are cut again along them.
+The flip-flops of each clock are listed leaf by leaf in depth-first order of
+its tree, later-arriving branches first, and the list is cut into that
+clock's chains. A shift path then launches and captures on one leaf, or on
+leaves that share all but their last buffers, so the OCV derate of the
+unshared clock path costs it almost no hold.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``mfe_clock_gate``, with
 their test enable on ``scan_en``. They gate the bank-port write and capture
@@ -681,10 +686,20 @@ of section 2.1 to the bank address pin, unregistered. The cycle allows
 1,141 - 240 - 55 = 846 ps, where 240 ps is the directory output time
 (218 ps x 1.1) and 55 ps the bank setup time (50 ps x 1.1). The 700 ps budget
 keeps the other 146 ps for clock skew between directories and banks and for
-OCV. Placement in ``runs/003-pipeline-timing.rst`` left no negative setup
-slack on any path, this one included, but its delay has not yet been compared
-with the 700 ps budget. If routed timing misses it, the slot bit is registered
-(section 5.1).
+OCV. If routed timing misses it, the slot bit is registered (section 5.1).
+
+The routed figures at SS, with sign-off's parasitics, are compared with the
+budgets in the following table (``make path-budgets``). The delay is taken
+from the first pin of the path (directory or bank output) to its end, and the
+slack is the path's own, with clock arrivals, uncertainty and setup counted.
+
+====================================  ==========  ======  =======  ========  =========================
+Path                                  Delay (ps)  Budget  Margin   Slack     Run
+====================================  ==========  ======  =======  ========  =========================
+Slot bit, directory to bank address   615.0       700     +85.0    +202.4    run 005 (commit 333d52c)
+Bank read to capture                  256.9       871     +614.1   +589.7    run 005 (commit 333d52c)
+Owner bits through the mask           256.9       871     +614.1   +589.7    run 005 (commit 333d52c)
+====================================  ==========  ======  =======  ========  =========================
 
 8.4 Hold
 --------
@@ -773,21 +788,151 @@ routed database (section 10).
 10. Revision B
 ==============
 
-Under rule B, the self-trade mask applies only when the aggressor and the
-resting order both carry the opt-in flag, which is ``stp`` in the order word
-and the spare flag in the record. ``CTRL.STP_RULE`` (bit 1, reserved in
-revision A) chooses the rule. It resets to 0, which keeps rule A until it is
-set. The change is about 40 gates and three flip-flops in the mask logic at
-the bank outputs, on the bank read path of section 8.3.
+10.1 Rule
+---------
 
-From netlist freeze the revision A database is frozen. Macros, pins and the
-clock tree stay, the new flip-flops join existing clock leaves and scan
-chains, and at most 150 existing instances move. The ECO is a script on the
-routed revision A database. The RTL change is a patch in ``eco/`` that make
-applies to a copy, so that the revision A RTL and scripts stay as they are.
-The patched netlist is proved equivalent to the patched RTL and signed off
-with ``signoff/mfe_revb.toml``, which holds the same limits and a
-``[frozen]`` table.
+Revision B changes the self-trade rule. Under rule A, which is revision A's,
+every reached resting order whose owner equals the aggressor's is cancelled.
+Under rule B it is cancelled only when both orders carry the opt-in flag:
+``stp`` in the aggressor's order word, and the record's spare flag, which
+holds the resting order's own ``stp``. A reached resting order of the same
+owner that does not meet rule B trades like any other order.
+``CTRL.STP_RULE`` (bit 1, reserved and read as zero in revision A) selects
+rule B when set. The core reset clears it, so a block comes out of reset with
+rule A. ``hresetn`` does not change it.
+
+The spare flag is stored from the order word's ``stp`` whenever an order
+rests (section 2.2). Partial-head rewrites, refresh records and cancel
+compaction copy the whole record and change only the quantity fields, so a
+resting order keeps its flag for its whole life in the book. In revision A
+nothing reads the flag, so the testbench of revision B checks these copies
+(section 11.2).
+
+10.2 When a change takes effect
+-------------------------------
+
+The rule is sampled with the rest of the order's registers when the sequencer
+takes an order (cycle 1 of section 5.1), and that order is matched under the
+sampled rule to its end, refresh replays included (section 10.3). Orders are
+taken one at a time in transfer order, so a write of ``CTRL.STP_RULE``
+changes the rule at one point of the order stream. Orders whose status record was sent before the
+write's address phase keep the old rule. Orders transferred after the write's
+OKAY, which is given after the core side has performed the write, take the
+new rule. Each order between these takes one rule or the other, and no order
+after one that took the new rule takes the old one.
+
+A write of ``CTRL`` is never refused. It writes ``ENABLE`` and ``STP_RULE``
+together, so software keeps the value of ``ENABLE`` that it wants.
+
+After a core reset ``CTRL`` holds 0x00000001: orders are taken under rule A as
+soon as ``ord_ready`` rises. A block that must run rule B from its first order
+therefore needs its order source held until software has written ``CTRL``
+and seen the OKAY. The integration notes say so.
+
+The ID register is the same in both revisions. With ``ENABLE`` clear,
+software can tell revision B by writing ``CTRL`` = 0x00000002 and reading it
+back: revision A returns 0, revision B returns 2.
+
+10.3 Mask equation
+------------------
+
+Two flip-flops in the sequencer hold the rule of the order in flight:
+
+* ``stp_all_q`` follows NOT ``CTRL.STP_RULE`` while the sequencer is idle and
+  holds otherwise. It therefore takes the rule at the edge that takes an order,
+  with the order's registers, and keeps it until the order's status is sent.
+* ``stp_optin_q`` = NOT ``stp_all_q`` AND ``stp_q``, registered every cycle.
+  It is ready one cycle after the take, which is one cycle ahead of the first
+  bank read of the order (section 5.1).
+
+Both drive all 16 bank ports through a buffer tree, without a copy in each
+port. At the outputs of each bank the enable term is
+
+``stp_enable`` = ``stp_all_q`` OR (``stp_optin_q`` AND record spare flag),
+
+and the owner compare of revision A becomes
+
+``owner_match`` = (record owner = aggressor owner) AND ``stp_enable``.
+
+The rest of the bank port is unchanged: a slot inside the count whose owner
+matches is the self-trade, its fillable quantity is zero, and a cancel still
+compares the handle. Under rule A ``stp_all_q`` is 1, so the mask is revision
+A's, and the reset value of ``CTRL.STP_RULE`` keeps a revision B block equal
+to revision A until software sets the bit.
+
+The third new flip-flop is ``CTRL.STP_RULE`` itself, in ``mfe_regs``. It
+shares the clock gate of ``ENABLE``, whose enable is the ``CTRL`` write or the
+core reset, and loads 0 in reset and bit 1 of the held write data otherwise.
+Bit 1 of the read multiplexer returns it for ``CTRL``.
+
+10.4 Timing
+-----------
+
+The routed SS figures of the bank read path in revision A (run 005, with
+sign-off's parasitics) are given in the following table. The delay is taken
+from the bank output pin to the capture register, against the budget of
+section 8.3. The slack is the path's own, with clock arrivals, uncertainty
+and setup counted.
+
+==============================  ==========  =========  ==========  =========
+Path                            Delay (ps)  Budget     Margin      Slack
+==============================  ==========  =========  ==========  =========
+Bank read to capture, all bits  256.9       871        +614.1      +589.7
+Owner bits through the mask     256.9       871        +614.1      +589.7
+==============================  ==========  =========  ==========  =========
+
+The ECO puts three gates (section 10.5) between the record's spare flag and
+owner bit 0 of the compare, and one gate between the bank's owner bit 0 and
+the compare. With their wires that is 50 to 80 ps at SS, so the path keeps
+over 500 ps of slack. The two sequencer flip-flops feed the 16 ports over the
+centre band, up to about 250 um, through a buffer tree that the ECO builds.
+They are loaded two cycles before the first bank read of their order, and
+their single-cycle path has most of the period.
+
+10.5 Physical plan
+------------------
+
+From netlist freeze the routed revision A database is frozen. The ECO stage
+reads it and makes the following changes, finding every object by query.
+
+1. ``CTRL.STP_RULE`` is placed beside the ``ENABLE`` flip-flop of ``mfe_regs``
+   and clocked from the same gated clock net. The AND of the inverted reset
+   and write data bit 1 drives its data input, and the read multiplexer's bit
+   1 gains the ``CTRL`` term.
+2. ``stp_all_q`` and ``stp_optin_q`` are placed beside the sequencer's
+   ``stp_q`` and clocked from its clock leaf. The data input of ``stp_all_q``
+   decodes the idle state from the state register, and that of
+   ``stp_optin_q`` is one gate on two registers.
+3. In each bank port, the owner bit 0 that the compare sees is replaced by a
+   multiplexer: the flip-flop's bit while ``stp_enable`` is 1, and the
+   complement of the record's owner bit 0 while it is 0. The compare then
+   fails whenever ``stp_enable`` is 0, whatever the two owners are, which gives
+   the equation of section 10.3. It takes three cells per port (AOI21 for the
+   inverted enable, an inverter and an AO22), inserted at the output of
+   ``owner_q[0]`` ahead of every functional load. The scan input that the same
+   output drives stays on the original net.
+4. Scan: each new flip-flop is inserted in the chain of its neighbour
+   (``ENABLE`` or ``stp_q``), directly after it, on the driver side: the new
+   flip-flop's scan input takes the neighbour's output, and the wire that led
+   to the old successor, with any delay cells on it, is moved to the new
+   flip-flop's output. Every new link then runs between flip-flops of one
+   clock leaf, and the old links keep their delay cells. Chains grow by one
+   and two flip-flops.
+
+About 60 cells are added, with the buffers of the two sequencer nets. New
+cells go to free sites next to their loads, and legalization runs with
+every existing cell locked. Where a new cell finds no free site within 10 um,
+the cells within that distance are unlocked for one more legalization, and
+every cell that moves is counted against the limit of 150 moved instances.
+Macros, pins, the clock tree and the outline stay. The changed nets are
+rerouted incrementally, then fill and the GDS are remade. The ECO netlist is
+proved equivalent to the patched RTL, and revision B is signed off with
+``signoff/mfe_revb.toml``, which includes the same limits, a ``[frozen]``
+table against the revision A database and a goal of at most 150 moved cells.
+
+The RTL change is a patch in ``eco/`` that make applies to a copy of the RTL,
+so that revision A's RTL and scripts stay as they are and make rebuilds its
+database exactly.
 
 11. Verification
 ================
