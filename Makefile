@@ -27,7 +27,6 @@ RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 
 include flow/flow.mk
 include flow/checks.mk
-include flow/handoff.mk
 
 TOP     := $(shell python3 -c "import json;print(json.load(open('design.json'))['top'])")
 SYN_DIR := $(BUILD)/syn
@@ -42,6 +41,11 @@ $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
 	$(call synth_run,$(SYN_DIR),$(TOP),$(RTL_FILES))
 
 synth: $(SYN_DIR)/$(TOP).v
+
+# Revision B: patched sources, ECO stage and its checks, then the hand-off
+# views of both revisions
+include eco/eco.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off
@@ -104,12 +108,23 @@ model:
 
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+# Both revisions, one sign-off run at a time: revision A, then revision B
+# on its ECO database. Every check runs even after a failure.
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(REVB_SYN)/$(TOP).v
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(PNR_DIR)/final.v \
 	  SLVT_NETLIST=$(PNR_DIR)/final.v XCHECK_NETLISTS="$(SYN_DIR)/$(TOP).v $(PNR_DIR)/final.v" || status=1; \
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/final.def --netlist $(SYN_DIR)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory path-budgets || status=1; \
+	$(MAKE) --no-print-directory crosstalk || status=1; \
+	signoff run signoff/$(TOP)_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD)/checks_revb SCAN_NETLIST=$(ECO_DIR)/final.v \
+	  SLVT_NETLIST=$(ECO_DIR)/final.v XCHECK_DESIGN=$(REVB_DESIGN) \
+	  XCHECK_NETLISTS="$(REVB_SYN)/$(TOP).v $(ECO_DIR)/final.v" || status=1; \
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --netlist $(REVB_SYN)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory path-budgets PATH_DEF=$(ECO_DIR)/final.def \
+	  PATH_SPEF=$(BUILD)/signoff/$(TOP)_revb/parasitics/SS.spef PATH_REPORT=$(BUILD)/checks_revb/path_budgets.rpt || status=1; \
 	exit $$status
 
 .PHONY: signoff

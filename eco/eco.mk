@@ -1,0 +1,82 @@
+# ============================================================================
+# eco.mk : revision B sources, bench and ECO stage
+# ============================================================================
+
+REVB_DIR     := $(BUILD)/revb
+REVB_SRC     := $(REVB_DIR)/src
+REVB_PATCHES := $(sort $(wildcard eco/revb_*.patch))
+REVB_DESIGN  := $(REVB_DIR)/design.json
+
+# ----------------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------------
+
+# Revision A's files stay as they are. The patches apply to a copy, and the
+# copy's design file names the copy's files.
+$(eval $(call content_stamp,$(REVB_DIR)/inputs.sha256,$(REVB_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)))
+
+$(REVB_DESIGN): $(REVB_DIR)/inputs.sha256 scripts/relocate_design.py
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl tb model design.json $(REVB_SRC)/
+	for patch in $(REVB_PATCHES); do \
+	  patch -d $(REVB_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	python3 scripts/relocate_design.py --design $(REVB_SRC)/design.json --out $@
+
+revb-src: $(REVB_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The same script as revision A. Its netlist is the reference of the ECO's
+# equivalence proof and the source of the cones that the ECO copies.
+REVB_SYN := $(REVB_DIR)/syn
+
+# Synthesis is redone when the RTL or its patch changes, not when a test
+# patch does.
+$(eval $(call content_stamp,$(REVB_SYN)/inputs.sha256,$(RTL_FILES) eco/revb_rtl.patch constraints/mfe_func.sdc tools/synth.tcl))
+
+$(REVB_SYN)/$(TOP).v: $(REVB_SYN)/inputs.sha256 | $(REVB_DESIGN)
+	$(call synth_run,$(REVB_SYN),$(TOP),$$(python3 -c "import json;print(' '.join(json.load(open('$(REVB_DESIGN)'))['files']))"))
+
+revb-synth: $(REVB_SYN)/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+# The cones of the registers that the patch changes or adds, from the
+# patched netlist, joined to the frozen netlist by register names
+ECO_DIR       := $(BUILD)/eco
+ECO_CONES     := $(REVB_DIR)/eco_cones.tcl
+ECO_REGISTERS := $(shell echo 'source eco/settings.tcl; puts [join $$eco_registers]' | tclsh)
+
+$(ECO_CONES): $(REVB_SYN)/$(TOP).v $(SYN_DIR)/$(TOP).v scripts/eco_cones.py eco/settings.tcl
+	python3 scripts/eco_cones.py --netlist $(REVB_SYN)/$(TOP).v --base $(SYN_DIR)/$(TOP).v \
+	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@
+
+$(eval $(call content_stamp,$(ECO_DIR)/inputs.sha256,$(PNR_DIR)/6_final.odb $(ECO_CONES) $(PNR_SDC) flow/settings.tcl eco/settings.tcl flow/eco.tcl flow/stage_procs.tcl flow/netlist_procs.tcl flow/gds_merge.py $(PNR_HOOKS)))
+$(ECO_DIR)/inputs.sha256: $(PNR_DIR)/6_final.odb $(ECO_CONES)
+
+$(ECO_DIR)/6_final.odb: private PNR_THREADS := 4
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/inputs.sha256
+	ECO_BASE=$(PNR_DIR) ECO_CONES=$(ECO_CONES) NETLIST=$(PNR_NETLIST) SDC_FILES="$(PNR_SDC)" \
+	  RESULTS=$(ECO_DIR) $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb
+
+eco: $(ECO_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Checks of revision B
+# ----------------------------------------------------------------------------
+
+revb-equiv: $(ECO_DIR)/final.v $(REVB_SYN)/$(TOP).v
+	$(call equiv_run,$(ECO_DIR)/final.v,$(REVB_SYN),$(BUILD)/equiv_revb,$(TOP),$$(python3 -c "import json;print(' '.join(json.load(open('$(REVB_DESIGN)'))['files']))"))
+
+revb-bench: $(REVB_DESIGN)
+	signoff run signoff/mfe_revb.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/mfe_revb.bench -j $(THREADS)
+
+.PHONY: revb-src revb-synth eco revb-equiv revb-bench
