@@ -10,18 +10,20 @@ Sweep engine integration notes
 ========
 
 The sweep engine ``mfe`` is one hardened block of standard cells and 18 SRAM
-macros, placed once for each symbol group. Its rectangular outline has a
-1.5:1 ratio and is fixed at RTL freeze. The outline computed from the current
-netlist is 247.86 x 165.24 um, and it changes with the synthesized cell area
-until then (Sweep engine specification, section 7.1). Revision A and
-revision B have the same outline, pins and clock tree, so one floorplan slot
-serves both. Ports,
-registers and the behaviour at the ports are given in the Sweep engine
-interface specification, and the architecture and budgets in the Sweep
-engine specification.
+macros, placed once for each symbol group. Its outline is fixed at
+247.86 x 165.24 um, a 1.5:1 rectangle (Sweep engine specification, section
+7.1). Revision A and revision B have the same outline, pins and clock tree,
+so one floorplan slot serves both, and each revision comes with its own set
+of views (section 10). Ports, registers and the behaviour at the ports are
+given in the Sweep engine interface specification, and the architecture and
+budgets in the Sweep engine specification.
 
-2. Clocks and resets
-====================
+Figures in this document come from the routed database of run 005 (commit
+``333d52c``), which was signed off, unless a table names another run. SRAM
+figures rest on the kit's typical-only abstract views and are estimates.
+
+2. Clocks
+=========
 
 The chip must provide the clocks of the following table.
 
@@ -33,51 +35,114 @@ Clock      Functional   Scan shift  Source
 ``hclk``   400 MHz      100 MHz     AHB-Lite fabric clock, asynchronous to ``clk``
 =========  ===========  ==========  =============================================
 
-``rst_n`` may be asserted and released at any time, because the block
-synchronizes both edges. ``clk`` must run while ``rst_n`` is low, and a reset
-pulse must span at least two rising edges of ``clk`` to reach the logic. The
-fill consumer must be reset with ``rst_n`` (section 5).
+Each clock pin feeds the block's own tree, which balances the registers and
+the memories. The arrival at the registers after an edge at the clock pin is
+given in the following table, in ps. The mean is taken midway between the
+early and late arrival at each register, as the port budgets of section 4
+count it. The earliest and latest arrivals carry the 5% derates of the SDC.
+Both come from ``make handoff`` on the routed database, with an ideal edge at
+the clock pin, as the timing models are written. The last column is
+sign-off's mean with the pin driven by ``BUFx4_ASAP7_75t_L``.
 
-``hresetn`` must be released synchronously to ``hclk`` by the fabric, as
-AHB-Lite requires, because the block uses it without a synchronizer. ``hclk``
-must run while ``hresetn`` is low. The two resets are independent, and either
-may be applied alone.
+========  ========  ======  ======  ========  ======  ===========  ============================
+Revision  Clock     Corner  Mean    Earliest  Latest  Mean, BUFx4  Run
+========  ========  ======  ======  ========  ======  ===========  ============================
+A         ``clk``   SS      242.2   214.3     274.5   265.1        run 005, ``make handoff``
+A         ``clk``   TT      183.9   163.7     209.4   198.4        run 005, ``make handoff``
+A         ``clk``   FF      151.5   133.9     173.5   161.5        run 005, ``make handoff``
+A         ``hclk``  SS      77.6    69.6      84.5    87.8         run 005, ``make handoff``
+A         ``hclk``  TT      58.1    52.6      63.0    64.9         run 005, ``make handoff``
+A         ``hclk``  FF      46.9    42.9      51.1    51.8         run 005, ``make handoff``
+B         both      all     open    open      open    open         to be filled from the ECO
+                                                                   database's ``make handoff``
+                                                                   and sign-off
+========  ========  ======  ======  ========  ======  ===========  ============================
 
-3. Port timing
+The same figures stand in ``clock_latency.txt`` beside each revision's views,
+and the timing models carry the tree as clock-tree path arcs against the
+transition at the clock pin. The chip should balance each clock pin so that
+the block's registers are clocked together with the chip's registers that
+talk to them. A chip tree balanced to a latency other than the routed
+block's shows up as hold or setup loss at the ports.
+
+3. Resets
+=========
+
+``rst_n`` is the core reset, active low. It may fall at any time. The block
+synchronizes both edges to ``clk``, so the core enters reset on the third
+rising edge of ``clk`` after ``rst_n`` falls and leaves it on the third
+rising edge after ``rst_n`` rises. ``ord_ready``, ``fill_valid`` and
+``md_valid`` are low from the edge at which the core enters reset until it
+leaves it. ``clk`` must run while ``rst_n`` is low, and a reset pulse must
+span at least two rising edges of ``clk``. The fill consumer must be reset
+with ``rst_n`` (section 6).
+
+``hresetn`` is the AHB-Lite reset. The fabric must release it synchronously
+to ``hclk``, as AHB-Lite requires, because the block uses it without a
+synchronizer. ``hclk`` must run while ``hresetn`` is low. While it is low,
+``hreadyout`` is high and ``hresp`` is OKAY, and these two outputs follow
+``hresetn`` through logic (section 10.2).
+
+The two resets are independent, and either may be applied alone. In scan
+shift mode ``test_mode`` takes the core reset synchronizer out of the path of
+``rst_n``, so the tester controls the core reset directly. The behaviour in
+each case is given in the Sweep engine interface specification, section 8.
+
+4. Port timing
 ==============
 
-Each interface has a share of the clock period outside the block, measured
-from the clock edge at the block's clock pin. The chip's paths must fit the
-shares in the following table, in both directions.
+Each interface has a share of the clock period outside the block. The share
+is counted from the clock edge at the block's registers, which comes the
+mean latency of section 2 after the edge at the clock pin. The hand-off SDC
+states this with a reference register for each clock (``-reference_pin``),
+the register of the routed tree nearest the mean at all three corners. The
+chip's paths must fit the shares in the following table, in both directions.
+Loads are those that the block was closed with.
 
-=============  ===================================================  ==========
-Interface      Ports                                                Chip share
-=============  ===================================================  ==========
-Orders         ``ord_valid``, ``ord_data``, ``ord_ready``           470 ps
-Fills          ``fill_valid``, ``fill_data``, ``fill_credit``       590 ps
-Level updates  ``md_valid``, ``md_data``, ``md_ready``              640 ps
-AHB-Lite       ``hresetn``, ``hsel`` to ``hresp``                   1,125 ps
-Other          ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``    470 ps
-Scan shift     every port                                           4.0 ns
-=============  ===================================================  ==========
+=============  ===================================================  ========  ==========  ===========
+Interface      Ports                                                Clock     Chip share  Output load
+=============  ===================================================  ========  ==========  ===========
+Orders         ``ord_valid``, ``ord_data``, ``ord_ready``           ``clk``   470 ps      5 fF
+Fills          ``fill_valid``, ``fill_data``, ``fill_credit``       ``clk``   590 ps      10 fF
+Level updates  ``md_valid``, ``md_data``, ``md_ready``              ``clk``   640 ps      10 fF
+AHB-Lite       ``hresetn``, ``hsel`` to ``hresp``                   ``hclk``  1,125 ps    10 fF
+Reset, test    ``rst_n``, ``test_mode``, ``scan_en``,               ``clk``   470 ps      5 fF
+               ``scan_in[14:0]``, ``scan_out[14:0]``
+Test           ``scan_in[15]``, ``scan_out[15]``                    ``hclk``  470 ps      5 fF
+Scan shift     every port                                           both      4.0 ns      10 fF
+=============  ===================================================  ========  ==========  ===========
 
 The block is modelled with a minimum external delay of zero, so the chip
-must meet hold on the chip side of each port.
+must meet hold on the chip side of each port. The eight reserved bits of the
+level update (``md_data[39]`` and ``md_data[63:57]``) are driven low from a
+tie cell and carry no timing.
 
-4. Pins and routing
+5. Pins and routing
 ===================
 
 Orders, AHB-Lite, ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and
 ``scan_in`` are on the west edge. Fills, level updates and ``scan_out`` are on
 the east edge. Signal pins are on M4 and M6.
 
-The block routes signals on M1 to M7 and obstructs those layers over its
-area, except for every third M7 track, at x = 0.016 + 0.192 k um from the
-block's origin. These tracks are free of all shapes inside the block and are
-kept for the chip's order spine, which crosses the block on M7. The block
-places no shapes on M8 and M9 other than its power straps.
+The use of each layer over the block is given in the following table.
 
-5. Fill consumer and level updates
+=========  ==================================================================
+Layer      Use inside the block
+=========  ==================================================================
+M1 to M6   Signals, clock and supply, obstructed to the chip
+M7         Signals and supply via stacks, obstructed except on the reserved
+           tracks
+M8         Supply straps, obstructed to the chip
+M9         Supply pins ``VDD`` and ``VSS`` (section 7)
+=========  ==================================================================
+
+Every third M7 track, at x = 0.016 + 0.192 k um from the block's origin for
+k = 0 to 1290, is reserved for the chip's order spine, which crosses the
+block on M7. These 1,291 tracks are free of all shapes inside the block, and
+the abstract's M7 obstruction leaves a gap one wire wide (32 nm) centred on
+each of them.
+
+6. Fill consumer and level updates
 ==================================
 
 The fill bus has no ready signal. The engine sends a beat only while it holds
@@ -96,54 +161,234 @@ The level-update link is an ordinary valid/ready link. While ``md_ready`` is
 low the engine buffers 16 updates and then stops taking orders, so no update
 is lost.
 
-6. Power
+7. Power
 ========
 
-The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9. The block's
-static IR drop stays within 3% of the supply on each rail, measured from these
-pins, with 1.5 mW for each of the 16 banks and 0.4 mW for each of the two
-directories (24.8 mW of macro power). The drops of the chip grid and the block
-add, so the chip grid must hold its drop to the block's pins within the
-rest of the chip's budget.
+7.1 Supply pins and feed
+------------------------
 
-7. Scan
-=======
+The supply pins are straps on M9, which run north to south over the core
+height (y = 2.151 to 163.089 um). They are listed in the following table.
 
-The block has 16 scan chains, 15 clocked by ``clk`` and one by ``hclk``, with
-``scan_in[15:0]`` on the west edge and ``scan_out[15:0]`` on the east edge.
-In scan shift mode ``test_mode`` and ``scan_en`` are both high and both clocks
-run at 100 MHz. ``test_mode`` takes the core reset synchronizer out of the
-path of ``rst_n``. In functional mode both must be held low.
+======  ======================================  ==========  ===========
+Rail    Straps, x of the left edge              Width       Count
+======  ======================================  ==========  ===========
+VDD     13.36 + 16 k um, k = 0 to 14            1.6 um      15
+VSS     5.36 + 16 k um, k = 0 to 14             1.6 um      15
+======  ======================================  ==========  ===========
 
-8. Hand-off views
-=================
+The block's static IR drop was found with each M9 strap held at the supply
+over its whole length, as sign-off feeds a block at its pins on their top
+layer. The chip must feed every strap along its length in the same way. A
+feed at the strap ends or at a few points puts more of the block's own grid
+in the path, and the block's figure below no longer holds.
 
-``make handoff`` builds the views of the following table from the routed
-database under ``build/handoff/`` and reads each of them back.
+7.2 Static IR drop
+------------------
 
-====================  ======================================================
-File                  Content
-====================  ======================================================
-``mfe.gds``           Routed layout merged with the kit's cell and macro
-                      layouts
-``mfe.lef``           Abstract with the signal pins, obstructions on M1 to M7
-                      that leave the reserved M7 tracks open, M8 as
-                      obstruction and the power pins on M9
-``mfe_SS.lib``,       Timing models at the three corners, written one corner
-``mfe_TT.lib``,       a session from constraints without the driving cell of
-``mfe_FF.lib``        the ports
-``mfe.v``             Verilog netlist after routing, with scan chains
-``mfe.spef``          Parasitics of the routed layout (ASAP7 has one set of
-                      extraction rules for every corner)
-``mfe_func.sdc``,     Constraints of the two modes without their
-``mfe_shift.sdc``     ``set_driving_cell`` lines. They source the sign-off
-                      command's SDC procedures for ``at_mean_arrival``
-====================  ======================================================
+The specification allows 3% of the 0.70 V supply (21 mV) on each rail, from
+the chip's supply to the cells. The drops of the chip grid and of the block
+add, and the chip's share is what the block leaves of the limit. The shares
+are given in the following table, from sign-off of run 005 at the typical
+corner with the testbench workload (76.4 mW in all).
 
-The timing models leave out the path exceptions that use ``-through`` or
-``-to``, so the bounds on the clock-domain crossings are not in them, and
-eight outputs (``md_data[63]`` and the other constant reserved bits) have no
-arc. The models were not compared with flat timing.
+======  ===================  =====================
+Rail    Block drop, run 005  Left to the chip grid
+======  ===================  =====================
+VDD     11.9 mV (1.70%)      9.1 mV (1.30%)
+VSS     11.3 mV (1.62%)      9.7 mV (1.38%)
+======  ===================  =====================
 
-The SRAM models of the kit are abstract and typical-only, so timing and power
-figures that rest on them are estimates.
+The chip grid must hold its drop to every point of the block's M9 pins
+within these shares.
+
+7.3 Macro power
+---------------
+
+The power of each SRAM instance at the testbench workload is given in the
+following table, in mW, from sign-off's power report of run 005 (typical
+corner, 0.70 V, ``clk`` at 1.176 ns). The SRAM views are typical-only
+abstracts, so every figure of the table is an estimate.
+
+=======================================  ==================  ========  =========  =======  =====
+Instance                                 Macro               Internal  Switching  Leakage  Total
+=======================================  ==================  ========  =========  =======  =====
+``g_bank[0].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.290     0.003      0.129    2.423
+``g_bank[1].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
+``g_bank[2].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
+``g_bank[3].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.420
+``g_bank[4].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[5].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
+``g_bank[6].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[7].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[8].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.419
+``g_bank[9].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[10].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[11].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
+``g_bank[12].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[13].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[14].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
+``g_bank[15].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
+``u_directory.u_ask_sram.u_ram``         ``fakeram7_64x28``  2.291     0.001      0.129    2.421
+``u_directory.u_bid_sram.u_ram``         ``fakeram7_64x28``  2.291     0.002      0.129    2.422
+=======================================  ==================  ========  =========  =======  =====
+
+These are the figures of the macros' Liberty views alone, 43.6 mW for the 18
+instances. For its power figure and the IR analysis, sign-off adds the
+specification's 1.5 mW to each bank and 0.4 mW to each directory, which
+gives the 68.4 mW of macro power in run 005.
+
+8. Scan and test
+================
+
+In scan shift mode ``test_mode`` and ``scan_en`` are both high and both
+clocks run at 100 MHz. In functional mode both must be held low. The block
+has 16 scan chains, given in the following table. The lengths and the
+inversion between ``scan_in`` and ``scan_out`` are those of revision A, from
+the scan shift check of run 005.
+
+=================================  ========  ===========  ==============  =========
+Chains                             Clock     Flip-flops   Output          Revision B
+=================================  ========  ===========  ==============  =========
+0, 5, 10                           ``clk``   875 each     inverted        open
+1 to 4, 6 to 9, 11 to 14           ``clk``   876 each     not inverted    open
+15                                 ``hclk``  96           not inverted    open
+=================================  ========  ===========  ==============  =========
+
+Revision B inserts its three new flip-flops into the chains of their
+neighbours (section 9). The revision B column is to be filled from the scan
+shift check of the ECO database.
+
+``scan_in[15:0]`` are on the west edge and ``scan_out[15:0]`` on the east
+edge. In functional mode each ``scan_out`` follows the last flip-flop of its
+chain and carries no defined value.
+
+9. Revision B
+=============
+
+Revision B adds one control bit to the ``CTRL`` register, which selects the
+self-trade rule. The register's bits are given in the following table.
+
+=====  ============  ==========  =====  =============================================
+Bit    Name          Revision    Reset  Function
+=====  ============  ==========  =====  =============================================
+0      ``ENABLE``    A and B     1      Orders are taken while set
+1      ``STP_RULE``  A           0      Reserved, reads zero
+1      ``STP_RULE``  B           0      0 selects rule A, the behaviour of revision
+                                        A. 1 selects rule B, under which a resting
+                                        order of the aggressor's owner is cancelled
+                                        only when both orders carry the opt-in flag
+=====  ============  ==========  =====  =============================================
+
+The core reset clears ``STP_RULE``, so a revision B block leaves reset with
+rule A and behaves as revision A until software sets the bit. ``hresetn``
+does not change it. The rule is sampled when the engine takes an order, and
+the order keeps that rule to its end, so a write during a sweep changes
+nothing for the order in flight. A write changes the rule at one point of the
+order stream: orders whose status record was sent before the write's address
+phase keep the old rule, and orders transferred after its OKAY take the new
+one. A write of ``CTRL`` sets ``ENABLE`` and ``STP_RULE`` together, so
+software must give both their intended values. The rule is defined in the
+Sweep engine interface specification, section 4.3.
+
+Orders are taken within four cycles after a core reset, under rule A. Where
+rule B must apply from the first order after a core reset, the order source
+must be held until software has written ``CTRL`` and seen its OKAY. Both
+revisions return the same ID. With ``ENABLE`` clear, a write of 0x00000002 to
+``CTRL`` reads back as written only in revision B.
+
+The ports, pins, outline and clock tree do not change, so the chip needs no
+change of floorplan, routing or constraints between the two revisions.
+
+10. Hand-off views
+==================
+
+10.1 Files
+----------
+
+``make handoff`` writes the views of both revisions and reads each of them
+back. Revision A's come from the layout flow's routed database and go to
+``build/handoff/revA/``. Revision B's come from the ECO's routed database and
+go to ``build/handoff/revB/``. Each folder holds the files of the following
+table.
+
+=========================  =====================================================
+File                       Content
+=========================  =====================================================
+``mfe.gds``                Routed layout merged with the kit's cell layouts.
+                           The SRAMs are empty cells, as the kit ships no
+                           layout of them
+``mfe.lef``                Abstract with the signal pins on M4 and M6, the
+                           supply pins on M9 and the obstructions of section 5
+``mfe_SS.lib``,            Timing models of the functional mode, one corner a
+``mfe_TT.lib``,            session, from constraints without the driving cell
+``mfe_FF.lib``             of the ports
+``mfe.v``                  Verilog netlist after routing, with scan chains
+``mfe_SS.spef``,           Parasitics of the routed layout for each corner
+``mfe_TT.spef``,           (section 10.3)
+``mfe_FF.spef``
+``mfe_func.sdc``,          Constraints of the two modes, with every value
+``mfe_shift.sdc``          resolved for the revision's routed tree
+``clock_latency.txt``      Clock arrival at the registers (section 2)
+=========================  =====================================================
+
+10.2 Timing models
+------------------
+
+The models hold the block's side of each port at one corner. What they hold
+is given in the following table, for revision A.
+
+============================================  ================================================
+Item                                          In the models
+============================================  ================================================
+147 inputs on ``clk``, 53 on ``hclk``         Setup and hold against the clock pin
+857 outputs on ``clk``, 35 on ``hclk``        Clock to output
+``hreadyout``, ``hresp``                      Also a path from ``hresetn`` through logic
+``clk``, ``hclk``                             Tree latency, minimum period and pulse width
+``md_data[39]``, ``md_data[63:57]``           Constant 0, described as tie outputs
+                                              (``function : "0"``), with no arc
+``test_mode``, ``scan_en``                    No arc, held low in the functional mode
+``htrans[0]``                                 No arc, not read by the block
+============================================  ================================================
+
+The models leave out three things, which the chip must apply itself.
+
+* The chip shares of section 4. They stand in the hand-off SDC.
+* The exceptions between ``clk`` and ``hclk``. Every crossing inside the
+  block is bounded by one period of the receiving clock without the clock
+  trees (``set_max_delay -ignore_clock_latency``, 1,176 ps to ``clk`` and
+  2,500 ps to ``hclk``), and has no hold check (``set_false_path -hold``).
+  No port path of the models crosses between the clocks, so chip timing on
+  the models needs no exception for the block. Flat timing with the netlist
+  and SPEF must apply the exceptions of the hand-off SDC between the chip
+  clocks that feed ``clk`` and ``hclk``.
+* Scan shift mode. The models are of the functional mode. Shift timing at
+  the chip uses the netlist, the SPEF and ``mfe_shift.sdc``.
+
+The models were not compared with flat timing.
+
+10.3 Parasitics
+---------------
+
+ASAP7 has one set of extraction rules, with no minimum or maximum RC. The
+three SPEF files are therefore copies of one extraction, the same for the
+slow, typical and fast corner, as in sign-off. The corners differ in their
+Liberty only, and no RC spread between them is modelled. Couplings are
+written as capacitance to ground, as sign-off times them.
+
+10.4 Constraints
+----------------
+
+The hand-off SDC stands alone. It sources no file, and each port budget
+names its reference register (section 4), chosen on the routed tree of that
+revision. It holds the clocks, case analysis, derates, loads, port delays and
+the exceptions of section 10.2, and no driving cell, because the chip drives
+the ports with its own cells. It reads in plain OpenSTA with the hand-off
+netlist and the kit's Liberty without a warning. Every port other than the
+clocks has a delay in both modes, and in the functional mode no endpoint is
+unconstrained.
+
+In shift mode OpenSTA passes no clock edge through a clock gate whose test
+enable is held high, so the registers behind the gates, and the outputs
+that they drive, are untimed in a plain OpenSTA session. Sign-off times
+them.

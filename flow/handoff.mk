@@ -1,15 +1,17 @@
 # ============================================================================
-# handoff.mk : integration views of the routed block
+# handoff.mk : integration views of both routed revisions
 # ============================================================================
 
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_ENV      = RESULTS=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
+HANDOFF_SCRIPTS   := flow/settings.tcl flow/handoff.tcl flow/handoff_sdc.tcl $(PNR_HOOKS)
+HANDOFF_VIEWS     := mfe.gds mfe.lef mfe.v \
+                     $(foreach corner,$(HANDOFF_CORNERS),mfe_$(corner).lib mfe_$(corner).spef) \
+                     $(foreach mode,$(HANDOFF_MODES),mfe_$(mode).sdc)
 
-HANDOFF_LAYOUT  := $(addprefix $(HANDOFF_DIR)/mfe.,lef spef v)
-HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mfe_$(corner).lib)
-HANDOFF_SDC     := $(HANDOFF_DIR)/mfe_func.sdc $(HANDOFF_DIR)/mfe_shift.sdc
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/mfe.gds $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_SDC)
+# Revision B is the functional ECO on revision A's routed database, and its
+# stage leaves the same file names in its own folder.
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -17,37 +19,66 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/mfe.gds $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(
 
 # The driving cell of the clock port would be counted into every arc of the
 # timing models, and the chip drives the ports with its own cells.
-$(HANDOFF_DIR)/mfe_%.sdc: constraints/mfe_%.sdc
+$(HANDOFF_DIR)/constraints/mfe_%.sdc: constraints/mfe_%.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-$(eval $(call content_stamp,$(HANDOFF_DIR)/inputs.sha256,$(PNR_DIR)/6_final.odb $(HANDOFF_DIR)/mfe_func.sdc flow/settings.tcl flow/handoff.tcl $(PNR_HOOKS)))
-$(HANDOFF_DIR)/inputs.sha256: $(PNR_DIR)/6_final.odb $(HANDOFF_DIR)/mfe_func.sdc
-
-$(HANDOFF_VIEWS) handoff: private PNR_THREADS := 4
-
-# Each corner is written in a session of its own. With several corners
-# loaded, every model takes the slow clock-to-output. The TT session also
-# writes the abstract, the SPEF and the netlist.
-$(HANDOFF_LAYOUT) $(HANDOFF_DIR)/mfe_TT.lib &: $(HANDOFF_DIR)/inputs.sha256
-	HANDOFF_CORNER=TT $(HANDOFF_ENV) $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_TT.log)
-
-$(HANDOFF_DIR)/mfe_%.lib: $(HANDOFF_DIR)/inputs.sha256
-	HANDOFF_CORNER=$* $(HANDOFF_ENV) $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
-
-$(HANDOFF_DIR)/mfe.gds: $(PNR_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/mfe_$(mode).sdc)
 
 # ----------------------------------------------------------------------------
+# Views of one revision
+# ----------------------------------------------------------------------------
+# Arguments: revision, routed database folder, revision whose pins and
+# outline this one must keep (may be empty).
+
+define handoff_revision
+HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+HANDOFF_ENV_$(1)   := RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
+
+$(call content_stamp,$(HANDOFF_DIR)/$(1)/inputs.sha256,$(2)/6_final.odb $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPTS))
+$(HANDOFF_DIR)/$(1)/inputs.sha256: $(2)/6_final.odb $(HANDOFF_CONSTRAINTS)
+
+$$(HANDOFF_VIEWS_$(1)) handoff-$(1): private PNR_THREADS := 4
+
+# Constraints are resolved with all corners loaded, so that each reference
+# register lies near the mean arrival at every corner. The functional
+# session also extracts the parasitics that every later session reads.
+$(HANDOFF_DIR)/$(1)/mfe_func.sdc $(HANDOFF_DIR)/$(1)/clock_latency.txt $(addprefix $(HANDOFF_DIR)/$(1)/mfe_,$(addsuffix .spef,$(HANDOFF_CORNERS))) &: $(HANDOFF_DIR)/$(1)/inputs.sha256
+	HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/constraints/mfe_func.sdc $$(HANDOFF_ENV_$(1)) \
+	  $$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/handoff_func.log)
+
+$(HANDOFF_DIR)/$(1)/mfe_shift.sdc: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
+	HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_DIR)/constraints/mfe_shift.sdc $$(HANDOFF_ENV_$(1)) \
+	  $$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/handoff_shift.log)
+
+# Each corner's model is written in a session of its own. With several
+# corners loaded, every model takes the slow clock-to-output. The TT session
+# also writes the abstract and the netlist.
+$(HANDOFF_DIR)/$(1)/mfe.lef $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_TT.lib &: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
+	HANDOFF_CORNER=TT $$(HANDOFF_ENV_$(1)) $$(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/handoff_TT.log)
+
+$(HANDOFF_DIR)/$(1)/mfe_%.lib: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
+	HANDOFF_CORNER=$$* $$(HANDOFF_ENV_$(1)) $$(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/handoff_$$*.log)
+
+$(HANDOFF_DIR)/$(1)/mfe.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 # Read-back check
+handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(if $(3),handoff-$(3))
+	HANDOFF_REFERENCE=$(if $(3),$(HANDOFF_DIR)/$(3)) $$(HANDOFF_ENV_$(1)) \
+	  $$(call pnr_run,flow/handoff_check.tcl,$(HANDOFF_DIR)/$(1)/check.log)
+
+handoff: handoff-$(1)
+
+.PHONY: handoff-$(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Revisions
 # ----------------------------------------------------------------------------
 
-handoff: $(HANDOFF_VIEWS)
-	$(HANDOFF_ENV) $(call pnr_run,flow/handoff_check.tcl,$(HANDOFF_DIR)/check.log)
+$(eval $(call handoff_revision,revA,$(PNR_DIR),))
+$(eval $(call handoff_revision,revB,$(ECO_DIR),revA))
 
 .PHONY: handoff

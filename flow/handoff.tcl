@@ -6,7 +6,7 @@ source flow/settings.tcl
 set flow_stage handoff
 
 set corner      [setting_from_env HANDOFF_CORNER TT]
-set handoff_dir [setting_from_env HANDOFF_DIR build/handoff]
+set handoff_dir [setting_from_env HANDOFF_DIR build/handoff/revA]
 set handoff_sdc [setting_from_env HANDOFF_SDC $handoff_dir/${top_module}_func.sdc]
 
 if {$corner ni {SS TT FF}} {
@@ -24,37 +24,58 @@ set corner_libs [string map [list _SS_ _${corner}_] $slow_libs]
 foreach lib $corner_libs { read_liberty $lib }
 read_db $results_dir/6_final.odb
 
-# The SDC is the copy without set_driving_cell. A driving cell on the clock
-# port would otherwise be counted into every arc of the model.
-set ::clock_tree_built 1
+# Constant outputs
+# Found before the constraints, whose case analysis would hold more ports.
+set constant_outputs [dict create]
+foreach port [all_outputs] {
+  with_output_to_variable value [list report_constant $port]
+  if {[regexp {^\S+\s+([01])\s*$} $value -> level]} {
+    dict set constant_outputs [get_property $port name] $level
+  }
+}
+
+# The hand-off SDC and SPEF of this revision. The SDC has no
+# set_driving_cell, which on the clock port would be counted into every arc
+# of the model.
 read_sdc $handoff_sdc
-set_propagated_clock [all_clocks]
 if {[info exists ::env(STAGE_HOOKS)]} { source $::env(STAGE_HOOKS) }
-
-source $rc_script
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_spef $handoff_dir/${top_module}_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${top_module}_${corner} -cell_name $top_module \
-  $handoff_dir/${top_module}_${corner}.lib
+set lib_file $handoff_dir/${top_module}_$corner.lib
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $lib_file
+
+# A constant output has no arc, and chip timing would see an unconstrained
+# pin. Each gets the function of a tie cell, so that the value propagates.
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+
+dict for {name level} $constant_outputs {
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} { error "handoff: no pin $name in $lib_file" }
+  set direction [string first "direction" $text $start]
+  set line_end  [string first "\n" $text $direction]
+  set indent    [string range $text [string last "\n" $text $direction]+1 $direction-1]
+  set text [string replace $text $line_end $line_end "\n${indent}function : \"$level\";\n"]
+}
+
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
+puts "handoff: [dict size $constant_outputs] constant outputs described as ties"
 
 # ----------------------------------------------------------------------------
-# Layout views
+# Netlist
 # ----------------------------------------------------------------------------
 
-# The platform has one set of extraction rules, so the SPEF, the abstract and
-# the netlist do not depend on the corner and are written by the TT session.
+# The netlist and the abstract do not depend on the corner and are written by
+# the TT session.
 if {$corner ne "TT"} { exit }
 
-write_spef    $handoff_dir/${top_module}.spef
 write_verilog $handoff_dir/${top_module}.v
 
 # ----------------------------------------------------------------------------
