@@ -200,6 +200,14 @@ proc cone_net {name} {
     named {
       set net [$block findNet [db_name [dict get $edge name]]]
       if {$net eq "NULL"} { error "eco: no net [dict get $edge name] in the database" }
+      # An output port is driven by its port buffer alone, so the cone
+      # takes the buffer's input.
+      if {[llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver ne "" && [chain_cell [$driver getInst]]} {
+          set net [[[$driver getInst] findITerm A] getNet]
+        }
+      }
     }
     default {
       error "eco: cone net $name is a [dict get $edge kind]"

@@ -57,6 +57,22 @@ def main():
         base_nets.update(value for value in pins.values() if value and not value.startswith("{"))
     generated = re.compile(r"^(_\d+_|net\d+|n\d+)$")
 
+    # Synthesis may build a copy of a gate that drives a named net, such as
+    # the reset after its scan bypass. A cone takes the named net instead of
+    # a copy of that gate: the same function of the same nets, whatever the
+    # drive strength or threshold voltage.
+    def gate_key(master, pins):
+        function = re.sub(r"(x\d+\w*)?_ASAP7_75t_\w+$", "", master)
+        inputs = tuple(sorted((pin, value) for pin, value in pins.items()
+                              if pin not in OUTPUT_PINS))
+        return function, inputs
+
+    named_gates = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin, value in pins.items():
+            if pin in OUTPUT_PINS and value and not generated.match(value) and value in base_nets:
+                named_gates[gate_key(master, pins)] = value
+
     # Patterns take * as their only wildcard, so that brackets of bus bits
     # match themselves.
     def matches(name, pattern):
@@ -90,6 +106,9 @@ def main():
             raise NetlistError(f"net {net} has no driver")
         name, pin = driver
         master = netlist.instances[name][0]
+        twin = named_gates.get(gate_key(master, netlist.instances[name][1]))
+        if twin is not None and not is_register(name):
+            return {"kind": "named", "name": twin}
         if is_register(name) or master.startswith("fakeram"):
             if name in base.instances:
                 return {"kind": "existing", "inst": name, "pin": pin}
