@@ -79,4 +79,12 @@ revb-equiv: $(ECO_DIR)/final.v $(REVB_SYN)/$(TOP).v
 revb-bench: $(REVB_DESIGN)
 	signoff run signoff/mfe_revb.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/mfe_revb.bench -j $(THREADS)
 
-.PHONY: revb-src revb-synth eco revb-equiv revb-bench
+# The testbench alone on the patched design, for CI
+revb-ci-bench: $(REVB_DESIGN)
+	signoff run signoff/mfe_revb.toml --only design,bench --out $(BUILD)/signoff/mfe_revb.ci -j $(THREADS)
+
+# Rule B tests of the reference model, which the model patch adds to the copy
+revb-pytest: $(REVB_DESIGN)
+	python3 -m pytest -q $(REVB_SRC)/tests
+
+.PHONY: revb-src revb-synth eco revb-equiv revb-bench revb-ci-bench revb-pytest
