@@ -392,3 +392,37 @@ In shift mode OpenSTA passes no clock edge through a clock gate whose test
 enable is held high, so the registers behind the gates, and the outputs
 that they drive, are untimed in a plain OpenSTA session. Sign-off times
 them.
+
+11. Crosstalk
+=============
+
+The block is signed off without coupling between wires, and no limit of its
+specification asks for crosstalk margin. The router's coupling model gives
+the exposure of the final databases in the following table (``make
+crosstalk``, router's extraction, run 009). The figures are estimates, not
+sign-off results.
+
+========  ================  ======================  ======================
+Revision  Check             Without coupling        With coupling
+========  ================  ======================  ======================
+A         Setup, SS         +68.7 ps, 0 failing     -143.5 ps, 697 failing
+A         Hold, FF          +8.7 ps, 0 failing      -48.4 ps, 1,461 failing
+B         Setup, SS         +68.7 ps, 0 failing     -270.2 ps, 1,873 failing
+B         Hold, FF          +8.7 ps, 0 failing      -48.6 ps, 1,463 failing
+========  ================  ======================  ======================
+
+Of about 28,600 timed endpoints, some 1,500 to 1,900 fail with coupling. The
+worst setup endpoints in both revisions are the read data registers of the
+register handshake (``u_regs.hs_rdata``), on the 1,176 ps maximum delay from
+the ``hclk`` side. In revision B the ECO rerouted the handshake's address
+nets, which feed every bit of that read multiplexer, and that path reads
+-115.7 ps with coupling against +84.9 ps in revision A. The hold endpoints
+that fail with coupling were counted but not sorted by kind.
+
+A repair with the coupling model on was tried once at global route (run 007
+of the run records). It closed the estimate to +51.3 ps of setup and +2.5 ps of hold at
+the cost of 9,483 hold buffers and 1,300 other buffers, more cells than the
+hold work of run 006 removed, and it was not kept. A chip sign-off that times
+crosstalk should time the block from its SPEF together with the chip's
+wires over it, and can expect the handshake read data paths to need
+attention first.

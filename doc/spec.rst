@@ -785,6 +785,17 @@ rows: a die of 247.86 x 165.24 um (40,956 um2) and a core of
 report, a review or a failing test, and revision B is made as an ECO on the
 routed database (section 10).
 
+9.2 Netlist freeze
+------------------
+
+The netlist, the layout scripts and the settings of revision A are frozen at
+commit d317406. ``make signoff`` from a clean checkout of that commit rebuilt
+revision A from synthesis to GDS and gave SIGNOFF PASS, with every project
+check passing (run 009 in ``runs/``). From that commit on, revision A's RTL,
+its flow scripts and settings, and the router's settings in ``tools/`` stay
+as they are, so that make rebuilds exactly that database, and revision B is
+made from it by the ECO of section 10.5.
+
 10. Revision B
 ==============
 
@@ -992,7 +1003,15 @@ Run                         Content
                             first cycle after each reset, reset between clock edges
 ``+test=ahb``               Register map, error responses, refused writes, counters
 ``+test=vectors``           Reference model vectors
+``+test=ruleb``             Revision B only: self-trade rule B, flags in every
+                            combination, rule switched between orders and during a
+                            sweep, flag kept through record copies, resets
 ==========================  ===============================================================
+
+The ``ruleb`` run belongs to revision B. The bench patch in ``eco/`` adds it
+to the patched copy, with the book model of the testbench following every
+``CTRL`` write, so revision A's bench keeps its eleven runs and revision B's
+has twelve.
 
 Sign-off's mutation check runs with the testbench on every landing. The last
 run before this revision caught 30 of 30 mutants drawn over all modules and
@@ -1072,14 +1091,25 @@ Script                            Check                                         
 the reference model against the interface specification
 (``tests/test_model.py``), run with ``make pytest``, and a register access
 unit test of ``mfe_ahb`` and ``mfe_regs`` (``tests/run_ahb_regs.sh``), run
-with ``make unit-ahb``.
+with ``make unit-ahb``. The model patch of revision B adds the rule B tests
+to the patched copy, run with ``make revb-pytest``.
+
+Three more scripts report figures that the documents cite. They fail when a
+path, a report line or an input is missing, but hold no limit of their own.
+``flow/path_budgets.tcl`` (``make path-budgets``) gives the routed paths of
+section 8.3 against their budgets. ``scripts/hold_cells.py`` counts the hold
+cells of a netlist by what they feed. The router's crosstalk estimate
+(``make crosstalk``) times the final database with and without its coupling
+model.
 
 11.5 Sign-off
 -------------
 
 The design is signed off when ``make signoff``, from a clean checkout, builds
 revisions A and B to GDS and the sign-off command passes both configurations,
-together with the project checks of section 11.4. Misses stand in
+``signoff/mfe.toml`` and ``signoff/mfe_revb.toml``, together with the project
+checks of section 11.4 on each revision. Revision B's checks run on the ECO
+database, its synthesized netlist and its patched RTL. Misses stand in
 ``signoff/pending`` with their figures.
 
 CI runs, in this order, the bench with the lock, design and mutation checks of
@@ -1087,3 +1117,5 @@ the sign-off command, the tests of ``tests/``, the register unit test,
 synthesis, the flow through global placement, ``scripts/check_floorplan.py``,
 the equivalence check of the placed netlist against the RTL (with ``scan_en``
 and ``test_mode`` held low) and the early sign-off check on the placed design.
+It also runs the testbench on the patched design of revision B and the rule B
+tests of the reference model.
