@@ -566,8 +566,9 @@ in each of the following cases:
 * the core is in reset, or leaves reset while the transfer is waiting.
 
 Each transfer waits with ``hreadyout`` low while it crosses to the core clock
-and back, which takes a few cycles of each clock. Transfers with ``hsel`` low,
-or with ``htrans`` IDLE or BUSY, get a zero-wait OKAY and do nothing.
+and back, for the number of cycles that section 7.4 gives. Transfers with
+``hsel`` low, or with ``htrans`` IDLE or BUSY, get a zero-wait OKAY and do
+nothing.
 
 7.2 Register map
 ----------------
@@ -667,6 +668,107 @@ A write to ``FILL_CREDITS`` is performed only while ``IDLE`` is set and the
 credits held equal ``FILL_CREDITS``, that is, when every beat has been
 returned. It then loads the credit counter with the new value. A value of zero
 is refused with ERROR.
+
+7.4 Wait states
+---------------
+
+A transfer that reaches the core waits while its request crosses to ``clk``
+and the core's answer crosses back, each through a two-stage synchronizer.
+The number of ``hclk`` cycles with ``hreadyout`` low therefore follows from the
+rising edges of both clocks. The rules below give it exactly for a simulation
+without delays. In silicon a crossing can differ from them by one cycle of its
+receiving clock when a synchronizer samples its input as it changes.
+
+All edges below are rising edges, and an edge that falls on the same instant
+as a change in the other clock domain samples the value from before the
+change. The address phase of the transfer is taken at ``hclk`` edge A, and the
+slave raises its request at ``hclk`` edge Q. The core answers at the third
+``clk`` edge after Q. The request falls at the ``hclk`` edge at which the
+response starts (``hreadyout`` rising for OKAY, ``hresp`` rising for ERROR),
+or at the first ``hclk`` edge at which ``hresetn`` is low if that comes
+first. The core withdraws its answer at the third ``clk`` edge after the
+request falls, or earlier at the first ``clk`` edge after its logic enters
+reset (section 8.1). The slave samples the answer at every ``hclk`` edge.
+
+``hreadyout`` is then low for N cycles of ``hclk``, where N is 3 plus the
+number of ``hclk`` edges that come after A and no later than the core's
+answer. An ERROR answer from the core adds one cycle, the first cycle of the
+two-cycle ERROR response.
+
+Q is the first ``hclk`` edge after A at which both of the following hold:
+
+1. The last ``hclk`` edge that sampled the answer to an earlier request high
+   lies at least three edges before Q.
+2. For the first request after ``hresetn`` has been low, ``hresetn`` was high
+   at the three ``hclk`` edges before Q, and the last edge that sampled an
+   answer high lies at least six edges before Q. This is the guard of section
+   8.3. When the slave drops a request because it sees the core in reset, the
+   guard restarts in the same way, with the edge after the drop in place of
+   the first edge at which ``hresetn`` is high.
+
+Transfers that never reach the core have fixed counts. A bad ``hsize`` or
+``haddr[1:0]`` gives 1 cycle, the first cycle of the ERROR response. A
+transfer gets ERROR after 2 cycles when the core logic was in reset at the
+``hclk`` edge before A.
+
+At the functional periods of 1.176 ns and 2.5 ns the rules give the counts of
+the following table. Where two counts are given, the phase of ``clk`` decides
+between them. In the first row the lower count comes when the first ``clk``
+edge after Q follows Q within 0.148 ns, about one eighth of the ``clk``
+period, so that the core answers within one ``hclk`` cycle of Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Condition
+     - Cycles with ``hreadyout`` low
+     - Response
+   * - Address phase one or more idle cycles after the last cycle of the
+       previous transfer
+     - 4 or 5
+     - OKAY
+   * - As above, refused by the core (address not in the register map, write
+       refused)
+     - 5 or 6
+     - ERROR
+   * - Address phase in the cycle after the last cycle of a previous
+       transfer answered OKAY
+     - 5 or 6
+     - OKAY
+   * - Address phase in the last cycle of a previous transfer answered OKAY
+     - 6 or 7
+     - OKAY
+   * - Bad ``hsize`` or ``haddr[1:0]``
+     - 1
+     - ERROR
+   * - Core logic in reset at the ``hclk`` edge before A
+     - 2
+     - ERROR
+   * - First transfer after a core reset, core logic out of reset at the
+       ``hclk`` edge before A
+     - 4 or 5
+     - OKAY
+   * - Address phase in the last cycle of an ERROR response that dropped a
+       request at a core reset, core logic out of reset at the ``hclk`` edge
+       before A
+     - 5 or 6
+     - OKAY
+   * - First transfer after ``hresetn``, no answer high, address phase in
+       the first cycle after the release
+     - 6 or 7
+     - OKAY
+   * - As above, address phase in the second cycle after the release
+     - 5 or 6
+     - OKAY
+   * - As above, address phase in the third cycle or later
+     - 4 or 5
+     - OKAY
+   * - First transfer after an ``hresetn`` that fell while a request was
+       raised or its answer was still high, address phase in the first cycle
+       after the release
+     - 6 to 10
+     - OKAY
 
 8. Resets and modes
 ===================

@@ -1000,8 +1000,10 @@ Run                         Content
 ``+test=cancel``            Dead and reused handles, compaction, level full
 ``+test=backpressure``      ``FILL_CREDITS`` of 1, 2, 16 and 63, ``md_ready`` held low
 ``+test=resets``            Each reset alone in mid-traffic and during AHB-Lite accesses,
-                            first cycle after each reset, reset between clock edges
-``+test=ahb``               Register map, error responses, refused writes, counters
+                            first cycle after each reset, reset between clock edges,
+                            wait states after each reset
+``+test=ahb``               Register map, error responses, refused writes, counters,
+                            wait states of single and back-to-back transfers
 ``+test=vectors``           Reference model vectors
 ``+test=ruleb``             Revision B only: self-trade rule B, flags in every
                             combination, rule switched between orders and during a
@@ -1013,25 +1015,44 @@ to the patched copy, with the book model of the testbench following every
 ``CTRL`` write, so revision A's bench keeps its eleven runs and revision B's
 has twelve.
 
-Sign-off's mutation check runs with the testbench on every landing. The last
-run before this revision caught 30 of 30 mutants drawn over all modules and
-17 of 20 in control logic, against bars of 26 and 14. The three control
-mutants that survive are listed in the following table with what each one
-changes.
+The ``wait_states_`` cases of the ``ahb`` and ``resets`` runs check the
+number of wait states of every transfer against the rules of the interface
+specification, section 7.4, from the clock edges that the bench records.
+
+Sign-off's mutation check runs with the testbench on every landing. Its last
+run, on the bench with the wait-state cases and the default draw
+(``signoff run signoff/mfe.toml --only mutants``), caught 30 of 30 mutants
+drawn over all modules and 18 of 20 in control logic, against bars of 26 and
+14. The mutant of ``u_ahb`` whose three-cycle guard ignores the acknowledge
+is caught by ``resets.wait_states_after_cut_request``, because the first
+transfer after an ``hresetn`` that cut an answered request then waits 6 or 7
+cycles where the rules give 8 to 10.
+
+The two control mutants that survive change no output. Sign-off's own proof
+of each stays undecided within its time limit, so ``scripts/mutant_proof.py``
+proves them, as the following table gives. The script takes each clock gate as
+a load enable on ``clk``, builds the proof with Yosys and decides it with ABC's
+``dprove``, and counts an undecided result or a time-out as a failure.
+``tests/test_mutant_proof.py`` shows both proofs failing on changed designs.
 
 ==========================================  ================================================
 Mutant                                      Effect seen at the ports
 ==========================================  ================================================
-``u_ahb``: acknowledge ignored by the       None on data or responses. The first transfer
-three-cycle guard after ``hresetn``         after an ``hresetn`` that cut an answered
-                                            request waits 6 to 7 cycles instead of 8 to 9,
-                                            and no wait count is specified
-``u_sequencer``: ``bitmap_changed_q``       None found. Write-back is still busy, or the
-stuck at 0                                  status beat still pending, whenever the flag
-                                            would hold an order back, so the flag is
-                                            redundant in every case the bench reaches
-``u_writeback``: clock-gate enable of the   Power only: the gated registers load every
-DW stage stuck at 1                         cycle, and their valid bit guards their use
+``u_sequencer``: ``bitmap_changed_q``       None. On the sequencer, walker, cut and
+stuck at 0                                  write-back, with all their other inputs free
+                                            and from any state after a reset, another
+                                            condition of the order take is false in every
+                                            cycle with the flag set, so the flag never holds
+                                            an order back alone (``bitmap-flag``, proved
+                                            in 47 s)
+``u_writeback``: clock-gate enable of the   None. The DW registers then load in every cycle
+DW stage stuck at 1                         and differ only while their valid bit is low. A
+                                            miter of the write-back, sequencer and update
+                                            buffer against a copy with the mutant, with all
+                                            other inputs free and from a start of zeros,
+                                            keeps every signal that leaves the three units
+                                            equal in every cycle (``dw-gate``, proved in
+                                            79 s)
 ==========================================  ================================================
 
 11.3 Protocol models
