@@ -18,8 +18,8 @@ of views (section 10). Ports, registers and the behaviour at the ports are
 given in the Sweep engine interface specification, and the architecture and
 budgets in the Sweep engine specification.
 
-Figures in this document come from the routed database of run 005 (commit
-``333d52c``), which was signed off, unless a table names another run. SRAM
+Figures in this document come from the routed databases of run 009 (netlist
+freeze, commit ``d317406``) unless a table names another run. SRAM
 figures rest on the kit's typical-only abstract views and are estimates.
 
 2. Clocks
@@ -40,23 +40,27 @@ the memories. The arrival at the registers after an edge at the clock pin is
 given in the following table, in ps. The mean is taken midway between the
 early and late arrival at each register, as the port budgets of section 4
 count it. The earliest and latest arrivals carry the 5% derates of the SDC.
-Both come from ``make handoff`` on the routed database, with an ideal edge at
-the clock pin, as the timing models are written. The last column is
-sign-off's mean with the pin driven by ``BUFx4_ASAP7_75t_L``.
+Both come from ``make handoff`` on the routed databases of run 009 (commit
+d317406), with an ideal edge at the clock pin, as the timing models are
+written. Revision B's tree is revision A's, and its figures differ by the
+loads of the three new flip-flops.
 
-========  ========  ======  ======  ========  ======  ===========  ============================
-Revision  Clock     Corner  Mean    Earliest  Latest  Mean, BUFx4  Run
-========  ========  ======  ======  ========  ======  ===========  ============================
-A         ``clk``   SS      242.2   214.3     274.5   265.1        run 005, ``make handoff``
-A         ``clk``   TT      183.9   163.7     209.4   198.4        run 005, ``make handoff``
-A         ``clk``   FF      151.5   133.9     173.5   161.5        run 005, ``make handoff``
-A         ``hclk``  SS      77.6    69.6      84.5    87.8         run 005, ``make handoff``
-A         ``hclk``  TT      58.1    52.6      63.0    64.9         run 005, ``make handoff``
-A         ``hclk``  FF      46.9    42.9      51.1    51.8         run 005, ``make handoff``
-B         both      all     open    open      open    open         to be filled from the ECO
-                                                                   database's ``make handoff``
-                                                                   and sign-off
-========  ========  ======  ======  ========  ======  ===========  ============================
+========  ========  ======  ======  ========  ======
+Revision  Clock     Corner  Mean    Earliest  Latest
+========  ========  ======  ======  ========  ======
+A         ``clk``   SS      264.8   234.3     321.1
+A         ``clk``   TT      201.0   176.4     241.2
+A         ``clk``   FF      165.1   143.4     195.7
+A         ``hclk``  SS      77.5    69.2      84.4
+A         ``hclk``  TT      58.1    52.3      62.9
+A         ``hclk``  FF      46.8    42.7      51.0
+B         ``clk``   SS      265.1   234.3     321.5
+B         ``clk``   TT      201.2   176.5     241.5
+B         ``clk``   FF      165.2   143.4     196.0
+B         ``hclk``  SS      77.5    69.2      84.5
+B         ``hclk``  TT      58.1    52.3      62.9
+B         ``hclk``  FF      46.9    42.7      51.0
+========  ========  ======  ======  ========  ======
 
 The same figures stand in ``clock_latency.txt`` beside each revision's views,
 and the timing models carry the tree as clock-tree path arcs against the
@@ -199,8 +203,9 @@ VDD     11.9 mV (1.70%)      9.1 mV (1.30%)
 VSS     11.3 mV (1.62%)      9.7 mV (1.38%)
 ======  ===================  =====================
 
-The chip grid must hold its drop to every point of the block's M9 pins
-within these shares.
+Sign-off of run 009 gave the same drops to 0.1 mV on both revisions
+(11.9 mV, 1.71%, on VDD and 11.3 mV, 1.62%, on VSS). The chip grid must hold
+its drop to every point of the block's M9 pins within these shares.
 
 7.3 Macro power
 ---------------
@@ -236,28 +241,34 @@ Instance                                 Macro               Internal  Switching
 These are the figures of the macros' Liberty views alone, 43.6 mW for the 18
 instances. For its power figure and the IR analysis, sign-off adds the
 specification's 1.5 mW to each bank and 0.4 mW to each directory, which
-gives the 68.4 mW of macro power in run 005.
+gives the 68.4 mW of macro power in run 005. The power reports of run 009
+give the same figures to 0.001 mW on both revisions.
 
 8. Scan and test
 ================
 
 In scan shift mode ``test_mode`` and ``scan_en`` are both high and both
 clocks run at 100 MHz. In functional mode both must be held low. The block
-has 16 scan chains, given in the following table. The lengths and the
-inversion between ``scan_in`` and ``scan_out`` are those of revision A, from
-the scan shift check of run 005.
+has 16 scan chains, cut along each clock tree once the tree is built, so that
+a shift path launches and captures on one leaf or on neighbouring leaves. The
+chains are given in the following table, with their lengths and the inversion
+between ``scan_in`` and ``scan_out``, from the scan shift check of run 009 on
+each revision.
 
-=================================  ========  ===========  ==============  =========
-Chains                             Clock     Flip-flops   Output          Revision B
-=================================  ========  ===========  ==============  =========
-0, 5, 10                           ``clk``   875 each     inverted        open
-1 to 4, 6 to 9, 11 to 14           ``clk``   876 each     not inverted    open
-15                                 ``hclk``  96           not inverted    open
-=================================  ========  ===========  ==============  =========
+==========================  ========  ========================  ========================
+Chains                      Clock     Revision A                Revision B
+==========================  ========  ========================  ========================
+0                           ``clk``   875, not inverted         875, not inverted
+5                           ``clk``   875, inverted             878, not inverted
+10                          ``clk``   875, inverted             875, inverted
+14                          ``clk``   876, inverted             876, inverted
+1 to 4, 6 to 9, 11 to 13    ``clk``   876, not inverted         876, not inverted
+15                          ``hclk``  96, not inverted          96, not inverted
+==========================  ========  ========================  ========================
 
-Revision B inserts its three new flip-flops into the chains of their
-neighbours (section 9). The revision B column is to be filled from the scan
-shift check of the ECO database.
+Revision B's three new flip-flops follow ``u_regs.cfg_enable`` and
+``u_sequencer.stp_q`` in chain 5 (section 9), which adds three flip-flops and
+one inversion there.
 
 ``scan_in[15:0]`` are on the west edge and ``scan_out[15:0]`` on the east
 edge. In functional mode each ``scan_out`` follows the last flip-flop of its

@@ -1106,6 +1106,8 @@ Script                            Check                                         
 ``scripts/slvt_share.py``         SLVT cells at most 32% of the standard cells      ``make slvt-share``
 ``scripts/check_floorplan.py``    Placed design and flow settings against           ``make check-floorplan``
                                   section 7
+``scripts/mutant_proof.py``       The two surviving control mutants of section      ``make mutant-proofs``
+                                  11.2 change no output
 ================================  ================================================  ==========================
 
 ``make own-checks`` runs the first three. ``tests/`` also holds the tests of

@@ -55,6 +55,10 @@ path-budgets: $(PATH_DEF) $(PATH_SPEF)
 	  openroad -exit -no_splash -threads 4 flow/path_budgets.tcl > $(PATH_REPORT:.rpt=.log) 2>&1
 	cat $(PATH_REPORT)
 
+# Proofs that the two surviving control mutants change no output
+mutant-proofs:
+	python3 scripts/mutant_proof.py --out $(CHECKS_DIR)/mutant_proofs
+
 # Routed timing with the router's coupling model, an estimate only
 crosstalk: $(PNR_DIR)/6_final.odb
 	$(call crosstalk_run,$(PNR_DIR),$(CHECKS_DIR)/crosstalk.rpt)
@@ -70,4 +74,4 @@ own-checks:
 	done; \
 	exit $$status
 
-.PHONY: scan-sim xcheck slvt-share own-checks path-budgets crosstalk
+.PHONY: scan-sim xcheck slvt-share own-checks path-budgets crosstalk mutant-proofs

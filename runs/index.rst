@@ -104,3 +104,43 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 9,915 (cells)
      - 005-first-signoff.rst
+   * - 009
+     - 4549f22
+     - GDS
+     - +68.2 (router)
+     - 0
+     - +8.8 (FF, router)
+     - 0
+     - 0
+     - -
+     - 006-hold-at-cause.rst
+   * - 010
+     - 21317a6
+     - detailed route
+     - +68.6 (router)
+     - 0
+     - +8.7 (FF, router)
+     - 0
+     - 0
+     - -
+     - 006-hold-at-cause.rst
+   * - 011
+     - d317406
+     - sign-off, PASS, own checks pass (netlist freeze, revision A)
+     - +77.2
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 9,547 (cells)
+     - 006-hold-at-cause.rst, 007-crosstalk-and-paths.rst, 009-netlist-freeze-and-release.rst
+   * - 012
+     - d317406
+     - ECO and sign-off of revision B
+     - +77.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 9,559 (cells)
+     - 008-eco-revision-b.rst
