@@ -21,4 +21,5 @@ Document               Content
                        records, registers, resets and ordering rules
 ``integration.rst``    Integration notes for the chip
 ``design_review.rst``  Faults found in the plan and their fixes
+``release.rst``        Release 1.0: content, sign-off and open items
 =====================  ================================================

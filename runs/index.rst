@@ -133,7 +133,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - 9,547 (cells)
-     - 006-hold-at-cause.rst, 007-crosstalk-and-paths.rst, 009-netlist-freeze-and-release.rst
+     - 009-netlist-freeze-and-release.rst
    * - 012
      - d317406
      - ECO and sign-off of revision B
@@ -144,3 +144,13 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 9,559 (cells)
      - 008-eco-revision-b.rst
+   * - 013
+     - 80925bd
+     - sign-off of both revisions with ``--release``, PASS, own checks pass
+     - +77.2 (A), +77.2 (B)
+     - 0
+     - +8.4 (A), +8.7 (B) (FF)
+     - 0
+     - 0
+     - 9,547 (A), 9,559 (B)
+     - 009-netlist-freeze-and-release.rst
