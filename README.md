@@ -96,7 +96,7 @@ with the RTL, and the early sign-off run on the placed design. It takes about
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it, and runs the sign-off command with both configurations
 (`signoff/mfe.toml`, `signoff/mfe_revb.toml`) and the project's own checks on
-each (about 90 minutes, outside CI).
+each (about 70 minutes on eight threads, outside CI).
 
 Other targets: `make synth`, `make place`, `make gds`, `make eco`,
 `make revb-equiv`, `make handoff` (views of both revisions in
