@@ -272,6 +272,19 @@ and a NEW sell crosses when the buy side holds an order at or above its level.
 A crossing NEW sweeps the opposite side. A NEW that does not cross is treated
 as a sweep of no steps, and its whole quantity is the remainder (section 4.5).
 
+In revision B1, a crossing NEW that is taken while ``CTRL.HALT`` is set does
+not sweep. It is rejected with ``REJ_HALTED`` after the checks of section 3,
+so an order that fails one of them keeps that check's code. The rejected
+order gives no fill, changes no book state, sends no level update and is
+counted in ``CNT_REJECTS``. Its status record is its only beat and carries
+quantity 0. Every crossing NEW is rejected alike, IOC, hidden, reserve and
+opt-in orders included, under either self-trade rule. A NEW that does not
+cross, and every CANCEL, are handled as in revision B. ``CTRL.HALT`` is
+sampled when the order is taken, with the rule of section 4.3 for a write of
+``CTRL.STP_RULE``: orders whose status record was sent before the write's
+address phase see the old value, orders transferred after its OKAY see the
+new one, and no order after one that saw the new value sees the old one.
+
 4.3 Sweep
 ---------
 
@@ -496,6 +509,10 @@ The status codes are listed in the following table.
    * - 12
      - ``REJ_PEAK``
      - Rejected, reserve NEW with zero peak
+   * - 13
+     - ``REJ_HALTED``
+     - Revision B1 only: rejected, a crossing NEW taken while ``CTRL.HALT``
+       is set (section 4.2)
 
 5.4 Latency
 -----------
@@ -595,10 +612,13 @@ and ignore writes.
      - RW
      - 0x00000001
      - Bit 0 ``ENABLE``: orders are taken while set. Bit 1 ``STP_RULE``:
-       revision A reserved, reads zero. Revision B selects self-trade rule B
-       when set (section 4.3), reset 0. The ID is the same in both
-       revisions. With ``ENABLE`` clear, a write of 0x00000002 reads back as
-       0x00000002 in revision B only
+       revision A reserved, reads zero. Revisions B and B1 select self-trade
+       rule B when set (section 4.3), reset 0. Bit 2 ``HALT``: revisions A
+       and B reserved, reads zero. Revision B1 rejects crossing NEW orders
+       when set (section 4.2), reset 0. The ID is the same in every
+       revision. With ``ENABLE`` clear, a write of 0x00000006 reads back as
+       0 in revision A, 0x00000002 in revision B and 0x00000006 in revision
+       B1
    * - 0x008
      - ``BAND_BASE``
      - RW
@@ -792,7 +812,8 @@ the update buffer is empty and the credit counter holds ``FILL_CREDITS`` (16).
 offered in the first cycle after the reset ends is taken without loss.
 In revision B the reset selects self-trade rule A (``CTRL`` = 0x00000001), and
 orders offered before software has written ``CTRL`` again are matched under
-it.
+it. In revision B1 the reset also clears ``CTRL.HALT``, so the block trades
+from the first order taken after the reset.
 
 8.2 AHB-Lite reset
 ------------------

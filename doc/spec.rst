@@ -648,6 +648,53 @@ The banks hang on the register clock tree and are balanced with their port
 registers. Hold at the bank inputs is met with delay cells placed in the pin
 channels rather than with built-in skew (section 8.4).
 
+7.7 Spare cells
+---------------
+
+Spare cells let a late functional change be made in metal alone once the
+base layers are fixed. They stand in twelve islands, placed from the data
+flow after global placement: four in the centre band and one in each of the
+eight bank-port channels. A centre-band island is placed at the mean position
+of the registers of the units it serves. A channel island is placed at the
+centre of its channel, where the self-trade mask of each bank port lies.
+
+The islands are listed in the following table.
+
+===========  =======================================  ======  =======  ==========  ======
+Island       Serves                                   Gates   Buffers  Flip-flops  Ties
+===========  =======================================  ======  =======  ==========  ======
+west         intake, AHB-Lite slave, registers,       96      2        4           13
+             sequencer
+middle       walker, directories                      64      2        4           9
+datapath     window, running totals, cut              48      0        2           7
+east         fill and level-update outputs            48      0        2           7
+channel 0-7  the two bank ports of the channel        32      0        2           5 each
+Total                                                 512     4        28          76
+===========  =======================================  ======  =======  ==========  ======
+
+The gates come in units of 16, whose mix follows the gate counts of the
+synthesized control logic (inverters, OAI and AOI gates, NAND2 and NOR2
+first) in sizes that timing repair may use. A unit holds two each of INVx1,
+NAND2x1, NOR2x1, AND2x2, AOI21x1 and OAI21x1, and one each of OR2x2, OAI22x1,
+AOI22x1 and AO21x1. AND2 and OR2 are more frequent than in the synthesized
+logic because a metal fix most often gates or forces an existing signal. The
+flip-flops are ``SDFHx1``, the scan flip-flop of the design, and the buffers
+``BUFx4``.
+
+Every input of a spare cell, the clock, scan input and scan enable of the
+flip-flops included, is tied low by a ``TIELOx1`` of its island, with at most
+20 inputs on one tie. The gates are dont_touch, so that repair neither removes
+nor resizes them. The flip-flops are left free, because the clock tree
+builder stops on a dont_touch register, and their tied clock pin keeps them
+out of the tree and out of the scan chains. Outputs are left open.
+
+A fix takes a spare by cutting its inputs from the tie net and wiring them to
+the changed logic, which changes metal and vias only. A spare flip-flop joins
+an existing clock leaf and an existing scan chain in the same way.
+
+The 620 cells (544 spares and 76 ties) are about 0.9% of the standard cells of
+the placed design. Their area and leakage are given in section 12.6.
+
 8. Timing budgets
 =================
 
@@ -1142,3 +1189,146 @@ the equivalence check of the placed netlist against the RTL (with ``scan_en``
 and ``test_mode`` held low) and the early sign-off check on the placed design.
 It also runs the testbench on the patched design of revision B and the rule B
 tests of the reference model.
+
+12. Revision B1
+===============
+
+12.1 Halt
+---------
+
+Revision B1 is revision B with one more control bit, ``CTRL.HALT`` (bit 2),
+which stops trading without stopping the order stream. It is reserved and
+read as zero in revisions A and B. While it is set, a NEW that crosses the
+opposite best level (interface specification, section 4.2) is rejected at its
+take with status code 13, ``REJ_HALTED``. Such an order gives no fill,
+changes no book state, sends no level update and is counted in
+``CNT_REJECTS``. Its status record carries quantity 0, as every reject does.
+A NEW that does not cross, and every CANCEL, are handled exactly as in
+revision B, so resting orders can still be entered and withdrawn during a
+halt.
+
+The field checks of the intake come first. A NEW that fails one of them gets
+that check's code (8 to 12) whether or not trading is halted, so
+``REJ_HALTED`` stands after ``REJ_PEAK`` in the order of the checks. The
+crossing test is the one that starts a sweep in revision B, made at the take
+against the registered best levels. Every kind of crossing NEW is rejected
+alike: IOC, hidden, reserve and opt-in orders, under either self-trade rule.
+Because a halted crossing NEW never sweeps, ``CTRL.STP_RULE`` has no effect
+while ``CTRL.HALT`` is set. It keeps its value and is read back.
+
+``CTRL.HALT`` and ``CTRL.ENABLE`` are independent. ``ENABLE`` clear stops the
+intake from taking orders at all, whatever ``HALT`` holds. A write of ``CTRL``
+writes ``ENABLE``, ``STP_RULE`` and ``HALT`` together and is never refused.
+With ``ENABLE`` clear, software can tell the revisions apart by writing
+``CTRL`` = 0x00000006 and reading it back: revision A returns 0, revision B
+returns 2 and revision B1 returns 6.
+
+12.2 When a change takes effect
+-------------------------------
+
+``CTRL.HALT`` is sampled at the take of each order (cycle 1 of section 5.1),
+at the same point as ``CTRL.STP_RULE``. A write during a sweep therefore
+leaves the order in flight as it is, and the next order taken sees the new
+value. A write changes the behaviour at one point of the order stream, with
+the rule of section 10.2: orders whose status record was sent before the
+write's address phase see the old value, orders transferred after its OKAY
+see the new one, and no order after one that saw the new value sees the old
+one.
+
+The core reset clears ``CTRL.HALT``, so a block leaves reset trading. A block
+that must come out of reset halted needs its order source held until
+software has written ``CTRL`` and seen the OKAY. ``hresetn`` does not change
+the bit. A ``CTRL`` write that is waiting when the core enters reset may or
+may not be performed (interface specification, section 8.3).
+
+A halted order takes the path of a field-check reject: its status record is
+the order's only beat, loaded in the cycle after the take and sent with the
+credit that the take reserved.
+
+12.3 Logic
+----------
+
+The change sits behind existing registers, so that it can be made with spare
+cells and metal alone. In the sequencer the halted take is
+
+``halt_take`` = ``CTRL.HALT`` AND NOT ``rst`` AND ``take_ready`` AND NOT
+``in_reject`` AND NOT ``in_cancel`` AND ``crosses``,
+
+which is the condition of the sweep branch of the take, with the bit and the
+core reset added. A halted take does everything that a crossing take does,
+with these differences:
+
+* the state register goes to ``S_STATUS`` instead of ``S_SWEEP`` (bit 2 of
+  the state set),
+* the status registers load code 13 and quantity 0,
+* the walker loads its order registers as on any start, but its
+  ``active_q``, ``enter_valid_q`` and ``dir_ready_q`` stay 0, so it issues no
+  step, reserves no update entry and takes no fill credit.
+
+The directory read that a crossing take issues is still issued, and its data
+is not used. Keeping it keeps the directory's pins and the walker's order
+registers outside the change.
+
+``CTRL.HALT`` is a flip-flop of ``mfe_regs`` on the gated clock of ``CTRL``,
+like ``STP_RULE``. It loads 0 in reset and bit 2 of the held write data
+otherwise, and bit 2 of the read multiplexer returns it for ``CTRL``.
+
+In the netlist these are functions of register pins alone. The take of a
+sweep is the state register going from ``S_IDLE`` to ``S_SWEEP``, so
+
+``h`` = ``CTRL.HALT`` AND (state = ``S_IDLE``) AND (next state = ``S_SWEEP``),
+
+read from the outputs and data inputs of the three state flip-flops, whose
+next state already holds the reset. Each changed register takes its old data
+input through one gate: OR with ``h`` for state bit 2 and status code bits 0,
+2 and 3, AND with NOT ``h`` for status code bit 1, the 24 status quantity
+bits and the three walker registers. The read data register of bit 2 takes
+its old data input OR the read of ``CTRL`` with ``HALT`` set, where the read
+of ``CTRL`` is decoded from the handshake state, the synchronized request,
+the held write flag and the held address. This is 35 data inputs in all.
+
+12.4 Physical plan
+------------------
+
+Revision B1 is made on revision B's routed database with spare cells and
+metal only. No cell is added, moved, resized or removed, fill included, and
+macros, pins, outline and the clock tree stay, apart from the one spare
+flip-flop that joins a clock leaf. The ECO stage makes the following changes.
+
+1. The changed logic of section 12.3 is written as one small module between
+   existing register pins and synthesized with only the cell types of the
+   islands allowed.
+2. Each of its gates is assigned the nearest free spare of its type, taking
+   the west island for the sequencer and register logic and the middle
+   island for the walker's three gates, which also copies ``h`` through a
+   spare buffer.
+3. ``CTRL.HALT`` takes a spare flip-flop of the west island. Its clock pin
+   leaves the tie net and joins the gated ``CTRL`` clock net of
+   ``u_regs.u_ctrl_gate``, which clocks ``ENABLE`` and ``STP_RULE``. Its scan
+   enable joins the scan enable net of ``STP_RULE``, and it enters the scan
+   chain of ``STP_RULE`` directly after it, as the flip-flops of revision B did
+   (section 10.5).
+4. The inputs of every used spare leave their tie net. The tie net keeps its
+   other loads. The data input of each changed register leaves its old net,
+   which now feeds the new gate.
+5. Only the changed nets are routed, with every other wire held as it is.
+   The changed layers are the metal and via layers of those nets, which are
+   named in ``signoff/mfe_revb1.toml``. M8, M9 and the reserved M7 tracks are
+   not among them.
+
+The distance of each used spare from its loads, and the slack of the paths it
+joins, are recorded with the ECO's run. In revision B the state register's
+data inputs have +153 ps of setup slack at SS, the status registers +195 ps
+and the walker's registers +183 ps, which leaves room for two to three gates
+and up to about 150 um of wire on the path of ``h``.
+
+12.5 Proof and sign-off
+-----------------------
+
+The RTL change is ``eco/revb1_rtl.patch``, applied after revision B's patch
+to a copy of the sources, with test and model patches beside it. The ECO
+netlist is proved equivalent to the RTL patched with both patches, and
+revision B1 is signed off with ``signoff/mfe_revb1.toml``. It includes the
+same limits, keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``
+against revision B's routed database under ``[frozen]``, and has goals of at
+most 0 added and 0 moved cells.

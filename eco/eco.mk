@@ -88,3 +88,47 @@ revb-pytest: $(REVB_DESIGN)
 	python3 -m pytest -q $(REVB_SRC)/tests
 
 .PHONY: revb-src revb-synth eco revb-equiv revb-bench revb-ci-bench revb-pytest
+
+# ----------------------------------------------------------------------------
+# Revision B1: patched sources and checks
+# ----------------------------------------------------------------------------
+
+# Revision B's patches first, then revision B1's, on a copy of the sources
+REVB1_DIR     := $(BUILD)/revb1
+REVB1_SRC     := $(REVB1_DIR)/src
+REVB1_PATCHES := $(sort $(wildcard eco/revb1_*.patch))
+REVB1_DESIGN  := $(REVB1_DIR)/design.json
+REVB1_FILES    = $$(python3 -c "import json;print(' '.join(json.load(open('$(REVB1_DESIGN)'))['files']))")
+
+$(eval $(call content_stamp,$(REVB1_DIR)/inputs.sha256,$(REVB_PATCHES) $(REVB1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)))
+
+$(REVB1_DESIGN): $(REVB1_DIR)/inputs.sha256 scripts/relocate_design.py
+	rm -rf $(REVB1_SRC)
+	mkdir -p $(REVB1_SRC)
+	cp -r rtl tb model design.json $(REVB1_SRC)/
+	for patch in $(REVB_PATCHES) $(REVB1_PATCHES); do \
+	  patch -d $(REVB1_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	python3 scripts/relocate_design.py --design $(REVB1_SRC)/design.json --out $@
+
+revb1-src: $(REVB1_DESIGN)
+
+REVB1_SYN := $(REVB1_DIR)/syn
+
+$(eval $(call content_stamp,$(REVB1_SYN)/inputs.sha256,$(RTL_FILES) eco/revb_rtl.patch eco/revb1_rtl.patch constraints/mfe_func.sdc tools/synth.tcl))
+
+$(REVB1_SYN)/$(TOP).v: $(REVB1_SYN)/inputs.sha256 | $(REVB1_DESIGN)
+	$(call synth_run,$(REVB1_SYN),$(TOP),$(REVB1_FILES))
+
+revb1-synth: $(REVB1_SYN)/$(TOP).v
+
+revb1-bench: $(REVB1_DESIGN)
+	signoff run signoff/mfe_revb1.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/mfe_revb1.bench -j $(THREADS)
+
+revb1-ci-bench: $(REVB1_DESIGN)
+	signoff run signoff/mfe_revb1.toml --only design,bench --out $(BUILD)/signoff/mfe_revb1.ci -j $(THREADS)
+
+revb1-pytest: $(REVB1_DESIGN)
+	python3 -m pytest -q $(REVB1_SRC)/tests
+
+.PHONY: revb1-src revb1-synth revb1-bench revb1-ci-bench revb1-pytest
