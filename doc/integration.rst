@@ -18,9 +18,11 @@ of views (section 10). Ports, registers and the behaviour at the ports are
 given in the Sweep engine interface specification, and the architecture and
 budgets in the Sweep engine specification.
 
-Figures in this document come from the routed databases of run 009 (netlist
-freeze, commit ``d317406``) unless a table names another run. SRAM
-figures rest on the kit's typical-only abstract views and are estimates.
+Figures in this document come from the routed databases of the netlist
+freeze at commit ``d317406``, run 011 for revision A and run 012 for
+revision B, unless a table names another run. Run 013, the release run,
+rebuilt both with the same netlists and sign-off figures. SRAM figures rest
+on the kit's typical-only abstract views and are estimates.
 
 2. Clocks
 =========
@@ -40,9 +42,9 @@ the memories. The arrival at the registers after an edge at the clock pin is
 given in the following table, in ps. The mean is taken midway between the
 early and late arrival at each register, as the port budgets of section 4
 count it. The earliest and latest arrivals carry the 5% derates of the SDC.
-Both come from ``make handoff`` on the routed databases of run 009 (commit
-d317406), with an ideal edge at the clock pin, as the timing models are
-written. Revision B's tree is revision A's, and its figures differ by the
+Both come from ``make handoff`` on the routed databases of runs 011 and 012
+(commit d317406), with an ideal edge at the clock pin, as the timing models
+are written. Revision B's tree is revision A's, and its figures differ by the
 loads of the three new flip-flops.
 
 ========  ========  ======  ======  ========  ======
@@ -193,17 +195,17 @@ in the path, and the block's figure below no longer holds.
 The specification allows 3% of the 0.70 V supply (21 mV) on each rail, from
 the chip's supply to the cells. The drops of the chip grid and of the block
 add, and the chip's share is what the block leaves of the limit. The shares
-are given in the following table, from sign-off of run 005 at the typical
+are given in the following table, from sign-off of run 008 at the typical
 corner with the testbench workload (76.4 mW in all).
 
 ======  ===================  =====================
-Rail    Block drop, run 005  Left to the chip grid
+Rail    Block drop, run 008  Left to the chip grid
 ======  ===================  =====================
 VDD     11.9 mV (1.70%)      9.1 mV (1.30%)
 VSS     11.3 mV (1.62%)      9.7 mV (1.38%)
 ======  ===================  =====================
 
-Sign-off of run 009 gave the same drops to 0.1 mV on both revisions
+Sign-off in runs 011 and 012 gave the same drops to 0.1 mV on both revisions
 (11.9 mV, 1.71%, on VDD and 11.3 mV, 1.62%, on VSS). The chip grid must hold
 its drop to every point of the block's M9 pins within these shares.
 
@@ -211,7 +213,7 @@ its drop to every point of the block's M9 pins within these shares.
 ---------------
 
 The power of each SRAM instance at the testbench workload is given in the
-following table, in mW, from sign-off's power report of run 005 (typical
+following table, in mW, from sign-off's power report of run 008 (typical
 corner, 0.70 V, ``clk`` at 1.176 ns). The SRAM views are typical-only
 abstracts, so every figure of the table is an estimate.
 
@@ -241,8 +243,8 @@ Instance                                 Macro               Internal  Switching
 These are the figures of the macros' Liberty views alone, 43.6 mW for the 18
 instances. For its power figure and the IR analysis, sign-off adds the
 specification's 1.5 mW to each bank and 0.4 mW to each directory, which
-gives the 68.4 mW of macro power in run 005. The power reports of run 009
-give the same figures to 0.001 mW on both revisions.
+gives the 68.4 mW of macro power in run 008. The power reports of runs 011
+and 012 give the same figures to 0.001 mW on both revisions.
 
 8. Scan and test
 ================
@@ -252,8 +254,8 @@ clocks run at 100 MHz. In functional mode both must be held low. The block
 has 16 scan chains, cut along each clock tree once the tree is built, so that
 a shift path launches and captures on one leaf or on neighbouring leaves. The
 chains are given in the following table, with their lengths and the inversion
-between ``scan_in`` and ``scan_out``, from the scan shift check of run 009 on
-each revision.
+between ``scan_in`` and ``scan_out``, from the scan shift check of runs 011
+and 012.
 
 ==========================  ========  ========================  ========================
 Chains                      Clock     Revision A                Revision B
@@ -409,9 +411,9 @@ them.
 
 The block is signed off without coupling between wires, and no limit of its
 specification asks for crosstalk margin. The router's coupling model gives
-the exposure of the final databases in the following table (``make
-crosstalk``, router's extraction, run 009). The figures are estimates, not
-sign-off results.
+the exposure of the final databases of runs 011 and 012 in the following
+table (``make crosstalk``, router's extraction). The figures are estimates,
+not sign-off results.
 
 ========  ================  ======================  ======================
 Revision  Check             Without coupling        With coupling
@@ -430,10 +432,10 @@ nets, which feed every bit of that read multiplexer, and that path reads
 -115.7 ps with coupling against +84.9 ps in revision A. The hold endpoints
 that fail with coupling were counted but not sorted by kind.
 
-A repair with the coupling model on was tried once at global route (run 007
-of the run records). It closed the estimate to +51.3 ps of setup and +2.5 ps of hold at
-the cost of 9,483 hold buffers and 1,300 other buffers, more cells than the
-hold work of run 006 removed, and it was not kept. A chip sign-off that times
-crosstalk should time the block from its SPEF together with the chip's
-wires over it, and can expect the handshake read data paths to need
-attention first.
+A repair with the coupling model on was tried once at global route (run
+record 007, crosstalk exposure and routed path budgets). It closed the
+estimate to +51.3 ps of setup and +2.5 ps of hold at the cost of 9,483 hold
+buffers and 1,300 other buffers, more cells than the hold work of run record
+006 removed, and it was not kept. A chip sign-off that times crosstalk should time the
+block from its SPEF together with the chip's wires over it, and can expect the
+handshake read data paths to need attention first.

@@ -735,18 +735,20 @@ of section 2.1 to the bank address pin, unregistered. The cycle allows
 keeps the other 146 ps for clock skew between directories and banks and for
 OCV. If routed timing misses it, the slot bit is registered (section 5.1).
 
-The routed figures at SS, with sign-off's parasitics, are compared with the
-budgets in the following table (``make path-budgets``). The delay is taken
-from the first pin of the path (directory or bank output) to its end, and the
+The routed figures of revision A at SS in run 013, the latest signed-off
+run, are compared with the budgets in the following table
+(``make path-budgets``, with sign-off's parasitics). The delay is taken from
+the first pin of the path (directory or bank output) to its end, and the
 slack is the path's own, with clock arrivals, uncertainty and setup counted.
+Runs 011 and 013 gave the same figures.
 
-====================================  ==========  ======  =======  ========  =========================
-Path                                  Delay (ps)  Budget  Margin   Slack     Run
-====================================  ==========  ======  =======  ========  =========================
-Slot bit, directory to bank address   615.0       700     +85.0    +202.4    run 005 (commit 333d52c)
-Bank read to capture                  256.9       871     +614.1   +589.7    run 005 (commit 333d52c)
-Owner bits through the mask           256.9       871     +614.1   +589.7    run 005 (commit 333d52c)
-====================================  ==========  ======  =======  ========  =========================
+====================================  ==========  ======  =======  ========
+Path                                  Delay (ps)  Budget  Margin   Slack
+====================================  ==========  ======  =======  ========
+Slot bit, directory to bank address   644.5       700     +55.5    +165.9
+Bank read to capture                  249.7       871     +621.3   +583.0
+Owner bits through the mask           249.7       871     +621.3   +583.0
+====================================  ==========  ======  =======  ========
 
 8.4 Hold
 --------
@@ -926,26 +928,26 @@ Bit 1 of the read multiplexer returns it for ``CTRL``.
 10.4 Timing
 -----------
 
-The routed SS figures of the bank read path in revision A (run 005, with
-sign-off's parasitics) are given in the following table. The delay is taken
-from the bank output pin to the capture register, against the budget of
-section 8.3. The slack is the path's own, with clock arrivals, uncertainty
-and setup counted.
+The ECO puts three gates (section 10.5) between the record's spare flag and
+owner bit 0 of the compare, and one gate between the bank's owner bit 0 and
+the compare. With their wires that is 50 to 80 ps at SS, so the path keeps
+over 500 ps of slack. Revision A's routed figures are those of section 8.3.
+The routed SS figures of revision B in run 013, measured in the same way, are
+given in the following table.
 
 ==============================  ==========  =========  ==========  =========
 Path                            Delay (ps)  Budget     Margin      Slack
 ==============================  ==========  =========  ==========  =========
-Bank read to capture, all bits  256.9       871        +614.1      +589.7
-Owner bits through the mask     256.9       871        +614.1      +589.7
+Bank read to capture, worst     304.6       871        +566.4      +528.0
+Owner bits through the mask     277.9       871        +593.1      +554.7
 ==============================  ==========  =========  ==========  =========
 
-The ECO puts three gates (section 10.5) between the record's spare flag and
-owner bit 0 of the compare, and one gate between the bank's owner bit 0 and
-the compare. With their wires that is 50 to 80 ps at SS, so the path keeps
-over 500 ps of slack. The two sequencer flip-flops feed the 16 ports over the
-centre band, up to about 250 um, through a buffer tree that the ECO builds.
-They are loaded two cycles before the first bank read of their order, and
-their single-cycle path has most of the period.
+The ECO added 28.2 ps to the mask path. The worst bank read of revision B,
+from the spare flag through the enable term, is 54.9 ps longer than revision
+A's. The two sequencer flip-flops feed the 16 ports over the centre band, up
+to about 250 um, through a buffer tree that the ECO builds. They are loaded
+two cycles before the first bank read of their order, and their single-cycle
+path has most of the period.
 
 10.5 Physical plan
 ------------------

@@ -2,20 +2,20 @@
 .. 008-eco-revision-b.rst : revision B by ECO on the frozen database
 .. ============================================================================
 
-=================================================
-Run 008: revision B by ECO on the frozen database
-=================================================
+====================================================
+Record 008: revision B by ECO on the frozen database
+====================================================
 
 1. Run
 ======
 
-``make eco`` read the routed revision A database of the netlist freeze and
-made the change of the specification, section 10.5, as one scripted stage
-(``flow/eco.tcl`` with ``eco/settings.tcl``). The cones of the four changed
-and new registers came from the synthesized netlist of the patched RTL
-(``build/revb/syn/mfe.v``), written out by ``scripts/eco_cones.py``. The
-stage took about 3 minutes on 4 threads, most of it in the incremental
-detailed route.
+In run 012, ``make eco`` read the routed revision A database of the netlist
+freeze (run 011) and made the change of the specification, section 10.5, as
+one scripted stage (``flow/eco.tcl`` with ``eco/settings.tcl``). The cones of
+the four changed and new registers came from the synthesized netlist of the
+patched RTL (``build/revb/syn/mfe.v``), written out by
+``scripts/eco_cones.py``. The stage took about 3 minutes on 4 threads, most
+of it in the incremental detailed route.
 
 ::
 
@@ -64,9 +64,10 @@ needed.
 3. Checks
 =========
 
-``make revb-equiv`` proved the ECO netlist equivalent to the patched RTL.
-Sign-off of revision B (``signoff/mfe_revb.toml``) compared the final
-database with the frozen revision A database: the clock tree, pins and
+``make revb-equiv`` proved the ECO netlist equivalent to the patched RTL,
+and proved it again on the ECO netlist of run 013 (run 014, record 009,
+section 3). Sign-off of revision B (``signoff/mfe_revb.toml``) compared the
+final database with the frozen revision A database: the clock tree, pins and
 outline are unchanged apart from the three new flip-flops, which the
 ``[frozen]`` table lists.
 
@@ -84,10 +85,11 @@ that net's driver, and the check passes.
 4. Result
 =========
 
-The sign-off figures of both revisions on the same run (run 009, commit
-d317406) are given in the following table, in ps where not marked. The mask
-path is the owner bits' path through the self-trade mask into the captured
-fillable quantity, from the path budget report.
+The sign-off figures of revision A in run 011 and of revision B in run 012,
+both from the netlist freeze at commit d317406, are given in the following
+table, in ps where not marked. The mask path is the owner bits' path through
+the self-trade mask into the captured fillable quantity, from the path budget
+report.
 
 .. list-table::
    :header-rows: 1
@@ -127,14 +129,14 @@ fillable quantity, from the path budget report.
      - 77.15
      - 77.18
 
-In that run every layout, timing and logic check of revision B passed,
+In run 012 every layout, timing and logic check of revision B passed,
 ``frozen`` with no change to the clock tree, pins or outline beyond the three
 listed flip-flops, and ``goals`` with no moved cell. The checks that run the
 testbench failed only in the ``ahb`` run, which expected ``CTRL`` bit 1 to
 read zero as in revision A; the commit had not yet the testbench patch of
-revision B. With the patch (commit 014d772), every run passes on the patched
-RTL and netlists (run 009, section 3). The own checks passed on the ECO
-database: scan shift through all 16 chains (13,236 flip-flops, three more
-than revision A), the reset X check on the patched RTL and on the
-synthesized and ECO netlists, the SLVT share (1.2%) and the floorplan and
-scan check.
+revision B. With the patch (commit 014d772), every testbench run passes on
+the patched RTL and netlists (run 013, record 009, section 2). The own checks
+passed on the ECO database: scan shift through all 16 chains (13,236
+flip-flops, three more than revision A), the reset X check on the patched RTL
+and on the synthesized and ECO netlists, the SLVT share (1.2%) and the
+floorplan and scan check.

@@ -6,9 +6,13 @@
 Run table
 ===============
 
-Every run that decided something is listed in the following table, with a
-record of its own where one was written. Slack is setup at SS unless a column
-says otherwise. Dashes mark figures that the run did not reach.
+Every run that decided something is listed in the following table, with the
+record that describes it. Runs and records are numbered separately, and one
+record can cover several runs. A figure names its run by the number in this
+table, and a record is cited by its own number or title. Record 007 times
+the databases of runs 008, 011 and 012 and has no run of its own. Slack is
+setup at SS unless a column says otherwise. Dashes mark figures that the run
+did not reach.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +37,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - -
      - -
      - 5,794.5
-     - 001-first-synthesis.rst
+     - Record 001, first synthesis of the full design
    * - 002
      - 495fa03
      - placement
@@ -43,7 +47,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - -
      - -
      - 19,062 (with macros)
-     - 002-reset-bypass.rst
+     - Record 002, reset bypass timed in functional mode
    * - 003
      - e137e1c
      - placement
@@ -53,7 +57,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - -
      - -
      - 18,969 (with macros)
-     - 002-reset-bypass.rst
+     - Record 002, reset bypass timed in functional mode
    * - 004
      - fdc66ce
      - placement
@@ -63,7 +67,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - -
      - -
      - 20,511 (with macros)
-     - 003-pipeline-timing.rst
+     - Record 003, RTL pipelining for placed timing at SS
    * - 005
      - fdc66ce
      - GDS
@@ -73,7 +77,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - -
-     - 004-clock-tree-and-route.rst
+     - Record 004, first clock tree, routing and GDS
    * - 006
      - c6cdfe6
      - sign-off
@@ -83,7 +87,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - 9,535 (cells)
-     - 005-first-signoff.rst
+     - Record 005, first full sign-off of revision A
    * - 007
      - 01d6fad
      - sign-off, PASS
@@ -93,7 +97,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - 9,915 (cells)
-     - 005-first-signoff.rst
+     - Record 005, first full sign-off of revision A
    * - 008
      - 333d52c
      - sign-off, PASS, own checks pass
@@ -103,7 +107,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - 9,915 (cells)
-     - 005-first-signoff.rst
+     - Record 005, first full sign-off of revision A
    * - 009
      - 4549f22
      - GDS
@@ -113,7 +117,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - -
-     - 006-hold-at-cause.rst
+     - Record 006, hold cells of revision A at their cause
    * - 010
      - 21317a6
      - detailed route
@@ -123,7 +127,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - -
-     - 006-hold-at-cause.rst
+     - Record 006, hold cells of revision A at their cause
    * - 011
      - d317406
      - sign-off, PASS, own checks pass (netlist freeze, revision A)
@@ -133,7 +137,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - 9,547 (cells)
-     - 009-netlist-freeze-and-release.rst
+     - Record 009, netlist freeze and sign-off of both revisions
    * - 012
      - d317406
      - ECO and sign-off of revision B
@@ -143,7 +147,7 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - 9,559 (cells)
-     - 008-eco-revision-b.rst
+     - Record 008, revision B by ECO on the frozen database
    * - 013
      - 80925bd
      - sign-off of both revisions with ``--release``, PASS, own checks pass
@@ -153,4 +157,14 @@ says otherwise. Dashes mark figures that the run did not reach.
      - 0
      - 0
      - 9,547 (A), 9,559 (B)
-     - 009-netlist-freeze-and-release.rst
+     - Record 009, netlist freeze and sign-off of both revisions
+   * - 014
+     - 24e6559
+     - equivalence of the routed netlists of run 013 with their RTL, both proved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 009, netlist freeze and sign-off of both revisions

@@ -13,17 +13,21 @@ revision A's routed database.
 
 ## Status
 
-Release 1.0 (`doc/release.rst`) holds both revisions, and both are signed
-off. `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout
-of commit `80925bd` rebuilt revision A, ran the ECO of revision B on it, and
+Release 1.0 holds both revisions, and both are signed off.
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of
+commit `80925bd` rebuilt revision A, ran the ECO of revision B on it, and
 gave **SIGNOFF PASS** with `--release` for both configurations
 (`signoff/mfe.toml`, `signoff/mfe_revb.toml`), with every own check passing
-on each revision (run 009).
+on each revision (run 013). Equivalence then proved the routed netlists of
+both revisions equal to their RTL in functional mode (run 014). The release
+note lists what sign-off estimated or left out, and what the project's own
+runs add.
 
 The netlist is frozen at commit `d317406`: `make signoff` from a clean
 checkout of it gave **SIGNOFF PASS** for revision A with every own check
-passing (run 009). Revision B is that database with the ECO of
-`eco/` (run 008). SRAM figures rest on typical-only abstract views and are
+passing (run 011). Revision B is that database with the ECO of `eco/`
+(run 012). Run numbers are those of the run table, which names the record
+of each run. SRAM figures rest on typical-only abstract views and are
 estimates.
 
 | Target | Limit | Revision A | Revision B |
@@ -44,10 +48,11 @@ estimates.
 | ECO: moved cells | at most 150 | - | 0 (133 added, 8 removed) |
 | Testbench, mutants, coverage | pass, 26/30 and 14/20, 90% | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% |
 
-Figures of both revisions come from run 009 (commits `d317406` and
-`80925bd`, which gave equal figures). Hold cells fell from 10,230 to 3,655 (11 on
-scan inputs) when the chains were cut along the clock tree and the tree's
-skew bound was tightened (run 006).
+Figures of both revisions come from runs 011 and 012 (commit `d317406`) and
+run 013 (commit `80925bd`), which gave equal figures. Hold cells fell from
+10,230 in run 008 to 3,655 in run 011 (11 on scan inputs) when the chains
+were cut along the clock tree and the tree's skew bound was tightened (record
+006).
 
 ## Closed and open
 
@@ -59,16 +64,17 @@ synthesis, floorplan, power grid, scan, placement, clock tree, routing, the
 ECO stage and the hand-off views of both revisions (`make handoff`); the
 own checks for scan shift, unknown control outputs after reset, the SLVT
 share and the floorplan, on each revision; the routed path budgets and the
-crosstalk estimate (run 007).
+crosstalk estimate (record 007); equivalence of the routed netlists of both
+revisions with their RTL in functional mode (run 014).
 
 Open, with their figures and causes:
 
 - Crosstalk is not signed off. The router's coupling model estimates -143.5 ps
   of setup at SS (697 endpoints) and -48.4 ps of hold at FF (1,461) on
   revision A, and -270.2 ps and -48.6 ps on revision B, against +68.7 and
-  +8.7 ps without coupling. No limit asks for crosstalk margin, and a repair
-  at global route took 9,483 hold buffers, so it was not kept (run 007,
-  integration notes, section 11).
+  +8.7 ps without coupling (databases of runs 011 and 012). No limit asks for
+  crosstalk margin, and a repair at global route took 9,483 hold buffers, so
+  it was not kept (record 007, integration notes, section 11).
 - Sign-off counts two control mutants as survivors because its own proof of
   them stays undecided. `make mutant-proofs` proves that neither changes an
   output (specification, section 11.2).
@@ -96,7 +102,8 @@ with the RTL, and the early sign-off run on the placed design. It takes about
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it, and runs the sign-off command with both configurations
 (`signoff/mfe.toml`, `signoff/mfe_revb.toml`) and the project's own checks on
-each (about 70 minutes on eight threads, outside CI).
+each. It runs outside CI and takes 65 to 120 minutes on eight threads of a
+15-core machine with 48 GB (65 minutes in run 013).
 
 Other targets: `make synth`, `make place`, `make gds`, `make eco`,
 `make revb-equiv`, `make handoff` (views of both revisions in
