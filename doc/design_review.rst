@@ -115,7 +115,7 @@ listed in the following table.
      - The banks are balanced with their port registers, and hold is met by
        delay cells in the pin channels (sections 7.6 and 8.4).
      - Hold at FF after clock tree synthesis and routing
-       (``runs/004-clock-tree-and-route.rst``): worst +14.3 ps on the 1,256
+       (run 005, record 004): worst +14.3 ps on the 1,256
        memory input pins, with 1,529 delay cells in the pin channels.
    * - DR-10
      - A partial head rewritten from 100 to 50 reads back 100 OR 50 = 118,
@@ -132,7 +132,7 @@ listed in the following table.
      - None. W may be set within 12 to 16 once synthesis is in, with the
        fill rate and the throughput goal following it. The run that sets W
        is recorded (section 9).
-     - ``runs/001-first-synthesis.rst``: 45,755 cells at W = 16, which was
+     - Run 001 (record 001): 45,755 cells at W = 16, which was
        kept (section 9).
    * - S-1
      - A reserve NEW with peak 0 refreshes to a displayed quantity of 0 and
@@ -154,7 +154,7 @@ listed in the following table.
      - Low
      - North-row banks are placed MX or R180 (section 7.2).
      - Placed timing of the path from the directories to the bank address
-       pins, with no negative slack in ``runs/003-pipeline-timing.rst``.
+       pins, with no negative slack in run 004 (record 003).
        ``scripts/check_floorplan.py`` in CI.
    * - S-4
      - A core of 1.5:1 with its margins added gives a die of 1.484:1.

@@ -288,7 +288,7 @@ Cycle  Stage  Work
 =====  =====  ===============================================================
 
 The unregistered slot-bit path of cycle 2 meets timing at placement
-(``runs/003-pipeline-timing.rst``). If it fails after routing, it is
+(record 003). If it fails after routing, it is
 registered and the first fill moves to cycle 8, which still meets the limit.
 The first fill is the order's first beat, whether it carries fills or
 self-trade records. A fill record that follows windows holding only self-trade
@@ -454,7 +454,7 @@ reset (``rst_synced``), never the bypass multiplexer. Synthesis
 builds a multiplexer that feeds a synchronizer free of glitches, and its
 redundant term cannot be cut by case analysis, which would leave ``rst_n``
 timed through the whole reset tree in functional mode
-(``runs/002-reset-bypass.rst``).
+(record 002).
 
 6.3 AHB-Lite reset
 ------------------
@@ -548,14 +548,14 @@ The core width is rounded down to whole sites (0.054 um).
 
 The outline from each cell area is given in the following table. The first
 estimate was made before synthesis and took the core itself at 1.5:1. The
-current outline comes from the netlist of the last run of
-``runs/003-pipeline-timing.rst`` and will be fixed at RTL freeze.
+current outline comes from the netlist of run 004, the last run of record 003,
+and will be fixed at RTL freeze.
 
 =======================  ================  ================  ====================  ====================
 Source                   Cell area (um2)   Core area (um2)   Core (um)             Die (um)
 =======================  ================  ================  ====================  ====================
 First estimate           about 6,300       36,899            235.3 x 156.8         not derived
-Run 003 (current)        7,099.3           38,564 needed,    243.54 x 160.92       247.86 x 165.24
+Run 004 (current)        7,099.3           38,564 needed,    243.54 x 160.92       247.86 x 165.24
                                            39,190 rounded    (596 rows)
 =======================  ================  ================  ====================  ====================
 
@@ -797,14 +797,14 @@ within 12 to 16 at the first synthesis of the full design to come nearest
 48,000 cells, and the ceiling is 96,000 cells. The counts that matter are
 given in the following table.
 
-=============================================  ===========  =======  ===================================
+=============================================  ===========  =======  ==========
 Netlist                                        Cells        Window   Record
-=============================================  ===========  =======  ===================================
-First synthesis of the full design             45,755       16       ``runs/001-first-synthesis.rst``
-Before pipelining (commit e137e1c)             43,870       16       ``runs/003-pipeline-timing.rst``
-Pipelined for placed timing (commit fdc66ce)   52,149       16       ``runs/003-pipeline-timing.rst``
-Frozen RTL (commit 44cccbc)                    54,702       16       ``runs/005-first-signoff.rst``
-=============================================  ===========  =======  ===================================
+=============================================  ===========  =======  ==========
+First synthesis of the full design             45,755       16       Record 001
+Before pipelining (commit e137e1c)             43,870       16       Record 003
+Pipelined for placed timing (commit fdc66ce)   52,149       16       Record 003
+Frozen RTL (commit 44cccbc)                    54,702       16       Record 005
+=============================================  ===========  =======  ==========
 
 A narrower window only removes cells, so at 45,755 cells ``WINDOW`` = 16 is
 the nearest to 48,000 and was kept. Pipelining for timing added 8,279 cells,
@@ -827,7 +827,7 @@ The sign-off configurations are ``signoff/mfe.toml`` for revision A and
 --------------
 
 The RTL is frozen at commit 44cccbc, after the first full sign-off run called
-for the last change (the reset synchronizer, run 005). The outline is fixed
+for the last change (the reset synchronizer, record 005). The outline is fixed
 from the synthesized area of the frozen RTL at 48% utilization, as 596 core
 rows: a die of 247.86 x 165.24 um (40,956 um2) and a core of
 243.54 x 160.92 um (39,190 um2). Later RTL changes need a reason from a
@@ -840,7 +840,7 @@ routed database (section 10).
 The netlist, the layout scripts and the settings of revision A are frozen at
 commit d317406. ``make signoff`` from a clean checkout of that commit rebuilt
 revision A from synthesis to GDS and gave SIGNOFF PASS, with every project
-check passing (run 009 in ``runs/``). From that commit on, revision A's RTL,
+check passing (run 011, record 009). From that commit on, revision A's RTL,
 its flow scripts and settings, and the router's settings in ``tools/`` stay
 as they are, so that make rebuilds exactly that database, and revision B is
 made from it by the ECO of section 10.5.

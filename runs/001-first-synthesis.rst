@@ -2,9 +2,9 @@
 .. 001-first-synthesis.rst : first synthesis of the full design
 .. ============================================================================
 
-===============================================
-Run 001: first synthesis of the full design
-===============================================
+==============================================
+Record 001: first synthesis of the full design
+==============================================
 
 1. Run
 ======

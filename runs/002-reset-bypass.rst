@@ -2,9 +2,9 @@
 .. 002-reset-bypass.rst : reset bypass timed in functional mode
 .. ============================================================================
 
-==============================================
-Run 002: reset bypass timed in functional mode
-==============================================
+=================================================
+Record 002: reset bypass timed in functional mode
+=================================================
 
 1. Run
 ======

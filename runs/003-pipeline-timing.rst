@@ -2,9 +2,9 @@
 .. 003-pipeline-timing.rst : RTL pipelining for placed timing at SS
 .. ============================================================================
 
-=================================================
-Run 003: RTL pipelining for placed timing at SS
-=================================================
+==================================================
+Record 003: RTL pipelining for placed timing at SS
+==================================================
 
 1. Runs
 =======
@@ -22,7 +22,7 @@ before its run.
 2. Diagnosis
 ============
 
-After the reset fix of run 002, placed worst setup slack was -405 ps. The
+After the reset fix of record 002, placed worst setup slack was -405 ps. The
 worst endpoints were the level totals of the update buffer, the write-back
 crossbar into the bank write registers, the directory word of write-back, the
 intake entry and the running totals. The paths were logic depth, not wire:
@@ -90,7 +90,7 @@ The figures of the first and last runs are given in the following table.
      - 7 cycles, 16.00
 
 Between runs, slack moved by up to 100 ps, because synthesis rebuilds sums
-in its own way. Run 14, which made the ``BAND_BASE`` successor a register,
+in its own way. The 14th run, which registered the ``BAND_BASE`` successor,
 first fell to -82 ps, since its increment was built as a ripple chain. The
 worst placed paths of the last run are the level total into the directory
 word (+73.5 ps), the intake level into the walker's range (+78 ps), the lane

@@ -2,9 +2,9 @@
 .. 004-clock-tree-and-route.rst : first clock tree, routing and GDS
 .. ============================================================================
 
-==============================================
-Run 004: first clock tree, routing and GDS
-==============================================
+=============================================
+Record 004: first clock tree, routing and GDS
+=============================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. 005-first-signoff.rst : first full sign-off of revision A
 .. ============================================================================
 
-============================================
-Run 005: first full sign-off of revision A
-============================================
+=============================================
+Record 005: first full sign-off of revision A
+=============================================
 
 1. Run
 ======

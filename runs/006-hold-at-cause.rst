@@ -2,14 +2,14 @@
 .. 006-hold-at-cause.rst : hold cells of revision A by class and cause
 .. ============================================================================
 
-==================================================
-Run 006: hold cells of revision A at their cause
-==================================================
+===================================================
+Record 006: hold cells of revision A at their cause
+===================================================
 
 1. Starting point
 =================
 
-Run 005 signed off revision A with 10,230 hold cells in the routed netlist,
+Run 008 signed off revision A with 10,230 hold cells in the routed netlist,
 counted by ``scripts/hold_cells.py`` on ``build/pnr/final.v``. The script
 follows each hold cell through the buffers and delay cells behind it to what
 it feeds and counts it once, under the first class that applies: scan input,
@@ -79,7 +79,7 @@ stay inside its estimate of 1,200 to 2,400.
    :widths: 28 18 18 18 18
 
    * - Class
-     - Run 005
+     - Run 008
      - Chains along the tree
      - With skew bound of 10 ps
      - Freeze run
@@ -116,17 +116,17 @@ stay inside its estimate of 1,200 to 2,400.
 
 The second and third columns come from routed databases of this branch,
 before the finishing stage, which adds no hold cell. The last column is the
-final netlist of the netlist freeze run, run 009 (section 4).
+final netlist of the netlist freeze run, run 011 (section 4).
 
 4. Sign-off
 ===========
 
 ``make signoff`` from a clean checkout of commit d317406, the netlist
 freeze, rebuilt the design with both fixes and gave SIGNOFF PASS for
-revision A (run 009). The scan shift simulation shifted a pattern through all
+revision A (run 011). The scan shift simulation shifted a pattern through all
 16 chains of the routed netlist (13,233 flip-flops). The hold of the chains
 is no longer the worst of the design: the worst hold at FF, +8.4 ps, is an
-AHB-Lite input, against +7.7 ps in run 005. The memory inputs took 1,649
+AHB-Lite input, against +7.7 ps in run 008. The memory inputs took 1,649
 delay cells, within the 1,200 to 2,400 of the hold plan, and kept +12.4 ps of
 hold at FF in the router's reading.
 
@@ -137,7 +137,7 @@ The figures before and after are given in the following table.
    :widths: 40 30 30
 
    * - Figure
-     - Run 005
+     - Run 008
      - Freeze run
    * - Hold cells, total (on scan inputs)
      - 10,230 (5,858)

@@ -2,9 +2,9 @@
 .. 007-crosstalk-and-paths.rst : crosstalk exposure and routed path budgets
 .. ============================================================================
 
-===================================================
-Run 007: crosstalk exposure and routed path budgets
-===================================================
+======================================================
+Record 007: crosstalk exposure and routed path budgets
+======================================================
 
 1. Crosstalk
 ============
@@ -25,7 +25,7 @@ model. The estimate of each database is given in the following table.
      - Hold FF, no coupling
      - Setup SS, coupling
      - Hold FF, coupling
-   * - Run 005 (commit 333d52c)
+   * - Run 008 (commit 333d52c)
      - +69.2 ps, 0 failing
      - +7.2 ps, 0 failing
      - -121.8 ps, 317 failing
@@ -54,7 +54,7 @@ cells and added 9,483 hold buffers, and left 51.3 ps of setup at SS and
 (with the macros), and setup on global routes fell to +2.7 ps before routing
 gave it back.
 
-That is more hold cells than section 2 of run 006 removed, and it buys margin
+That is more hold cells than section 2 of record 006 removed, and it buys margin
 against an effect that the sign-off of the block does not time and that no
 limit of the specification asks for. The repair was not kept. The estimate
 stands in the integration notes, section 11, with the advice that the chip's
@@ -74,7 +74,7 @@ end, and the slack is the path's own.
    :widths: 34 22 22 22
 
    * - Path (budget)
-     - Run 005
+     - Run 008
      - Freeze run, revision A
      - Freeze run, revision B
    * - Slot bit, directory to bank address (700 ps)
