@@ -73,6 +73,8 @@ dict for {y row} $rows {
     set region [odb::dbRegion_create $block channel_$index]
     odb::dbBox_create $region [[$left getBBox] xMax] [[$left getBBox] yMin] \
       [[$right getBBox] xMin] [[$left getBBox] yMax]
+    lappend channel_boxes [list [[$left getBBox] xMax] [[$left getBBox] yMin] \
+                             [[$right getBBox] xMin] [[$left getBBox] yMax]]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region channel_$index]
     foreach bank [list $left $right] {
@@ -227,12 +229,135 @@ foreach {clock count} $scan_chains {
   }
 }
 
+
 # ----------------------------------------------------------------------------
 # Pins and timing-driven placement
 # ----------------------------------------------------------------------------
 
 place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $core_margin
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each island is laid out in rows around its place, held while placement
+# packs the logic round it again, and legalized with the rest. A channel
+# island joins the channel's group, whose region keeps other cells out. Every input is tied low, the gates are dont_touch, and the flip-flops
+# stay free with their clock pin tied, so that the tree builder leaves them
+# out and a metal fix can hang them on a clock leaf.
+proc spare_master {name} {
+  set master [[ord::get_db] findMaster $name$::spare_flavour]
+  if {$master eq "NULL"} { error "spare cells: no master $name$::spare_flavour" }
+  return $master
+}
+
+proc registers_centre {block prefixes} {
+  set count 0
+  set x 0
+  set y 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    foreach prefix $prefixes {
+      if {[string first "$prefix." $name] == 0} {
+        lassign [centre $inst] cx cy
+        incr x $cx
+        incr y $cy
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} { error "spare cells: no registers under $prefixes" }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+proc make_island {block island units flops buffers place {group NULL}} {
+  global spare_prefix spare_unit spare_flop spare_buffer spare_tie spare_tie_loads
+  global spare_row_width row_height dbu
+  set masters {}
+  for {set unit 0} {$unit < $units} {incr unit} {
+    foreach {name count} $spare_unit {
+      for {set copy 0} {$copy < $count} {incr copy} { lappend masters $name }
+    }
+  }
+  for {set copy 0} {$copy < $buffers} {incr copy} { lappend masters $spare_buffer }
+  for {set copy 0} {$copy < $flops} {incr copy} { lappend masters $spare_flop }
+
+  lassign $place cx cy
+  set width [expr {round($spare_row_width * $dbu)}]
+  set x [expr {$cx - $width / 2}]
+  set y $cy
+  set cells {}
+  set index 0
+  foreach name $masters {
+    set master [spare_master $name]
+    set inst [odb::dbInst_create $block $master ${spare_prefix}_${island}_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {$group ne "NULL"} { $group addInst $inst }
+    lappend cells $inst
+    incr index
+    incr x [$master getWidth]
+    if {$x > $cx + $width / 2} {
+      set x [expr {$cx - $width / 2}]
+      incr y [expr {round($row_height * $dbu)}]
+    }
+  }
+
+  set loads 0
+  set ties 0
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+      if {$loads % $spare_tie_loads == 0} {
+        set tie [odb::dbInst_create $block [spare_master $spare_tie] ${spare_prefix}_${island}_tie_$ties]
+        $tie setLocation $x $y
+        $tie setPlacementStatus FIRM
+        if {$group ne "NULL"} { $group addInst $tie }
+        set net [odb::dbNet_create $block ${spare_prefix}_${island}_tie_$ties]
+        [$tie findITerm L] connect $net
+        lappend cells $tie
+        incr ties
+      }
+      $iterm connect $net
+      incr loads
+    }
+  }
+  puts [format "spare cells: island %-9s %3d cells, %2d ties, %4d inputs tied, at (%.1f, %.1f) um" \
+          $island [expr {[llength $cells] - $ties}] $ties $loads \
+          [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+  return $cells
+}
+
+set spares {}
+foreach {island units flops buffers prefixes} $spare_islands {
+  lappend spares {*}[make_island $block $island $units $flops $buffers \
+                       [registers_centre $block $prefixes]]
+}
+set index 0
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  lassign $spare_channel units flops buffers
+  lappend spares {*}[make_island $block channel$index $units $flops $buffers \
+                       [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+                       [$block findGroup channel_$index]]
+  incr index
+}
+
+set spare_gates [lmap inst $spares {
+  if {[[$inst getMaster] isSequential]} continue
+  $inst getName
+}]
+set_dont_touch [get_cells $spare_gates]
+set_dont_touch [get_nets ${spare_prefix}_*_tie_*]
+puts "spare cells: [llength $spares] cells in [expr {[llength $spare_islands] / 5 + [llength $channel_boxes]}] islands"
+
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $spares { $inst setPlacementStatus PLACED }
+
 
 # ----------------------------------------------------------------------------
 # Flow checks

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -32,6 +33,25 @@ SPINE_OFFSET = 0.016
 SPINE_PITCH = 0.192
 SPINE_WIDTH = 0.032
 CHAINS = {"clk": 15, "hclk": 1}
+
+# Spare-cell islands: units of 16 gates, buffers, flip-flops, the design
+# units whose registers place a centre-band island, and the largest distance
+# of an island cell from that place
+SPARE_PREFIX = "spare"
+SPARE_UNIT = {"INVx1": 2, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 4, "OR2x2": 2,
+              "AOI21x1": 2, "OAI21x1": 2, "OAI22x1": 1, "AOI22x1": 1}
+SPARE_FLOP = "SDFHx1"
+SPARE_BUFFER = "BUFx4"
+SPARE_TIE = "TIELOx1"
+SPARE_TIE_LOADS = 20
+SPARE_ISLANDS = {
+    "west": (8, 4, 2, ["u_order_in", "u_ahb", "u_regs", "u_sequencer"]),
+    "middle": (4, 4, 2, ["u_walker", "u_directory"]),
+    "datapath": (3, 2, 0, ["u_window", "u_running_total", "u_cut"]),
+    "east": (3, 2, 0, ["u_fill_out", "u_md_out"]),
+}
+SPARE_CHANNEL = (2, 2, 0)
+SPARE_REACH = 25.0
 
 # DEF orientation of the bank rows and of the directories
 SOUTH_ORIENTS = {"N", "FN"}
@@ -789,12 +809,137 @@ class Netlist:
         return reached
 
 
-def check_chains(report, design, settings, lef):
+def spare_plan(channels):
+    plan = {}
+    islands = dict(SPARE_ISLANDS)
+    for index in range(channels):
+        islands[f"channel{index}"] = SPARE_CHANNEL + ([],)
+    for island, (units, flops, buffers, prefixes) in islands.items():
+        cells = defaultdict(int)
+        for master, count in SPARE_UNIT.items():
+            cells[master] += units * count
+        cells[SPARE_FLOP] += flops
+        if buffers:
+            cells[SPARE_BUFFER] += buffers
+        plan[island] = (dict(cells), prefixes)
+    return plan
+
+
+def check_spare_settings(report, settings):
+    unit = settings.get("spare_unit", [])
+    unit = dict(zip(unit[0::2], (int(value) for value in unit[1::2])))
+    islands = settings.get("spare_islands", [])
+    planned = {}
+    for index in range(0, len(islands) - 4, 5):
+        name, units, flops, buffers, prefixes = islands[index:index + 5]
+        planned[name] = (int(units), int(flops), int(buffers), prefixes.split())
+    channel = tuple(int(value) for value in settings.get("spare_channel", []))
+    report.check("settings: spare unit, islands and channel islands as planned",
+                 unit == SPARE_UNIT and planned == SPARE_ISLANDS and channel == SPARE_CHANNEL and
+                 settings.get("spare_prefix") == SPARE_PREFIX and
+                 settings.get("spare_flop") == SPARE_FLOP and
+                 settings.get("spare_tie") == SPARE_TIE and
+                 int(settings.get("spare_tie_loads", 0)) == SPARE_TIE_LOADS,
+                 f"unit {unit}, islands {sorted(planned)}, channel {channel}")
+
+
+def check_spares(report, design, settings, lef, channels):
+    """Spare islands: contents, place, tie-offs. Returns the free spare flops."""
+    dbu = design["dbu"]
+    netlist = Netlist(design, lef)
+    plan = spare_plan(len(channels))
+    flavour = settings.get("spare_flavour", "")
+    free_flops = set()
+    members = defaultdict(list)
+    pattern = re.compile(rf"^{SPARE_PREFIX}_([a-z]+[0-9]*)_(tie_)?\d+$")
+    for name in design["components"]:
+        match = pattern.match(name)
+        if match:
+            members[match.group(1)].append((name, bool(match.group(2))))
+    report.check(f"{len(plan)} spare islands", sorted(members) == sorted(plan),
+                 " ".join(sorted(set(members) ^ set(plan))))
+
+    for island, (cells, prefixes) in plan.items():
+        found = defaultdict(int)
+        ties = []
+        boxes = []
+        for name, tie in members.get(island, []):
+            component = design["components"][name]
+            master = component["master"]
+            if tie:
+                ties.append(name)
+            else:
+                found[master[:-len(flavour)] if flavour and master.endswith(flavour) else master] += 1
+            size = lef.get(master, {"size": (0.0, 0.0)})["size"]
+            if component["place"] is not None:
+                boxes.append(place_box(component["place"], size, dbu))
+        report.check(f"spare island {island}: cells as planned", dict(found) == cells,
+                     f"{dict(found)}")
+
+        # Place: the mean of the served units' registers, or the channel
+        if prefixes:
+            points = [place_box(c["place"], lef.get(c["master"], {"size": (0, 0)})["size"], dbu)
+                      for n, c in design["components"].items()
+                      if c["place"] is not None and c["master"].startswith("SDF") and
+                      any(n.startswith(prefix + ".") for prefix in prefixes)]
+            if not points:
+                report.check(f"spare island {island}: registers of {prefixes} found", False)
+                continue
+            cx = sum((b[0] + b[2]) / 2 for b in points) / len(points)
+            cy = sum((b[1] + b[3]) / 2 for b in points) / len(points)
+            far = max((math.hypot((b[0] + b[2]) / 2 - cx, (b[1] + b[3]) / 2 - cy) / dbu
+                       for b in boxes), default=float("inf"))
+            report.check(f"spare island {island}: within {SPARE_REACH:.0f} um of its units' registers",
+                         far <= SPARE_REACH, f"farthest cell {far:.1f} um")
+        else:
+            box = channels[int(island[len("channel"):])][0]
+            outside = sum(1 for b in boxes if not (b[0] >= box[0] and b[2] <= box[2] and
+                                                   b[1] >= box[1] and b[3] <= box[3]))
+            report.check(f"spare island {island}: inside its channel",
+                         boxes and not outside, f"{outside} of {len(boxes)} outside")
+
+        # Tie-offs: a spare is free with every input on a tie of its island,
+        # or used with none of its inputs on a tie net of another island
+        tie_nets = {netlist.net_of.get((tie, "L")) for tie in ties}
+        loads = defaultdict(int)
+        for net in tie_nets:
+            for inst, pin in design["nets"].get(net, []):
+                loads[net] += 1
+        free = used = 0
+        faults = []
+        for name, tie in members.get(island, []):
+            if tie:
+                continue
+            master = lef[design["components"][name]["master"]]
+            pins = [pin for pin, data in master["pins"].items()
+                    if data["direction"] == "INPUT" and data["use"] in ("SIGNAL", "CLOCK")]
+            tied = [pin for pin in pins if netlist.net_of.get((name, pin)) in tie_nets]
+            outputs = [pin for pin, data in master["pins"].items() if data["direction"] == "OUTPUT"]
+            loaded = any(len(design["nets"].get(netlist.net_of.get((name, pin)), [])) > 1
+                         for pin in outputs)
+            if len(tied) == len(pins) and not loaded:
+                free += 1
+                if design["components"][name]["master"].startswith("SDF"):
+                    free_flops.add(name)
+            elif loaded:
+                used += 1
+            else:
+                faults.append(f"{name} ({len(tied)} of {len(pins)} inputs tied, no load)")
+        over = [net for net, count in loads.items() if count - 1 > SPARE_TIE_LOADS]
+        report.check(f"spare island {island}: inputs tied low, at most {SPARE_TIE_LOADS} a tie "
+                     f"({free} free, {used} used)",
+                     not faults and not over and None not in tie_nets and ties,
+                     " ".join((faults + over)[:3]))
+    return free_flops
+
+
+def check_chains(report, design, settings, lef, spare_flops=frozenset()):
     netlist = Netlist(design, lef)
     scan_in, scan_out = settings["scan_in_port"], settings["scan_out_port"]
     async_inputs = settings["async_inputs"]
     async_inputs = [async_inputs] if isinstance(async_inputs, str) else async_inputs
-    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    flops = {name for name, c in design["components"].items()
+             if c["master"].startswith("SDF") and name not in spare_flops}
     chained = defaultdict(int)
     per_clock = defaultdict(int)
     count = 0
@@ -880,7 +1025,9 @@ def main():
         check_pins(report, design, settings)
         check_routing_layers(report, design)
         check_spine(report, design)
-        check_chains(report, design, settings, lef)
+        check_spare_settings(report, settings)
+        spare_flops = check_spares(report, design, settings, lef, channels)
+        check_chains(report, design, settings, lef, spare_flops)
     except Exception as error:
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         return 2

@@ -28,7 +28,9 @@ def test_faulty_floorplan_fails():
                  "FAIL  M7 obstructions on all",
                  "FAIL  bank u_ram orientation",
                  "FAIL  16 chains",
-                 "FAIL  no flop without scan  state_q"):
+                 "FAIL  no flop without scan  state_q",
+                 "FAIL  4 spare islands  datapath east middle west",
+                 "FAIL  spare island west: cells as planned"):
         assert line in output, output
 
 
@@ -36,7 +38,8 @@ def test_tampered_settings_fail(tmp_path):
     settings = (ROOT / "flow" / "settings.tcl").read_text()
     for old, new in (("set signal_layers     M2-M7", "set signal_layers     M2-M8"),
                      ("set scan_chains       {clk 15 hclk 1}", "set scan_chains       {clk 16}"),
-                     ("set spine_pitch       0.192", "set spine_pitch       0.256")):
+                     ("set spine_pitch       0.192", "set spine_pitch       0.256"),
+                     ("set spare_tie_loads   20", "set spare_tie_loads   40")):
         assert old in settings
         settings = settings.replace(old, new)
     tampered = tmp_path / "settings.tcl"
@@ -45,7 +48,8 @@ def test_tampered_settings_fail(tmp_path):
     assert code == 1, output
     for line in ("FAIL  settings: signal_layers within M1 to M7",
                  "FAIL  settings: 15 chains on clk and 1 on hclk",
-                 "FAIL  settings: reserved tracks M7"):
+                 "FAIL  settings: reserved tracks M7",
+                 "FAIL  settings: spare unit, islands and channel islands as planned"):
         assert line in output, output
 
 
