@@ -6,11 +6,21 @@
 # clock tree on, coupling between wires is left out: sign-off times without
 # it, and repairs would otherwise add buffers against it that no limit asks.
 if {[llength [all_clocks]]} {
-  if {[info exists ::flow_stage]} {
+  if {[info exists ::flow_stage] && $::flow_stage eq "handoff"} {
+    set_signoff_aim -off
+  } elseif {[info exists ::flow_stage]} {
     set_signoff_aim -coupling 1
   } else {
     set_signoff_aim
   }
+}
+
+# Hand-off views are timed by the tables alone, as the chip times them. The
+# aim that the routed database carries would take the late data of the
+# timing models off the tables (share 0.94), and inputs of a gate that carry
+# one signal would switch together, which plain OpenSTA does not model.
+if {[info exists ::flow_stage] && $::flow_stage eq "handoff"} {
+  set_joint_inputs 0
 }
 
 # ----------------------------------------------------------------------------
