@@ -343,6 +343,7 @@ File                       Content
 ``mfe_func.sdc``,          Constraints of the two modes, with every value
 ``mfe_shift.sdc``          resolved for the revision's routed tree
 ``clock_latency.txt``      Clock arrival at the registers (section 2)
+``model_compare.rpt``      Timing models against flat timing (section 10.2)
 =========================  =====================================================
 
 10.2 Timing models
@@ -378,7 +379,53 @@ The models leave out three things, which the chip must apply itself.
 * Scan shift mode. The models are of the functional mode. Shift timing at
   the chip uses the netlist, the SPEF and ``mfe_shift.sdc``.
 
-The models were not compared with flat timing.
+The setup and hold arcs carry the derates of the hand-off SDC, with which
+the block was signed off. The clock-to-output arcs and the arcs from
+``hresetn`` are written without derates and take those of chip timing, like
+the arcs of any cell.
+
+``make handoff-compare``, which ``make handoff`` also runs, checks the SS and
+FF models of each revision against flat timing. It times every port arc of
+the model, placed in a top with the block's ports, and the same arc of the
+hand-off netlist with the hand-off SPEF of the corner. Both sessions run in
+plain OpenSTA with the clocks, case analysis, derates and loads of the
+hand-off SDC. Each arc starts from a zero delay at its port, and neither
+session has a slew at the input or clock pins. An arc that only one view
+holds fails, and so does a session that does not run. The report is
+``model_compare.rpt`` beside each revision's views.
+
+Flat timing in this check disables the 392 arcs whose input is held by case
+analysis. Plain OpenSTA takes the slew of such an arc into the output of its
+gate, and on the 36 late clock-to-output arcs of ``fill_valid``,
+``md_valid`` and ``ord_ready`` it reads up to 9.2 ps later at SS than the
+models, which leave the held arcs out.
+
+The tolerance is 3.5 ps on every arc. Both views see the same boundary
+conditions, so no slew or load difference between them enters, and what
+remains is the error of the model itself. Interpolation of a delay table
+between the load points around the hand-off loads adds up to 1.6 ps at SS
+and 0.8 ps at FF, as estimated from the curvature of the tables. The model
+writer's characterization of each table point adds up to 1.7 ps, as seen on
+setup arcs that lie exactly on a point. The tolerance is the sum of the two
+at SS, rounded up.
+
+The results are given in the following table, from ``make handoff-compare``
+on the routed databases of run 009. Each corner compares 4,376 arcs (400
+setup, 400 hold, 3,568 clock-to-output and 8 from ``hresetn``). The figures
+are the largest difference of each kind, model minus flat, in ps.
+
+========  ======  =====  =====  ===============  ===========  ======
+Revision  Corner  Setup  Hold   Clock to output  ``hresetn``  Result
+========  ======  =====  =====  ===============  ===========  ======
+A         SS      +1.67  -0.30  +1.78            +0.08        pass
+A         FF      +1.46  -0.15  +0.79            +0.10        pass
+B         SS      +1.67  -0.29  +1.77            +0.09        pass
+B         FF      +1.46  -0.16  +0.79            +0.10        pass
+========  ======  =====  =====  ===============  ===========  ======
+
+The largest setup difference is that of ``haddr[1]`` at SS and of ``hsel``
+or ``hready`` at FF, and the largest clock-to-output difference is the early
+arc of ``md_valid`` at SS.
 
 10.3 Parasitics
 ---------------

@@ -1,11 +1,12 @@
 # ============================================================================
-# handoff.mk : integration views of both routed revisions
+# handoff.mk : integration views of each routed revision
 # ============================================================================
 
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift
 HANDOFF_SCRIPTS   := flow/settings.tcl flow/handoff.tcl flow/handoff_sdc.tcl $(PNR_HOOKS)
+HANDOFF_COMPARED  := SS FF
 HANDOFF_VIEWS     := mfe.gds mfe.lef mfe.v \
                      $(foreach corner,$(HANDOFF_CORNERS),mfe_$(corner).lib mfe_$(corner).spef) \
                      $(foreach mode,$(HANDOFF_MODES),mfe_$(mode).sdc)
@@ -69,16 +70,46 @@ handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(if $(3),handoff-$(3))
 	HANDOFF_REFERENCE=$(if $(3),$(HANDOFF_DIR)/$(3)) $$(HANDOFF_ENV_$(1)) \
 	  $$(call pnr_run,flow/handoff_check.tcl,$(HANDOFF_DIR)/$(1)/check.log)
 
-handoff: handoff-$(1)
+# Timing models against flat timing
+# Each table is rebuilt with the report removed first, so that a session
+# that fails leaves no report behind.
+$(HANDOFF_DIR)/$(1)/compare/flat_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.spef \
+                                        $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
+	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=flat COMPARE_TABLE=$$@ \
+	  sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
 
-.PHONY: handoff-$(1)
+$(HANDOFF_DIR)/$(1)/compare/model_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.lib \
+                                         $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
+	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=model COMPARE_TABLE=$$@ \
+	  sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
+
+handoff-compare-$(1): $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF_DIR)/$(1)/compare/flat_$(corner).txt \
+                                                           $(HANDOFF_DIR)/$(1)/compare/model_$(corner).txt)
+	python3 scripts/handoff_compare.py --revision $(1) --tables $(HANDOFF_DIR)/$(1)/compare \
+	  --corners $(HANDOFF_COMPARED) --out $(HANDOFF_DIR)/$(1)/model_compare.rpt
+
+handoff: handoff-$(1) handoff-compare-$(1)
+handoff-compare: handoff-compare-$(1)
+
+.PHONY: handoff-$(1) handoff-compare-$(1)
 endef
 
 # ----------------------------------------------------------------------------
 # Revisions
 # ----------------------------------------------------------------------------
 
-$(eval $(call handoff_revision,revA,$(PNR_DIR),))
-$(eval $(call handoff_revision,revB,$(ECO_DIR),revA))
+# One word a revision: name, routed database folder and, where it must keep
+# another revision's pins and outline, that revision's name.
+HANDOFF_REVISIONS ?= revA:$(PNR_DIR) \
+                     revB:$(ECO_DIR):revA \
+                     revB1:$(ECO_B1_DIR):revA
 
-.PHONY: handoff
+handoff_words = $(call handoff_revision,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_words,$(subst :, ,$(revision)))))
+
+.PHONY: handoff handoff-compare

@@ -38,8 +38,13 @@ foreach port [all_outputs] {
 # set_driving_cell, which on the clock port would be counted into every arc
 # of the model.
 read_sdc $handoff_sdc
-if {[info exists ::env(STAGE_HOOKS)]} { source $::env(STAGE_HOOKS) }
 read_spef $handoff_dir/${top_module}_$corner.spef
+
+# The routed database carries the router's timing aim, which takes late data
+# off the tables. The hooks time the hand-off by the tables alone, as chip
+# timing reads the model, so a model is not written without them.
+if {![info exists ::env(STAGE_HOOKS)]} { error "handoff: no STAGE_HOOKS for the timing model" }
+source $::env(STAGE_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Timing model
