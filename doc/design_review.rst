@@ -394,3 +394,125 @@ published totals, and the chain-end rule of the scan chains.
        clear, a write of 0x00000002 to ``CTRL`` reads back only in revision
        B (interface specification, section 7.2).
      - ``ruleb.revision_probe``
+
+Revision B1
+===========
+
+The plan of revision B1 and the spare cells (sections 7.7 and 12 of the
+specification, with the halt text of the interface specification) was
+reviewed the same way before its patch was written, with only the
+requirements and that plan as input. The faults found are listed in the
+following table. Cases that held included a halt written during a sweep and
+across a refresh replay, each reset alone with a ``CTRL`` write in flight,
+crossing IOC and reserve orders, orders at both band edges and outside the
+band, invalid quantity or peak under halt, no free credit or update entry,
+halt with rule B, the ``ENABLE`` interaction and the forcing of code 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RB1-1
+     - Every path of ``h`` starts at the state register's data nets (+153
+       ps in revision B). A decode of seven literals takes three stages, and
+       the path to the walker's registers adds a copy buffer, the gate at
+       the register and up to 155 um of wire, about -3 to -36 ps at 25 ps a
+       stage. Metal-only leaves no repair after routing.
+     - High
+     - ``CTRL.HALT`` AND (state = ``S_IDLE``) is decoded from register
+       outputs, and the sweep take from two bits of the next state, so the
+       late nets pass two gates. The change logic is mapped against its
+       arrival times, fanout is split behind buffers of the island nearest
+       each load, and each gate is placed by its register (section 12.4).
+     - Setup at SS of revision B1's sign-off. ECO run record with the
+       slack of the paths through the spares.
+   * - RB1-2
+     - ``D AND NOT h`` has one single-cell form among the island types,
+       AND2, and the change needs about 26 in the sequencer. The west island
+       held 12, so the rest would go to the bank-port channels 65 to 90 um
+       away.
+     - Medium
+     - A unit holds four AND2 and two OR2, the west island eight units, and
+       the fix draws only on the centre-band islands (sections 7.7 and
+       12.4).
+     - ECO run record, spares used by island.
+   * - RB1-3
+     - If the change logic read the data pin of state bit 2 after that pin
+       moved to the new gate, ``h`` would depend on itself and oscillate in
+       the cycle of the take.
+     - Medium
+     - Every input is bound to revision B's net before any pin moves, and
+       ``h`` never reads a pin that the change drives (section 12.3).
+     - Equivalence of the ECO netlist to the patched RTL. Loop check of
+       sign-off's timing.
+   * - RB1-4
+     - The change list touches neither the reject counter nor the status
+       handle, so the plan's promises hold only if revision B counts
+       rejects from the status code and loads the handle at every take.
+     - Medium
+     - Both are so and stated in section 12.3: the counter counts bit 3 of
+       the code when the status beat is sent, and every take loads the
+       handle.
+     - ``halt`` run cases with counter deltas and the handle of a halted
+       order after an order with another handle.
+   * - RB1-5
+     - Sign-off, CI and the testbench named revisions A and B only, so a B1
+       that failed every halt case would count as signed off.
+     - Medium
+     - ``signoff/mfe_revb1.toml`` joins sections 9 and 11.5, ``make
+       signoff`` builds and signs off all three, and CI runs the B1 bench
+       and model tests.
+     - CI, ``make signoff``.
+   * - RB1-6
+     - 12.2 said the status beat was sent with a credit reserved at the
+       take, while the design takes the credit when the beat is sent.
+     - Low
+     - Reworded: the take waits for a credit as every take does, and the
+       beat takes it when it is sent (section 12.2).
+     - ``halt`` run case with the credit withheld.
+   * - RB1-7
+     - The interface specification said the engine stops taking orders
+       while the update buffer is full, but a halted NEW needs no entry and
+       is taken.
+     - Low
+     - The interface specification, section 6, names the orders that wait
+       for an entry.
+     - ``halt`` run case with ``md_ready`` low.
+   * - RB1-8
+     - The revision probe writes ``HALT`` = 1, so an order taken between
+       the probe and the next ``CTRL`` write is rejected.
+     - Low
+     - The probe is made with ``ENABLE`` clear and ``STATUS.IDLE`` set, and
+       software writes the wanted value after it (section 12.1, interface
+       specification, section 7.2).
+     - ``halt`` run, revision probe case.
+   * - RB1-9
+     - 12.3 counted 35 changed data inputs where its own list gave 33.
+     - Low
+     - A table lists the 34 data inputs, ``CTRL.HALT``'s included.
+     - The ECO stage prints the number of data inputs it moves.
+   * - RB1-10
+     - Section 7.7 pointed to area and leakage figures that did not exist.
+     - Low
+     - Section 12.6 gives them, from the routed design.
+     - Power report of revision A's sign-off.
+   * - RB1-11
+     - "The quantity that did not trade" reads as the whole quantity for a
+       halted NEW, against "zero" for every other code.
+     - Low
+     - The interface specification, section 5.2, says every reject carries
+       zero.
+     - ``halt`` run, status quantity of a halted order of 100.
+   * - RB1-12
+     - The spare flip-flop keeps its spare name, so equivalence and the
+       crossing check might not find ``CTRL.HALT``.
+     - Low
+     - Equivalence matches registers by function, and the crossing entry
+       names the held registers as the source, so no name is needed
+       (section 12.5).
+     - Equivalence and crossing check of revision B1's sign-off.

@@ -456,10 +456,11 @@ following table.
      - 43:42 quantity bits 23:22, 47:44 zero
      -
 
-The status quantity is a 24-bit field in bits 43:20. For a NEW it is the
-quantity that did not trade: the quantity that rests, the quantity cancelled,
-or zero for ``FILLED``. For ``CANCEL_DONE`` it is the removed order's displayed
-plus reserve quantity. For every other code it is zero.
+The status quantity is a 24-bit field in bits 43:20. For a NEW that is not
+rejected it is the quantity that did not trade: the quantity that rests, the
+quantity cancelled, or zero for ``FILLED``. For ``CANCEL_DONE`` it is the
+removed order's displayed plus reserve quantity. For every other code it is
+zero, so every reject, ``REJ_HALTED`` included, carries zero.
 
 5.3 Status codes
 ----------------
@@ -565,7 +566,11 @@ The fields of an update are given in the following table.
      - Zero
 
 The engine buffers up to 16 updates. While ``md_ready`` is low and the buffer
-is full, the engine stops taking orders, and nothing is lost.
+is full, the engine stops taking every order that needs an update entry (a
+NEW that rests, a CANCEL that finds its level occupied, and a sweep entering
+a level), and nothing is lost. An order rejected by a field check, and in
+revision B1 a crossing NEW rejected with ``REJ_HALTED``, needs no entry and is
+still taken.
 
 7. Registers
 ============
@@ -616,9 +621,10 @@ and ignore writes.
        rule B when set (section 4.3), reset 0. Bit 2 ``HALT``: revisions A
        and B reserved, reads zero. Revision B1 rejects crossing NEW orders
        when set (section 4.2), reset 0. The ID is the same in every
-       revision. With ``ENABLE`` clear, a write of 0x00000006 reads back as
-       0 in revision A, 0x00000002 in revision B and 0x00000006 in revision
-       B1
+       revision. With ``ENABLE`` clear and ``STATUS.IDLE`` set, a write of
+       0x00000006 reads back as 0 in revision A, 0x00000002 in revision B
+       and 0x00000006 in revision B1. Software then writes the wanted value,
+       since an order taken in between would see ``HALT`` set
    * - 0x008
      - ``BAND_BASE``
      - RW

@@ -80,18 +80,23 @@ diff -ru a/rtl/mfe_regs.sv b/rtl/mfe_regs.sv
        mfe_pkg::REG_BAND_BASE:         read_data = cfg_band_base;
        mfe_pkg::REG_FILL_CREDITS:      read_data = {26'd0, cfg_fill_credits};
        mfe_pkg::REG_STATUS:            read_data = {11'd0, st_md_count, 2'd0, st_credits, 6'd0, st_idle, st_book_empty};
-@@ -168,9 +169,11 @@
-     if (rst) begin
-       cfg_enable   <= 1'b1;
-       cfg_stp_rule <= 1'b0;
-+      cfg_halt     <= 1'b0;
-     end else begin
-       cfg_enable   <= hs_wdata[0];
-       cfg_stp_rule <= hs_wdata[1];
-+      cfg_halt     <= hs_wdata[2];
+@@ -174,6 +175,16 @@
      end
    end
  
++  // CTRL.HALT is loaded with the other CTRL bits, on the core clock with the
++  // enable of their clock gate.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      cfg_halt <= 1'b0;
++    end else if (write_ctrl) begin
++      cfg_halt <= hs_wdata[2];
++    end
++  end
++
+   mfe_clock_gate u_band_base_gate (
+     .clk         (clk),
+     .enable      (write_band_base | rst),
 diff -ru a/rtl/mfe_sequencer.sv b/rtl/mfe_sequencer.sv
 --- a/rtl/mfe_sequencer.sv
 +++ b/rtl/mfe_sequencer.sv
