@@ -260,7 +260,9 @@ proc registers_centre {block prefixes} {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     foreach prefix $prefixes {
-      if {[string first "$prefix." $name] == 0} {
+      # A bus bit's bracket is escaped in the database.
+      set next [string index $name [string length $prefix]]
+      if {[string first $prefix $name] == 0 && ($next eq "." || $next eq "\\" || $next eq "\[" || $next eq "\$")} {
         lassign [centre $inst] cx cy
         incr x $cx
         incr y $cy
@@ -317,7 +319,7 @@ proc make_island {block island units flops buffers place {group NULL}} {
         $tie setLocation $x $y
         $tie setPlacementStatus FIRM
         if {$group ne "NULL"} { $group addInst $tie }
-        set net [odb::dbNet_create $block ${spare_prefix}_${island}_tie_$ties]
+        set net [odb::dbNet_create $block ${spare_prefix}_${island}_low_$ties]
         [$tie findITerm L] connect $net
         lappend cells $tie
         incr ties
@@ -352,7 +354,7 @@ set spare_gates [lmap inst $spares {
   $inst getName
 }]
 set_dont_touch [get_cells $spare_gates]
-set_dont_touch [get_nets ${spare_prefix}_*_tie_*]
+set_dont_touch [get_nets ${spare_prefix}_*_low_*]
 puts "spare cells: [llength $spares] cells in [expr {[llength $spare_islands] / 5 + [llength $channel_boxes]}] islands"
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density

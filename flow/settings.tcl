@@ -189,26 +189,29 @@ set async_inputs      {rst_n}
 # ----------------------------------------------------------------------------
 
 # One unit of spare gates follows the gate counts of the synthesized control
-# logic, in sizes that repair may use, with more AND2 and OR2 because a metal
-# fix most often gates or forces an existing signal.
+# logic, in sizes that repair may use, with more OA21, AND2 and OR2 because a
+# metal fix most often gates or forces an existing signal, and OA21 holds a
+# register's data input to a condition in one stage.
 set spare_prefix      spare
 set spare_flavour     _ASAP7_75t_L
-set spare_unit        {INVx1 2 NAND2x1 2 NOR2x1 2 AND2x2 4 OR2x2 2 AOI21x1 2
-                       OAI21x1 2 OAI22x1 1 AOI22x1 1}
+set spare_unit        {INVx1 2 NAND2x1 2 NOR2x1 2 AND2x2 2 OA21x2 3 OR2x2 2
+                       AOI21x1 2 OAI21x1 1 OAI22x1 1 AOI22x1 1}
 set spare_flop        SDFHx1
 set spare_buffer      BUFx4
 set spare_tie         TIELOx1
 set spare_tie_loads   20
 set spare_row_width   6.0
 
-# Islands of the centre band: name, units, flip-flops, buffers, and the units
-# of the design whose registers give its place. Each bank-port channel gets
-# an island of its own.
+# Islands of the centre band: name, units, flip-flops, buffers, and the
+# registers whose mean place is the island's. The walker's island stands by
+# its level search and control, east of the step pipeline, which the
+# datapath island serves. Each bank-port channel gets an island of its own.
 set spare_islands {
-  west      8 4 2 {u_order_in u_ahb u_regs u_sequencer}
-  middle    4 4 2 {u_walker u_directory}
-  datapath  3 2 0 {u_window u_running_total u_cut}
-  east      3 2 0 {u_fill_out u_md_out}
+  registers 3 2 2 {u_ahb u_regs}
+  sequencer 6 2 4 {u_order_in u_sequencer}
+  walker    4 4 4 {u_walker.range_q u_walker.limit_mask_q}
+  datapath  3 2 4 {u_window u_running_total u_cut}
+  east      3 2 4 {u_fill_out u_md_out}
 }
 set spare_channel     {2 2 0}
 

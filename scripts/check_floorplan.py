@@ -38,17 +38,18 @@ CHAINS = {"clk": 15, "hclk": 1}
 # units whose registers place a centre-band island, and the largest distance
 # of an island cell from that place
 SPARE_PREFIX = "spare"
-SPARE_UNIT = {"INVx1": 2, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 4, "OR2x2": 2,
-              "AOI21x1": 2, "OAI21x1": 2, "OAI22x1": 1, "AOI22x1": 1}
+SPARE_UNIT = {"INVx1": 2, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 2, "OA21x2": 3,
+              "OR2x2": 2, "AOI21x1": 2, "OAI21x1": 1, "OAI22x1": 1, "AOI22x1": 1}
 SPARE_FLOP = "SDFHx1"
 SPARE_BUFFER = "BUFx4"
 SPARE_TIE = "TIELOx1"
 SPARE_TIE_LOADS = 20
 SPARE_ISLANDS = {
-    "west": (8, 4, 2, ["u_order_in", "u_ahb", "u_regs", "u_sequencer"]),
-    "middle": (4, 4, 2, ["u_walker", "u_directory"]),
-    "datapath": (3, 2, 0, ["u_window", "u_running_total", "u_cut"]),
-    "east": (3, 2, 0, ["u_fill_out", "u_md_out"]),
+    "registers": (3, 2, 2, ["u_ahb", "u_regs"]),
+    "sequencer": (6, 2, 4, ["u_order_in", "u_sequencer"]),
+    "walker": (4, 4, 4, ["u_walker.range_q", "u_walker.limit_mask_q"]),
+    "datapath": (3, 2, 4, ["u_window", "u_running_total", "u_cut"]),
+    "east": (3, 2, 4, ["u_fill_out", "u_md_out"]),
 }
 SPARE_CHANNEL = (2, 2, 0)
 SPARE_REACH = 25.0
@@ -881,7 +882,8 @@ def check_spares(report, design, settings, lef, channels):
             points = [place_box(c["place"], lef.get(c["master"], {"size": (0, 0)})["size"], dbu)
                       for n, c in design["components"].items()
                       if c["place"] is not None and c["master"].startswith("SDF") and
-                      any(n.startswith(prefix + ".") for prefix in prefixes)]
+                      any(n.startswith(prefix) and n[len(prefix):len(prefix) + 1] in (".", "[", "$")
+                          for prefix in prefixes)]
             if not points:
                 report.check(f"spare island {island}: registers of {prefixes} found", False)
                 continue

@@ -29,8 +29,8 @@ def test_faulty_floorplan_fails():
                  "FAIL  bank u_ram orientation",
                  "FAIL  16 chains",
                  "FAIL  no flop without scan  state_q",
-                 "FAIL  4 spare islands  datapath east middle west",
-                 "FAIL  spare island west: cells as planned"):
+                 "FAIL  5 spare islands  datapath east registers sequencer walker",
+                 "FAIL  spare island registers: cells as planned"):
         assert line in output, output
 
 
