@@ -108,9 +108,11 @@ model:
 
 SIGNOFF_ARGS ?=
 
-# Both revisions, one sign-off run at a time: revision A, then revision B
-# on its ECO database. Every check runs even after a failure.
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(REVB_SYN)/$(TOP).v
+# All three revisions, one sign-off run at a time: revision A, revision B on
+# its ECO database, then revision B1 on its metal-only ECO of revision B.
+# Every check runs even after a failure.
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(REVB_SYN)/$(TOP).v \
+         $(ECO_B1_DIR)/final.def $(ECO_B1_DIR)/final.gds $(REVB1_SYN)/$(TOP).v
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(PNR_DIR)/final.v \
@@ -125,6 +127,13 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DI
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --netlist $(REVB_SYN)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory path-budgets PATH_DEF=$(ECO_DIR)/final.def \
 	  PATH_SPEF=$(BUILD)/signoff/$(TOP)_revb/parasitics/SS.spef PATH_REPORT=$(BUILD)/checks_revb/path_budgets.rpt || status=1; \
+	$(MAKE) --no-print-directory crosstalk XTALK_RESULTS=$(ECO_DIR) XTALK_OUT=$(BUILD)/checks_revb/crosstalk.rpt || status=1; \
+	signoff run signoff/$(TOP)_revb1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD)/checks_revb1 SCAN_NETLIST=$(ECO_B1_DIR)/final.v \
+	  SLVT_NETLIST=$(ECO_B1_DIR)/final.v XCHECK_DESIGN=$(REVB1_DESIGN) \
+	  XCHECK_NETLISTS="$(REVB1_SYN)/$(TOP).v $(ECO_B1_DIR)/final.v" || status=1; \
+	python3 scripts/check_floorplan.py --def $(ECO_B1_DIR)/final.def --netlist $(REVB1_SYN)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory crosstalk XTALK_RESULTS=$(ECO_B1_DIR) XTALK_OUT=$(BUILD)/checks_revb1/crosstalk.rpt || status=1; \
 	exit $$status
 
 .PHONY: signoff

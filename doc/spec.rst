@@ -652,48 +652,55 @@ channels rather than with built-in skew (section 8.4).
 ---------------
 
 Spare cells let a late functional change be made in metal alone once the
-base layers are fixed. They stand in twelve islands, placed from the data
-flow after global placement: four in the centre band and one in each of the
+base layers are fixed. They stand in thirteen islands, placed from the data
+flow after global placement: five in the centre band and one in each of the
 eight bank-port channels. A centre-band island is placed at the mean position
-of the registers of the units it serves. A channel island is placed at the
-centre of its channel, where the self-trade mask of each bank port lies.
+of the registers it serves, and a channel island at the centre of its
+channel, where the self-trade mask of each bank port lies. The west end
+holds two islands, because the AHB-Lite slave and register file sit at the
+west edge and the intake and sequencer about 80 um further east. The walker's
+island stands by its level search and control, east of its step pipeline,
+which lies by the window and directories and is served by the datapath
+island.
 
 The islands are listed in the following table.
 
-===========  =======================================  ======  =======  ==========  ======
-Island       Serves                                   Gates   Buffers  Flip-flops  Ties
-===========  =======================================  ======  =======  ==========  ======
-west         intake, AHB-Lite slave, registers,       96      2        4           13
-             sequencer
-middle       walker, directories                      64      2        4           9
-datapath     window, running totals, cut              48      0        2           7
-east         fill and level-update outputs            48      0        2           7
-channel 0-7  the two bank ports of the channel        32      0        2           5 each
-Total                                                 512     4        28          76
-===========  =======================================  ======  =======  ==========  ======
+===========  ==========================================  ======  =======  ==========  ======
+Island       Registers that place it                     Gates   Buffers  Flip-flops  Ties
+===========  ==========================================  ======  =======  ==========  ======
+registers    AHB-Lite slave, register file               54      2        2           7
+sequencer    intake, sequencer                           108     4        2           14
+walker       walker level search (range and limit)       72      4        4           10
+datapath     window, running totals, cut                 54      4        2           7
+east         fill and level-update outputs               54      4        2           7
+channel 0-7  none, centre of the channel                 36      0        2           5 each
+Total                                                    630     18       28          85
+===========  ==========================================  ======  =======  ==========  ======
 
-The gates come in units of 16, whose mix follows the gate counts of the
+The gates come in units of 18, whose mix follows the gate counts of the
 synthesized control logic (inverters, OAI and AOI gates, NAND2 and NOR2
-first) in sizes that timing repair may use. A unit holds two each of INVx1,
-NAND2x1, NOR2x1, AND2x2, AOI21x1 and OAI21x1, and one each of OR2x2, OAI22x1,
-AOI22x1 and AO21x1. AND2 and OR2 are more frequent than in the synthesized
+first) in sizes that timing repair may use. A unit holds four AND2x2, two
+each of INVx1, NAND2x1, NOR2x1, OR2x2, AOI21x1 and OAI21x1, and one each of
+OAI22x1 and AOI22x1. AND2 and OR2 are more frequent than in the synthesized
 logic because a metal fix most often gates or forces an existing signal. The
 flip-flops are ``SDFHx1``, the scan flip-flop of the design, and the buffers
-``BUFx4``.
+``BUFx4``, which a fix needs to carry a signal across the centre band.
 
 Every input of a spare cell, the clock, scan input and scan enable of the
 flip-flops included, is tied low by a ``TIELOx1`` of its island, with at most
 20 inputs on one tie. The gates are dont_touch, so that repair neither removes
 nor resizes them. The flip-flops are left free, because the clock tree
 builder stops on a dont_touch register, and their tied clock pin keeps them
-out of the tree and out of the scan chains. Outputs are left open.
+out of the tree and out of the scan chains. Outputs are left open. The
+islands are laid out in rows at their place and held while the placer packs
+the logic round them again, then legalized with the rest.
 
 A fix takes a spare by cutting its inputs from the tie net and wiring them to
 the changed logic, which changes metal and vias only. A spare flip-flop joins
 an existing clock leaf and an existing scan chain in the same way.
 
-The 620 cells (544 spares and 76 ties) are about 0.9% of the standard cells of
-the placed design. Their area and leakage are given in section 12.6.
+The 761 cells (676 spares and 85 ties) are about 1.1% of the standard cells
+of the placed design. Their area and leakage are given in section 12.6.
 
 8. Timing budgets
 =================
@@ -819,9 +826,10 @@ The locked goal for the testbench workload is 15.2 resting orders retired per
 sweep cycle, which is 95% of W = 16. A window below 16 cannot meet it, so a
 smaller window would need the goal to be set again with it.
 
-The sign-off configurations are ``signoff/mfe.toml`` for revision A and
-``signoff/mfe_revb.toml`` for revision B, which is written with the ECO. Both include the locked limits in
-``signoff/mfe.limits.toml``.
+The sign-off configurations are ``signoff/mfe.toml`` for revision A,
+``signoff/mfe_revb.toml`` for revision B and ``signoff/mfe_revb1.toml`` for
+revision B1, each written with its ECO. All three include the locked limits
+in ``signoff/mfe.limits.toml``.
 
 9.1 RTL freeze
 --------------
@@ -1057,12 +1065,21 @@ Run                         Content
 ``+test=ruleb``             Revision B only: self-trade rule B, flags in every
                             combination, rule switched between orders and during a
                             sweep, flag kept through record copies, resets
+``+test=ruleb,halt``        Revision B1 only: the ``ruleb`` cases, then the halt
+                            cases: crossing and resting NEW on both sides, IOC,
+                            reserve, hidden and opt-in orders under halt, CANCEL,
+                            field-check codes first, halt written during a sweep and
+                            between orders, halted orders with one credit and a full
+                            update buffer, each reset alone with an access in the
+                            first cycle after it, reset value, revision probe
 ==========================  ===============================================================
 
 The ``ruleb`` run belongs to revision B. The bench patch in ``eco/`` adds it
 to the patched copy, with the book model of the testbench following every
 ``CTRL`` write, so revision A's bench keeps its eleven runs and revision B's
-has twelve.
+has twelve. Revision B1's bench patch, applied after it, runs the halt cases
+in the same simulation as the ``ruleb`` cases, because sign-off takes at most
+twelve runs. ``+test=halt`` runs the halt cases alone.
 
 The ``wait_states_`` cases of the ``ahb`` and ``resets`` runs check the
 number of wait states of every transfer against the rules of the interface
@@ -1178,10 +1195,11 @@ model.
 -------------
 
 The design is signed off when ``make signoff``, from a clean checkout, builds
-revisions A and B to GDS and the sign-off command passes both configurations,
-``signoff/mfe.toml`` and ``signoff/mfe_revb.toml``, together with the project
-checks of section 11.4 on each revision. Revision B's checks run on the ECO
-database, its synthesized netlist and its patched RTL. Misses stand in
+revisions A, B and B1 to GDS and the sign-off command passes all three
+configurations, ``signoff/mfe.toml``, ``signoff/mfe_revb.toml`` and
+``signoff/mfe_revb1.toml``, together with the project checks of section 11.4
+on each revision. The checks of revisions B and B1 run on their ECO
+databases, synthesized netlists and patched RTL. Misses stand in
 ``signoff/pending`` with their figures.
 
 CI runs, in this order, the bench with the lock, design and mutation checks of
@@ -1189,8 +1207,8 @@ the sign-off command, the tests of ``tests/``, the register unit test,
 synthesis, the flow through global placement, ``scripts/check_floorplan.py``,
 the equivalence check of the placed netlist against the RTL (with ``scan_en``
 and ``test_mode`` held low) and the early sign-off check on the placed design.
-It also runs the testbench on the patched design of revision B and the rule B
-tests of the reference model.
+It also runs the testbench on the patched designs of revisions B and B1, and
+the rule B and halt tests of the reference model.
 
 12. Revision B1
 ===============
@@ -1221,9 +1239,11 @@ while ``CTRL.HALT`` is set. It keeps its value and is read back.
 ``CTRL.HALT`` and ``CTRL.ENABLE`` are independent. ``ENABLE`` clear stops the
 intake from taking orders at all, whatever ``HALT`` holds. A write of ``CTRL``
 writes ``ENABLE``, ``STP_RULE`` and ``HALT`` together and is never refused.
-With ``ENABLE`` clear, software can tell the revisions apart by writing
-``CTRL`` = 0x00000006 and reading it back: revision A returns 0, revision B
-returns 2 and revision B1 returns 6.
+With ``ENABLE`` clear and ``STATUS.IDLE`` set, software can tell the
+revisions apart by writing ``CTRL`` = 0x00000006 and reading it back:
+revision A returns 0, revision B returns 2 and revision B1 returns 6.
+Software then writes the value it wants, because an order taken between the
+two writes would see ``HALT`` set.
 
 12.2 When a change takes effect
 -------------------------------
@@ -1244,8 +1264,10 @@ the bit. A ``CTRL`` write that is waiting when the core enters reset may or
 may not be performed (interface specification, section 8.3).
 
 A halted order takes the path of a field-check reject: its status record is
-the order's only beat, loaded in the cycle after the take and sent with the
-credit that the take reserved.
+the order's only beat, loaded at the take and sent in the next cycle that
+holds a fill credit, which the beat takes when it is sent. The take waits for
+a credit, as every take does (section 5.3). A halted order needs no update
+entry, so it is taken while the update buffer is full.
 
 12.3 Logic
 ----------
@@ -1269,7 +1291,10 @@ with these differences:
 
 The directory read that a crossing take issues is still issued, and its data
 is not used. Keeping it keeps the directory's pins and the walker's order
-registers outside the change.
+registers outside the change. Two results need no change of their own. The
+reject counter counts bit 3 of the status code when the status beat is sent,
+so code 13 counts in ``CNT_REJECTS``. Every take loads the order's handle,
+which the status record carries.
 
 ``CTRL.HALT`` is a flip-flop of ``mfe_regs`` on the gated clock of ``CTRL``,
 like ``STP_RULE``. It loads 0 in reset and bit 2 of the held write data
@@ -1281,13 +1306,33 @@ sweep is the state register going from ``S_IDLE`` to ``S_SWEEP``, so
 ``h`` = ``CTRL.HALT`` AND (state = ``S_IDLE``) AND (next state = ``S_SWEEP``),
 
 read from the outputs and data inputs of the three state flip-flops, whose
-next state already holds the reset. Each changed register takes its old data
-input through one gate: OR with ``h`` for state bit 2 and status code bits 0,
-2 and 3, AND with NOT ``h`` for status code bit 1, the 24 status quantity
-bits and the three walker registers. The read data register of bit 2 takes
-its old data input OR the read of ``CTRL`` with ``HALT`` set, where the read
-of ``CTRL`` is decoded from the handshake state, the synchronized request,
-the held write flag and the held address. This is 35 data inputs in all.
+next state already holds the reset. From ``S_IDLE`` the next state is
+``S_SWEEP`` exactly when its bit 0 is set and bit 2 clear, since ``S_STATUS``
+is the only other next state with bit 0 set. ``CTRL.HALT`` AND (state =
+``S_IDLE``) comes from register outputs and settles early, so the late data
+nets pass only two gates to ``h``. The inputs of the change logic are bound
+to revision B's nets before any pin is moved, so ``h`` never reads a data
+pin that the change drives.
+
+Each changed register takes its old data input through one gate. The
+following table lists the 34 data inputs that the change drives.
+
+==============================  =====  ==========================================
+Register                        Bits   New data input
+==============================  =====  ==========================================
+``state_q``                     2      old OR ``h``
+``status_code_q``               0, 2,  old OR ``h``
+                                3
+``status_code_q``               1      old AND NOT ``h``
+``status_quantity_q``           23:0   old AND NOT ``h``
+``active_q``, ``enter_valid_q``,       old AND NOT ``h``
+``dir_ready_q`` (walker)
+``hs_rdata``                    2      old OR (read of ``CTRL`` AND ``HALT``)
+``CTRL.HALT``                          NOT ``rst`` AND held write data bit 2
+==============================  =====  ==========================================
+
+The read of ``CTRL`` is decoded from the handshake state, the synchronized
+request, the held write flag and the held address, all register outputs.
 
 12.4 Physical plan
 ------------------
@@ -1300,10 +1345,11 @@ flip-flop that joins a clock leaf. The ECO stage makes the following changes.
 1. The changed logic of section 12.3 is written as one small module between
    existing register pins and synthesized with only the cell types of the
    islands allowed.
-2. Each of its gates is assigned the nearest free spare of its type, taking
-   the west island for the sequencer and register logic and the middle
-   island for the walker's three gates, which also copies ``h`` through a
-   spare buffer.
+2. Each of its gates is assigned the nearest free spare of its type in the
+   west and middle islands, which hold 48 AND2 between them against the
+   about 40 that the change needs. The channel islands stay for the bank
+   ports. A net of the change logic with more than 12 loads is split behind
+   spare buffers, so no x1 gate drives the 28 gated data inputs alone.
 3. ``CTRL.HALT`` takes a spare flip-flop of the west island. Its clock pin
    leaves the tie net and joins the gated ``CTRL`` clock net of
    ``u_regs.u_ctrl_gate``, which clocks ``ENABLE`` and ``STP_RULE``. Its scan
@@ -1321,14 +1367,23 @@ flip-flop that joins a clock leaf. The ECO stage makes the following changes.
 The distance of each used spare from its loads, and the slack of the paths it
 joins, are recorded with the ECO's run. In revision B the state register's
 data inputs have +153 ps of setup slack at SS, the status registers +195 ps
-and the walker's registers +183 ps, which leaves room for two to three gates
-and up to about 150 um of wire on the path of ``h``.
+and the walker's registers +183 ps. Every path of ``h`` starts at the state
+register's data nets, so its budget is the +153 ps of those nets. It holds
+two gates to ``h``, a buffer where the fanout is split, and the gate at the
+register: four x1 stages of 20 to 25 ps and up to about 150 um of wire at
+0.25 ps/um, about 140 ps at most. The walker's three registers are the
+farthest loads, and the routed timing of the ECO decides them.
 
 12.5 Proof and sign-off
 -----------------------
 
 The RTL change is ``eco/revb1_rtl.patch``, applied after revision B's patch
-to a copy of the sources, with test and model patches beside it. The ECO
+to a copy of the sources, with test and model patches beside it. The
+testbench of revision B1 adds the run ``halt`` (section 11.2), and CI runs
+it with the model's tests of the halt. The spare flip-flop of ``CTRL.HALT``
+keeps its spare name. Equivalence matches registers by function, and the
+crossing from the held write data is covered by the same entry as
+``STP_RULE``'s, which names the held registers as its source. The ECO
 netlist is proved equivalent to the RTL patched with both patches, and
 revision B1 is signed off with ``signoff/mfe_revb1.toml``. It includes the
 same limits, keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``

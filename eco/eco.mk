@@ -132,3 +132,62 @@ revb1-pytest: $(REVB1_DESIGN)
 	python3 -m pytest -q $(REVB1_SRC)/tests
 
 .PHONY: revb1-src revb1-synth revb1-bench revb1-ci-bench revb1-pytest
+
+# ----------------------------------------------------------------------------
+# Revision B1: metal-only ECO on revision B's routed database
+# ----------------------------------------------------------------------------
+
+# The change logic is synthesized with only the cell types of the spare
+# islands, then each gate takes a free spare near its registers.
+SPARE_TYPES  := $(shell echo 'set ::env(FLOW_HOME) /; source flow/settings.tcl; \
+                  foreach {type count} $$spare_unit { puts $$type$$spare_flavour }; \
+                  puts $$spare_buffer$$spare_flavour' | tclsh)
+ECO_B1_DIR   := $(BUILD)/eco_b1
+B1_CONES_V   := $(REVB1_DIR)/cones.v
+B1_CONES_TCL := $(REVB1_DIR)/cones.tcl
+
+$(B1_CONES_V): eco/revb1_cones.sv eco/revb1_cones.sdc flow/settings.tcl
+	$(call spare_synth_run,$@,mfe_revb1_cones,$(SPARE_TYPES),eco/revb1_cones.sdc,eco/revb1_cones.sv)
+
+$(B1_CONES_TCL): $(B1_CONES_V) scripts/eco_spare_cones.py
+	python3 scripts/eco_spare_cones.py --netlist $< --allowed "$(SPARE_TYPES)" --out $@
+
+$(eval $(call content_stamp,$(ECO_B1_DIR)/inputs.sha256,$(ECO_DIR)/6_final.odb $(B1_CONES_TCL) $(PNR_SDC) flow/settings.tcl eco/settings_b1.tcl flow/eco_b1.tcl flow/stage_procs.tcl flow/netlist_procs.tcl $(PNR_HOOKS)))
+$(ECO_B1_DIR)/inputs.sha256: $(ECO_DIR)/6_final.odb $(B1_CONES_TCL)
+
+# Netlist edits on the spares, with the changed nets left unrouted
+$(ECO_B1_DIR)/1_patched.def: private PNR_THREADS := 4
+$(ECO_B1_DIR)/1_patched.def: $(ECO_B1_DIR)/inputs.sha256
+	ECO_BASE=$(ECO_DIR) ECO_CONES=$(B1_CONES_TCL) NETLIST=$(PNR_NETLIST) SDC_FILES="$(PNR_SDC)" \
+	  RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1.tcl,$(ECO_B1_DIR)/eco_b1.log)
+
+# Every other net held as special wiring, the changed nets routed alone, and
+# their wiring put back into the patched layout
+B1_LEFS = $(shell echo 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/settings.tcl; \
+            puts [join [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]]' | tclsh)
+
+$(ECO_B1_DIR)/2_held.def: $(ECO_B1_DIR)/1_patched.def scripts/hold_nets.py
+	openroad -python -exit scripts/hold_nets.py $(addprefix --lef ,$(B1_LEFS)) \
+	  --def $< --changed $(ECO_B1_DIR)/nets_rerouted.txt --out $@ 2>&1 | tee $(ECO_B1_DIR)/hold_nets.log
+
+$(ECO_B1_DIR)/3_routed.def: private PNR_THREADS := 4
+$(ECO_B1_DIR)/3_routed.def: $(ECO_B1_DIR)/2_held.def flow/eco_b1_route.tcl
+	RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1_route.tcl,$(ECO_B1_DIR)/eco_b1_route.log)
+
+$(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/3_routed.def scripts/splice_nets.py
+	python3 scripts/splice_nets.py --patched $(ECO_B1_DIR)/1_patched.def --routed $< \
+	  --changed $(ECO_B1_DIR)/nets_rerouted.txt --out $@
+
+$(ECO_B1_DIR)/6_final.odb: private PNR_THREADS := 4
+$(ECO_B1_DIR)/6_final.odb: $(ECO_B1_DIR)/final.def flow/eco_b1_finish.tcl flow/gds_merge.py
+	SDC_FILES="$(PNR_SDC)" RESULTS=$(ECO_B1_DIR) \
+	  $(call pnr_run,flow/eco_b1_finish.tcl,$(ECO_B1_DIR)/eco_b1_finish.log)
+
+$(ECO_B1_DIR)/final.v $(ECO_B1_DIR)/final.gds: $(ECO_B1_DIR)/6_final.odb
+
+eco-b1: $(ECO_B1_DIR)/final.gds
+
+revb1-equiv: $(ECO_B1_DIR)/final.v $(REVB1_SYN)/$(TOP).v
+	$(call equiv_run,$(ECO_B1_DIR)/final.v,$(REVB1_SYN),$(BUILD)/equiv_revb1,$(TOP),$(REVB1_FILES))
+
+.PHONY: eco-b1 revb1-equiv

@@ -59,9 +59,14 @@ path-budgets: $(PATH_DEF) $(PATH_SPEF)
 mutant-proofs:
 	python3 scripts/mutant_proof.py --out $(CHECKS_DIR)/mutant_proofs
 
-# Routed timing with the router's coupling model, an estimate only
-crosstalk: $(PNR_DIR)/6_final.odb
-	$(call crosstalk_run,$(PNR_DIR),$(CHECKS_DIR)/crosstalk.rpt)
+# Routed timing with the router's coupling model, an estimate only, of
+# revision A unless another routed folder is given
+XTALK_RESULTS ?= $(PNR_DIR)
+XTALK_OUT     ?= $(CHECKS_DIR)/crosstalk.rpt
+
+crosstalk: $(XTALK_RESULTS)/6_final.odb
+	@mkdir -p $(dir $(XTALK_OUT))
+	$(call crosstalk_run,$(XTALK_RESULTS),$(XTALK_OUT))
 
 # ----------------------------------------------------------------------------
 # All three

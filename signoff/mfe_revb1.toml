@@ -16,8 +16,8 @@ gds   = "build/eco_b1/final.gds"
 start  = "build/eco/final.def"
 keep   = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
-except = ["spare_west_*"]
-reason = "the CTRL.HALT flip-flop is a spare of the west island that joins the gated CTRL clock leaf, as the specification, section 12.4, plans"
+except = ["spare_registers_*"]
+reason = "the CTRL.HALT flip-flop is a spare flip-flop of the registers island that joins the nearest leaf of the register clock tree, as the specification, section 12.4, plans"
 
 [[goal]]
 figure = "cells_added"

@@ -1,0 +1,572 @@
+# ============================================================================
+# eco_b1.tcl : revision B1 in spare cells and metal
+# ============================================================================
+
+source flow/settings.tcl
+source eco/settings_b1.tcl
+set flow_stage eco_b1
+
+set base_dir  [setting_from_env ECO_BASE  build/eco]
+set cone_file [setting_from_env ECO_CONES build/revb1/cones.tcl]
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $base_dir/6_final.odb
+set ::clock_tree_built 1
+foreach sdc $sdc_files { read_sdc $sdc }
+set_propagated_clock [all_clocks]
+if {[info exists ::env(STAGE_HOOKS)]} { source $::env(STAGE_HOOKS) }
+
+source $rc_script
+source flow/stage_procs.tcl
+source flow/netlist_procs.tcl
+source $cone_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The database keeps the brackets of bus bits in names escaped.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# The register whose name is the given one followed by a register suffix
+# ($...) or nothing
+proc register {name} {
+  set prefix [db_name $name]
+  set length [string length $prefix]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set full [$inst getName]
+    if {[string equal -length $length $prefix $full] &&
+        ([string length $full] == $length || [string index $full $length] eq "\$")} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} { error "eco b1: $name names [llength $found] instances" }
+  return [lindex $found 0]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / $::dbu}
+}
+
+# ----------------------------------------------------------------------------
+# Start of the round
+# ----------------------------------------------------------------------------
+
+# Every instance with its place and cell, fill included, to prove at the end
+# that none was added, moved, resized or removed
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+set touched [dict create]
+proc mark {net} {
+  global touched
+  if {$net ne "NULL"} { dict set touched [$net getName] $net }
+}
+
+set net_count 0
+proc new_net {} {
+  global block net_count
+  incr net_count
+  set net [odb::dbNet_create $block eco_b1_net_$net_count]
+  mark $net
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco b1: [$inst getName] has no pin $pin" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc move_pin {iterm net} {
+  mark [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  mark $net
+}
+
+# ----------------------------------------------------------------------------
+# Free spares
+# ----------------------------------------------------------------------------
+
+# A spare is free while every input is on a tie net of its island and no
+# output has a load.
+proc tie_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  set driver [net_driver $net]
+  expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT" && ![tie_net [$iterm getNet]]} { return 0 }
+    if {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" &&
+        [llength [[$iterm getNet] getITerms]] > 1} { return 0 }
+  }
+  return 1
+}
+
+set free [dict create]
+set island_pattern [format {^%s_(%s)_[0-9]+$} $spare_prefix [join $b1_islands |]]
+foreach inst [$block getInsts] {
+  if {![regexp $island_pattern [$inst getName]]} continue
+  if {![free_spare $inst]} continue
+  dict lappend free [[$inst getMaster] getName] $inst
+}
+dict for {master list} $free {
+  puts [format "eco b1: %3d free %s in %s" [llength $list] $master $b1_islands]
+}
+
+set used {}
+proc take_spare {master point} {
+  global free used
+  if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+    error "eco b1: no free $master left in the islands"
+  }
+  set best ""
+  set nearest 1e30
+  foreach inst [dict get $free $master] {
+    set far [distance [centre $inst] $point]
+    if {$far < $nearest} {
+      set nearest $far
+      set best $inst
+    }
+  }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  lappend used $best
+  return $best
+}
+
+# A used spare leaves its tie net on the pins that the fix connects.
+proc wire_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco b1: [$inst getName] has no pin $pin" }
+  move_pin $iterm $net
+}
+
+# ----------------------------------------------------------------------------
+# CTRL.HALT flip-flop
+# ----------------------------------------------------------------------------
+
+set near [register $b1_flop_near]
+set halt_flop [take_spare $spare_flop$spare_flavour [centre $near]]
+puts [format "eco b1: CTRL.HALT is %s, %.1f um from %s" [$halt_flop getName] \
+        [distance [centre $halt_flop] [centre $near]] [$near getName]]
+
+# The nearest leaf of the register tree, by the place of its buffer, and the
+# nearest scan flip-flop on it
+set leaf ""
+set nearest 1e30
+foreach net [$block getNets] {
+  if {![string match $b1_clock_leaves [$net getName]]} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set far [distance [centre [$driver getInst]] [centre $halt_flop]]
+  if {$far < $nearest} {
+    set nearest $far
+    set leaf $net
+  }
+}
+if {$leaf eq ""} { error "eco b1: no clock leaf $b1_clock_leaves" }
+set neighbour ""
+set nearest 1e30
+foreach iterm [$leaf getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isSequential] || [$inst findITerm $scan_in_pin] eq "NULL"} continue
+  set far [distance [centre $inst] [centre $halt_flop]]
+  if {$far < $nearest} {
+    set nearest $far
+    set neighbour $inst
+  }
+}
+if {$neighbour eq ""} { error "eco b1: no scan flip-flop on [$leaf getName]" }
+puts [format "eco b1: CTRL.HALT joins clock leaf %s and the chain behind %s, %.1f um away" \
+        [$leaf getName] [$neighbour getName] $nearest]
+
+# ----------------------------------------------------------------------------
+# Port nets of the change logic
+# ----------------------------------------------------------------------------
+
+# Every input is bound before any pin moves, so that a data net is revision
+# B's own and the change logic never reads a pin that it drives.
+proc port_bits {entries} {
+  set bits {}
+  foreach {port name pin width} $entries {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      set key [expr {$width > 1 ? "$port\[$bit\]" : $port}]
+      lappend bits $key [format $name $bit] $pin
+    }
+  }
+  return $bits
+}
+
+set port_net  [dict create]
+set port_site [dict create]
+foreach {key name pin} [port_bits $b1_inputs] {
+  if {$pin eq "NET"} {
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} { error "eco b1: no net $name" }
+    set driver [net_driver $net]
+    set site [centre [$driver getInst]]
+  } else {
+    set inst [expr {$name eq "HALT" ? $halt_flop : [register $name]}]
+    set iterm [$inst findITerm $pin]
+    if {$pin eq "D"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { error "eco b1: [$inst getName]/D has no net" }
+    } else {
+      set net [output_net $inst $pin]
+    }
+    set site [centre $inst]
+  }
+  dict set port_net $key $net
+  dict set port_site $key $site
+}
+
+set data_pins {}
+set output_ports [dict create]
+foreach {key name pin} [port_bits $b1_outputs] {
+  dict set output_ports $key 1
+  set inst [expr {$name eq "HALT" ? $halt_flop : [register $name]}]
+  dict set port_net $key [new_net]
+  dict set port_site $key [centre $inst]
+  lappend data_pins [$inst findITerm $pin] $key
+}
+
+# Every port of the change logic must be bound.
+foreach {port kind} $cone_ports {
+  if {![dict exists $port_net $port]} { error "eco b1: port $port of the change logic is not bound" }
+}
+
+# ----------------------------------------------------------------------------
+# Gates on spares
+# ----------------------------------------------------------------------------
+
+# A gate is placed at the mean of what its pins connect to: the register
+# whose data input it drives, which counts eight times so that the gate
+# stands by it, a register that it reads, twice, or the mean of the other
+# gates on an internal net. Gates that
+# meet only other gates take their place from those, so a few passes settle
+# every gate.
+set cone_net [dict create]
+foreach cell $cone_cells {
+  lassign $cell name master pins
+  dict for {pin net} $pins { dict lappend cone_net $net $name }
+}
+set site [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach cell $cone_cells {
+    lassign $cell name master pins
+    set points {}
+    dict for {pin net} $pins {
+      if {[dict exists $port_site $net]} {
+        set weight [expr {[dict exists $output_ports $net] ? 8 : 2}]
+        lappend points {*}[lrepeat $weight [dict get $port_site $net]]
+      } else {
+        set others {}
+        foreach other [dict get $cone_net $net] {
+          if {$other ne $name && [dict exists $site $other]} { lappend others [dict get $site $other] }
+        }
+        if {[llength $others]} {
+          set x 0
+          set y 0
+          foreach point $others {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+          }
+          lappend points [list [expr {$x / [llength $others]}] [expr {$y / [llength $others]}]]
+        }
+      }
+    }
+    if {![llength $points]} continue
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set site $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+}
+
+set internal [dict create]
+proc cone_db_net {net} {
+  global port_net internal
+  if {[dict exists $port_net $net]} { return [dict get $port_net $net] }
+  if {![dict exists $internal $net]} { dict set internal $net [new_net] }
+  return [dict get $internal $net]
+}
+
+# Gates take spares in the order of their regret: the gate that would lose
+# most by going to its second-best island goes first.
+proc island_of {inst} {
+  regsub {_[0-9]+$} [$inst getName] {} island
+  return $island
+}
+
+proc nearest_two {master point} {
+  global free
+  set best ""
+  set first 1e30
+  set second 1e30
+  set island ""
+  foreach inst [dict get $free $master] {
+    set far [distance [centre $inst] $point]
+    if {$far < $first} {
+      if {[island_of $inst] ne $island} { set second $first }
+      set first $far
+      set best $inst
+      set island [island_of $inst]
+    } elseif {$far < $second && [island_of $inst] ne $island} {
+      set second $far
+    }
+  }
+  list $best $first $second
+}
+
+set report {}
+set pending $cone_cells
+while {[llength $pending]} {
+  set chosen -1
+  set regret -1
+  set position 0
+  foreach cell $pending {
+    lassign $cell name master pins
+    if {![dict exists $site $name]} { error "eco b1: gate $name meets no register" }
+    if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+      error "eco b1: no free $master left in the islands"
+    }
+    lassign [nearest_two $master [dict get $site $name]] spare first second
+    if {$second - $first > $regret} {
+      set regret [expr {$second - $first}]
+      set chosen $position
+    }
+    incr position
+  }
+  lassign [lindex $pending $chosen] name master pins
+  set pending [lreplace $pending $chosen $chosen]
+  set spare [take_spare $master [dict get $site $name]]
+  dict for {pin net} $pins {
+    wire_pin $spare $pin [cone_db_net $net]
+  }
+  lappend report [list [$spare getName] $master [distance [centre $spare] [dict get $site $name]]]
+}
+
+foreach {iterm key} $data_pins {
+  move_pin $iterm [dict get $port_net $key]
+}
+
+# ----------------------------------------------------------------------------
+# Clock, scan enable and scan chain of CTRL.HALT
+# ----------------------------------------------------------------------------
+
+wire_pin $halt_flop CLK $leaf
+wire_pin $halt_flop SE [[$neighbour findITerm SE] getNet]
+
+# The flip-flop goes into the neighbour's chain right behind it: its scan
+# input takes the neighbour's output, and the pin that led from there to the
+# old successor moves to the new flip-flop's output.
+proc chain_cell {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc scan_branch {net} {
+  global scan_in_pin
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $scan_in_pin && [[$inst getMaster] isSequential]} {
+      return $iterm
+    }
+    if {[chain_cell $inst] && [scan_branch [[$inst findITerm Y] getNet]] ne ""} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set from [output_net $neighbour $scan_out_pin]
+set branch [scan_branch $from]
+if {$branch eq ""} { error "eco b1: no scan path behind [$neighbour getName]" }
+move_pin $branch [output_net $halt_flop $scan_out_pin]
+wire_pin $halt_flop $scan_in_pin $from
+puts "eco b1: [$halt_flop getName] in the scan chain behind [$neighbour getName]"
+
+# ----------------------------------------------------------------------------
+# Far loads of late nets
+# ----------------------------------------------------------------------------
+
+# The data nets of revision B are driven by small gates at the end of long
+# paths, and the gates of the change logic are x1. Where such a net has
+# several new loads, some far from its driver, a spare buffer by the driver
+# takes the far loads, so that the driver sees one short wire more. A data
+# net of revision B with more than two new loads hands all of them to the
+# buffer. A net with a single new load keeps it, because its gate already
+# stands by the register, and a net without a free buffer near its driver
+# keeps its loads.
+set buffer_master $spare_buffer$spare_flavour
+set late_nets [dict create]
+foreach {key name pin} [port_bits $b1_inputs] {
+  if {$pin eq "D"} { dict set late_nets [[dict get $port_net $key] getName] [dict get $port_net $key] }
+}
+set late_data $late_nets
+dict for {name net} $internal {
+  dict set late_nets [$net getName] $net
+}
+dict for {name net} $late_nets {
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set origin [centre [$driver getInst]]
+  set far {}
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [lsearch -exact $used [$iterm getInst]] < 0} continue
+    lappend new_loads $iterm
+    if {[distance [centre [$iterm getInst]] $origin] > $b1_far_load} { lappend far $iterm }
+  }
+  if {[llength $new_loads] < 2} continue
+  if {[dict exists $late_data $name] && [llength $new_loads] > 2} { set far $new_loads }
+  if {![llength $far]} continue
+  lassign [nearest_two $buffer_master $origin] buffer nearest
+  if {$buffer eq "" || $nearest > $b1_far_load / 2.0} continue
+  set buffer [take_spare $buffer_master $origin]
+  set below [new_net]
+  wire_pin $buffer A $net
+  wire_pin $buffer Y $below
+  foreach iterm $far { move_pin $iterm $below }
+  lappend report [list [$buffer getName] $buffer_master [distance [centre $buffer] $origin]]
+  puts "eco b1: [llength $far] far loads of $name behind [$buffer getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+
+# A gate of the change logic drives at most the fanout limit. Each load of a
+# larger net goes to the island nearest to it that still holds a free
+# buffer, and the loads of one island, in groups up to the limit, take a
+# buffer of that island. The gate then drives the buffers alone.
+set buffer_master $spare_buffer$spare_flavour
+proc island_centre {island} {
+  global free buffer_master
+  set x 0
+  set y 0
+  set count 0
+  foreach inst [dict get $free $buffer_master] {
+    if {[island_of $inst] ne $island} continue
+    lassign [centre $inst] px py
+    incr x $px
+    incr y $py
+    incr count
+  }
+  if {!$count} { return "" }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+foreach net [dict values $internal] {
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else continue
+  }]
+  if {[llength $loads] <= $b1_max_fanout} continue
+  set groups [dict create]
+  foreach iterm $loads {
+    set point [centre [$iterm getInst]]
+    set best ""
+    set nearest 1e30
+    foreach island [lsort -unique [lmap inst [dict get $free $buffer_master] { island_of $inst }]] {
+      set far [distance [island_centre $island] $point]
+      if {$far < $nearest} {
+        set nearest $far
+        set best $island
+      }
+    }
+    if {$best eq ""} { error "eco b1: no free $buffer_master left for [$net getName]" }
+    dict lappend groups $best $iterm
+  }
+  dict for {island members} $groups {
+    for {set first 0} {$first < [llength $members]} {incr first $b1_max_fanout} {
+      set group [lrange $members $first [expr {$first + $b1_max_fanout - 1}]]
+      set buffer [take_spare $buffer_master [island_centre $island]]
+      set below [new_net]
+      wire_pin $buffer A $net
+      wire_pin $buffer Y $below
+      foreach iterm $group { move_pin $iterm $below }
+      lappend report [list [$buffer getName] $buffer_master 0.0]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Check of the change
+# ----------------------------------------------------------------------------
+
+set faults {}
+dict for {name entry} $start {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend faults "$name removed"
+    continue
+  }
+  lassign $entry x y orient master
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend faults "$name moved" }
+  if {[[$inst getMaster] getName] ne $master} { lappend faults "$name resized" }
+}
+if {[llength [$block getInsts]] != [dict size $start]} {
+  lappend faults "[expr {[llength [$block getInsts]] - [dict size $start]}] cells added"
+}
+if {[llength $faults]} { error "eco b1: not a metal-only change:\n  [join [lrange $faults 0 19] "\n  "]" }
+
+puts [format "eco b1: %d spares used (%d gates and buffers, 1 flip-flop), %d data inputs moved" \
+        [llength $used] [llength $report] [expr {[llength $data_pins] / 2}]]
+foreach entry [lsort -index 0 $report] {
+  lassign $entry name master far
+  puts [format "eco b1: spare %-20s %-22s %5.1f um from its place" $name $master $far]
+}
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# The changed nets lose their wires and every other wire stays. They are
+# routed in a session of their own, in which every other net is held as
+# special wiring, because the router moves the wires of neighbours to make
+# way even where they are marked fixed.
+set rerouted {}
+dict for {name net} $touched {
+  if {[catch { $net getName }]} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lappend rerouted $name
+}
+puts "eco b1: [llength $rerouted] nets to route"
+
+set channel [open $results_dir/nets_rerouted.txt w]
+puts $channel [join [lsort $rerouted] "\n"]
+close $channel
+
+set channel [open $results_dir/spares_used.txt w]
+foreach entry [lsort -index 0 $report] {
+  puts $channel [join $entry "\t"]
+}
+close $channel
+
+write_def $results_dir/1_patched.def
