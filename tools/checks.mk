@@ -13,5 +13,6 @@ CHECK_SIM := tools/check_sim.sh
 # without coupling.
 
 define crosstalk_run
+	@mkdir -p $(dir $(2))
 	RESULTS=$(1) XTALK_REPORT=$(2) $(PNR_TOOL) -exit -no_splash -threads 4 tools/crosstalk.tcl 2>&1 | tee $(2:.rpt=.log)
 endef
