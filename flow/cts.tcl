@@ -387,10 +387,16 @@ repair_timing -setup
 
 # Delay cells are barred in placement and setup repair and are allowed for
 # hold alone. Each bank input needs about 20 ps at FF beyond its register,
-# which one or two of them give.
+# which one of them gives. The memory clock pins take a larger hold
+# uncertainty during the repair, so that the bank inputs keep more in hand.
+set memory_clock_pins [get_pins [lmap memory $memories {
+  string cat [$memory getName] / $memory_clock_pin
+}]]
+set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+unset_clock_uncertainty -hold $memory_clock_pins
 
 detailed_placement
 check_placement

@@ -74,6 +74,12 @@ proc chain_cell {inst} {
   regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] \
+       [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # ----------------------------------------------------------------------------
 # Start of the round
 # ----------------------------------------------------------------------------
@@ -401,6 +407,38 @@ foreach memory [$block getInsts] {
 if {$banks != 16} { error "eco: $banks bank ports changed" }
 
 # ----------------------------------------------------------------------------
+# Taps on frozen nets
+# ----------------------------------------------------------------------------
+
+# A frozen net that reaches new cells far from its frozen driver would carry
+# a long branch on the paths that it already had, whose edges would slow. The
+# new loads get a buffer of their own beside the driver instead, which the
+# repairs below must keep.
+set taps {}
+dict for {name net} $touched {
+  if {[catch { $net getSigType } type] || $type ne "SIGNAL"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![dict exists $start [[$driver getInst] getName]]} continue
+  lassign [centre [$driver getInst]] x y
+  set far 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $start [[$iterm getInst] getName]]} continue
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [centre [$iterm getInst]] load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {![llength $loads] || $far < $edge_tap_distance * $dbu} continue
+  set buffer [insert_buffer -buffer_cell $edge_tap_buffer -load_pins [get_pins $loads] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_tap]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend added $buffer
+  lappend taps [$buffer getName]
+  foreach iterm [$buffer getITerms] { mark [$iterm getNet] }
+}
+puts "eco: [llength $taps] frozen nets reach their new loads through a buffer beside the driver"
+
+# ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 
@@ -443,6 +481,7 @@ dict for {name status} $statuses {
 # sixteen ports above all.
 set added_names [dict create]
 foreach inst $added { dict set added_names [$inst getName] 1 }
+foreach name $taps { dict unset added_names $name }
 foreach cell [get_cells *] {
   if {![dict exists $added_names [get_full_name $cell]]} { set_dont_touch $cell }
 }
@@ -454,6 +493,12 @@ repair_design
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 repair_timing -setup
+sharpen_edges [lmap net [dict values $touched] {
+  if {[catch { net_driver $net } driver] || $driver eq ""} continue
+  set name [[$driver getInst] getName]
+  if {[dict exists $start $name] || $name in $taps} continue
+  set net
+}] $edge_slew_limit $edge_slack_limit
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells

@@ -68,9 +68,20 @@ repair_design
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 repair_timing -setup
+
+# Slow edges on data nets
+sharpen_edges [$block getNets] $edge_slew_limit $edge_slack_limit
+
+# Bank inputs keep more hold in hand
+set memory_clock_pins [get_pins [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  string cat [$inst getName] / $memory_clock_pin
+}]]
+set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+unset_clock_uncertainty -hold $memory_clock_pins
 buffer_bare_ports $port_buffer
 detailed_placement
 check_placement

@@ -234,8 +234,16 @@ set memory_clock_window 10
 # Hold is repaired to 10 ps above the 8 ps uncertainty, which leaves room for
 # the gap between the router's extraction and sign-off at FF.
 set hold_margin         10
-set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
-                         HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Coupling hastens the slow early edges of delay cells by about a third of
+# their delay at FF, and the largest cell loses least for each ps it gives.
+# It is the only one used, and one of them covers a bank input.
+set hold_cells          {HB4xp67_ASAP7_75t_L}
+
+# Bank inputs are padded with delay cells alone. Their hold repair takes
+# this uncertainty in place of the 8 ps of the constraints, and the 22 ps
+# more cover the coupled early edges of the paths into the memories.
+set memory_hold_uncertainty 30
 
 # A repaired scan enable tree drives up to about 100 loads a net, a bare
 # port over 11,000.
@@ -248,6 +256,19 @@ set scan_enable_fanout  256
 # Detailed routing starts only when setup at SS misses by less than 5% of the
 # core period on global routes.
 set route_setup_limit   60
+
+# Slow late edges on data nets take most of the delay that coupling adds to
+# a path: about 60 ps a stage from 120 ps of slew at SS, against 10 ps under
+# 80 ps. Drivers of nets over the slew limit on paths within the slack limit
+# are resized to the smallest cell of their kind that brings the slew under
+# the limit. No cell is added.
+set edge_slew_limit     80
+set edge_slack_limit    400
+
+# A frozen net that the ECO extends to new cells this far from its driver
+# reaches them through a buffer placed beside the driver.
+set edge_tap_distance   20
+set edge_tap_buffer     BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

@@ -92,3 +92,64 @@ proc report_memory_hold {stage} {
   puts [format "%s: memory inputs %d, hold fast worst slack %.1f ps, %d buffers and delay cells" \
           $stage [llength $pins] [tcl::mathfunc::min {*}$slacks] [dict size $chain_cells]]
 }
+
+# The larger cells of a cell's kind and threshold voltage that repair may
+# use, smallest first
+proc stronger_cells {master} {
+  if {![regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind drive suffix]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found [dict create]
+  foreach cell [get_lib_cells */${kind}x*$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^${kind}x\[0-9p\]+f?$suffix\$" $name] || [get_property $cell dont_use]} continue
+    if {[get_property $cell area] > $area} { dict set found $name [get_property $cell area] }
+  }
+  lmap entry [lsort -real -index 1 [lmap {name size} $found { list $name $size }]] { lindex $entry 0 }
+}
+
+proc load_slew {pins} {
+  tcl::mathfunc::max 0 {*}[lmap pin $pins { get_property $pin slew_max }]
+}
+
+# Resizes the driver of each signal net whose slowest load sees more than
+# the slew limit on a path within the setup slack limit, to the smallest
+# larger cell of its kind that meets the limit. A driver that no size brings
+# under the limit keeps the largest one. Returns the number of drivers that
+# meet the limit and of nets left over it.
+proc sharpen_edges {nets slew_limit slack_limit} {
+  set resized 0
+  set left    0
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set slack [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slack_max]
+    if {$slack eq "" || $slack > $slack_limit} continue
+    set pins [get_pins $loads]
+    if {[load_slew $pins] <= $slew_limit} continue
+    set sharp 0
+    foreach candidate [stronger_cells [$master getName]] {
+      if {[catch { replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$candidate] 0] }]} break
+      if {[load_slew $pins] <= $slew_limit} {
+        set sharp 1
+        break
+      }
+    }
+    if {$sharp} { incr resized } else { incr left }
+  }
+  puts "slow edges: $resized drivers resized, $left nets left over $slew_limit ps"
+  list $resized $left
+}
