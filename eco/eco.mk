@@ -166,8 +166,10 @@ $(ECO_B1_DIR)/1_patched.def: $(ECO_B1_DIR)/inputs.sha256
 B1_LEFS = $(shell echo 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/settings.tcl; \
             puts [join [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]]' | tclsh)
 
+B1_HOLD_MARGIN := 10
+
 $(ECO_B1_DIR)/2_held.def: $(ECO_B1_DIR)/1_patched.def scripts/hold_nets.py
-	openroad -python -exit scripts/hold_nets.py $(addprefix --lef ,$(B1_LEFS)) \
+	openroad -python -exit scripts/hold_nets.py $(addprefix --lef ,$(B1_LEFS)) --margin $(B1_HOLD_MARGIN) \
 	  --def $< --changed $(ECO_B1_DIR)/nets_rerouted.txt --out $@ 2>&1 | tee $(ECO_B1_DIR)/hold_nets.log
 
 $(ECO_B1_DIR)/3_routed.def: private PNR_THREADS := 4
@@ -185,7 +187,12 @@ $(ECO_B1_DIR)/6_final.odb: $(ECO_B1_DIR)/final.def flow/eco_b1_finish.tcl flow/g
 
 $(ECO_B1_DIR)/final.v $(ECO_B1_DIR)/final.gds: $(ECO_B1_DIR)/6_final.odb
 
-eco-b1: $(ECO_B1_DIR)/final.gds
+# Nets other than the changed ones whose wires the stage moved
+$(ECO_B1_DIR)/nets_moved.txt: $(ECO_B1_DIR)/6_final.odb scripts/moved_nets.py
+	python3 scripts/moved_nets.py --before $(ECO_B1_DIR)/1_patched.def --after $(ECO_B1_DIR)/final.def \
+	  --changed $(ECO_B1_DIR)/nets_rerouted.txt --out $@
+
+eco-b1: $(ECO_B1_DIR)/final.gds $(ECO_B1_DIR)/nets_moved.txt
 
 revb1-equiv: $(ECO_B1_DIR)/final.v $(REVB1_SYN)/$(TOP).v
 	$(call equiv_run,$(ECO_B1_DIR)/final.v,$(REVB1_SYN),$(BUILD)/equiv_revb1,$(TOP),$(REVB1_FILES))

@@ -14,7 +14,7 @@ added. Each layout run used 4 threads.
 =======
 
 ``make crosstalk`` times the final database with the router's coupling model
-and again without it, as in run 007. It now also takes the worst coupled
+and again without it, as in record 007. It now also takes the worst coupled
 path of every endpoint that fails setup at SS or hold at FF, times the same
 path through the same pins without coupling, and lists the couplings of the
 nets on it. ``scripts/crosstalk_sort.py`` compares the two timings stage by
@@ -300,4 +300,4 @@ ECO routed anew, and two of them are those of revision A.
 
 Sign-off, the path budgets, the scan shift simulation, the hand-off views
 and the pictures were not run on these databases, and the integration
-notes, section 11, still give the estimates of run 009.
+notes, section 11, still give the estimates of record 009.
