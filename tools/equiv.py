@@ -39,6 +39,9 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--reset", action="append", default=[],
+                        help="PORT=VALUE held for --reset-cycles ticks before the comparison")
+    parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock seconds")
     parser.add_argument("sources", nargs="+")
@@ -95,6 +98,13 @@ def main():
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
     ]
+    # A register that no name pairs, such as a spare flip-flop taken by a
+    # metal fix, is paired by behaviour, which needs both designs to start
+    # from the reset.
+    if args.reset:
+        resets = ", ".join(item.replace("=", ": ") for item in args.reset)
+        job.append(f"reset: {{{resets}}}")
+        job.append(f"reset_cycles: {args.reset_cycles}")
     # Glitches and crossings are not judged with several clocks
     if len(args.clock) > 1:
         job.append("control_rule: off")
