@@ -84,7 +84,7 @@ ci-early:
 	$(MAKE) --no-print-directory early EARLY_DATABASE=$(BUILD)/pnr/3_place.def
 
 # The landing checks, in the order of the README
-CI_STEPS := bench pytest unit-ahb revb-ci-bench revb-pytest synth ci-flow check-floorplan ci-equiv ci-early
+CI_STEPS := bench pytest unit-ahb revb-ci-bench revb-pytest revb1-ci-bench revb1-pytest synth ci-flow check-floorplan ci-equiv ci-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

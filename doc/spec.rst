@@ -668,21 +668,23 @@ The islands are listed in the following table.
 ===========  ==========================================  ======  =======  ==========  ======
 Island       Registers that place it                     Gates   Buffers  Flip-flops  Ties
 ===========  ==========================================  ======  =======  ==========  ======
-registers    AHB-Lite slave, register file               54      2        2           7
+registers    AHB-Lite slave, register file               54      2        2           8
 sequencer    intake, sequencer                           108     4        2           14
 walker       walker level search (range and limit)       72      4        4           10
-datapath     window, running totals, cut                 54      4        2           7
-east         fill and level-update outputs               54      4        2           7
+datapath     window, running totals, cut                 54      4        2           8
+east         fill and level-update outputs               54      4        2           8
 channel 0-7  none, centre of the channel                 36      0        2           5 each
-Total                                                    630     18       28          85
+Total                                                    630     18       28          88
 ===========  ==========================================  ======  =======  ==========  ======
 
 The gates come in units of 18, whose mix follows the gate counts of the
 synthesized control logic (inverters, OAI and AOI gates, NAND2 and NOR2
-first) in sizes that timing repair may use. A unit holds four AND2x2, two
-each of INVx1, NAND2x1, NOR2x1, OR2x2, AOI21x1 and OAI21x1, and one each of
-OAI22x1 and AOI22x1. AND2 and OR2 are more frequent than in the synthesized
-logic because a metal fix most often gates or forces an existing signal. The
+first) in sizes that timing repair may use. A unit holds three OA21x2, two
+each of INVx1, NAND2x1, NOR2x1, AND2x2, OR2x2 and AOI21x1, and one each of
+OAI21x1, OAI22x1 and AOI22x1. OA21, AND2 and OR2 are more frequent than in
+the synthesized logic because a metal fix most often gates or forces an
+existing signal, and OA21 holds a register's data input to a condition in
+one stage. The
 flip-flops are ``SDFHx1``, the scan flip-flop of the design, and the buffers
 ``BUFx4``, which a fix needs to carry a signal across the centre band.
 
@@ -699,7 +701,7 @@ A fix takes a spare by cutting its inputs from the tie net and wiring them to
 the changed logic, which changes metal and vias only. A spare flip-flop joins
 an existing clock leaf and an existing scan chain in the same way.
 
-The 761 cells (676 spares and 85 ties) are about 1.1% of the standard cells
+The 764 cells (676 spares and 88 ties) are about 1.1% of the standard cells
 of the placed design. Their area and leakage are given in section 12.6.
 
 8. Timing budgets
@@ -1359,10 +1361,19 @@ flip-flop that joins a clock leaf. The ECO stage makes the following changes.
 4. The inputs of every used spare leave their tie net. The tie net keeps its
    other loads. The data input of each changed register leaves its old net,
    which now feeds the new gate.
-5. Only the changed nets are routed, with every other wire held as it is.
-   The changed layers are the metal and via layers of those nets, which are
-   named in ``signoff/mfe_revb1.toml``. M8, M9 and the reserved M7 tracks are
-   not among them.
+5. Only the changed nets are routed, on M2 to M4 with M1 for pin access, in
+   a session of their own in which the unchanged nets near them are fixed
+   special wiring. Their wiring is then spliced into the patched layout,
+   which is checked whole. That router does not apply the end-of-line rules
+   against fixed special wiring, so where a new wire ends too close to an
+   unchanged one, the router clears the violation with every net regular
+   and may move that neighbour. The nets it moves are listed with the run.
+   The new wires run on M1 to M4. Existing nets that the fix joins, such as
+   register outputs, the core reset and the clock leaf, are routed anew and
+   lose wiring that they had on M5 to M7, and the clearing pass routes with
+   the full range, so the fix changes M1 to M7. ``signoff/mfe_revb1.toml``
+   holds V7, M8, V8 and M9 unchanged, and the floorplan check holds the
+   reserved M7 tracks free.
 
 The distance of each used spare from its loads, and the slack of the paths it
 joins, are recorded with the ECO's run. In revision B the state register's
@@ -1388,4 +1399,23 @@ netlist is proved equivalent to the RTL patched with both patches, and
 revision B1 is signed off with ``signoff/mfe_revb1.toml``. It includes the
 same limits, keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``
 against revision B's routed database under ``[frozen]``, and has goals of at
-most 0 added and 0 moved cells.
+most 0 added and 0 moved cells. Under ``[frozen]``, sign-off holds the
+layers that it names unchanged, so the configuration names the layers that
+the fix leaves alone.
+
+12.6 Cost of the spare cells
+----------------------------
+
+The cost of the spare cells in the base is given in the following table.
+Area and leakage are read from the cell library (typical corner, mean over
+input states) for the 764 cells of the islands, ties included, as placed in
+the base. The leakage is an estimate that leaves out the state of each tied
+input.
+
+================================  ================  =====================
+Item                              Spare cells       Share of the base
+================================  ================  =====================
+Cells                             764 (676 + 88)    about 1.1%
+Cell area                         76.6 um2          about 0.8%
+Leakage at TT                     0.45 uW           under 1%
+================================  ================  =====================
