@@ -1298,9 +1298,12 @@ reject counter counts bit 3 of the status code when the status beat is sent,
 so code 13 counts in ``CNT_REJECTS``. Every take loads the order's handle,
 which the status record carries.
 
-``CTRL.HALT`` is a flip-flop of ``mfe_regs`` on the gated clock of ``CTRL``,
-like ``STP_RULE``. It loads 0 in reset and bit 2 of the held write data
-otherwise, and bit 2 of the read multiplexer returns it for ``CTRL``.
+``CTRL.HALT`` is a flip-flop of ``mfe_regs`` on the core clock, loaded when
+the clock gate of ``CTRL`` is enabled (a ``CTRL`` write or the core reset):
+0 in reset and bit 2 of the held write data otherwise. Bit 2 of the read
+multiplexer returns it for ``CTRL``. A spare flip-flop on the gated clock of
+``CTRL`` would have moved that leaf's latency, so the enable selects the new
+value in logic instead.
 
 In the netlist these are functions of register pins alone. The take of a
 sweep is the state register going from ``S_IDLE`` to ``S_SWEEP``, so
@@ -1330,7 +1333,8 @@ Register                        Bits   New data input
 ``active_q``, ``enter_valid_q``,       old AND NOT ``h``
 ``dir_ready_q`` (walker)
 ``hs_rdata``                    2      old OR (read of ``CTRL`` AND ``HALT``)
-``CTRL.HALT``                          NOT ``rst`` AND held write data bit 2
+``CTRL.HALT``                          gate enable ? (NOT ``rst`` AND held write
+                                       data bit 2) : old value
 ==============================  =====  ==========================================
 
 The read of ``CTRL`` is decoded from the handshake state, the synchronized
@@ -1347,17 +1351,21 @@ flip-flop that joins a clock leaf. The ECO stage makes the following changes.
 1. The changed logic of section 12.3 is written as one small module between
    existing register pins and synthesized with only the cell types of the
    islands allowed.
-2. Each of its gates is assigned the nearest free spare of its type in the
-   west and middle islands, which hold 48 AND2 between them against the
-   about 40 that the change needs. The channel islands stay for the bank
-   ports. A net of the change logic with more than 12 loads is split behind
-   spare buffers, so no x1 gate drives the 28 gated data inputs alone.
-3. ``CTRL.HALT`` takes a spare flip-flop of the west island. Its clock pin
-   leaves the tie net and joins the gated ``CTRL`` clock net of
-   ``u_regs.u_ctrl_gate``, which clocks ``ENABLE`` and ``STP_RULE``. Its scan
-   enable joins the scan enable net of ``STP_RULE``, and it enters the scan
-   chain of ``STP_RULE`` directly after it, as the flip-flops of revision B did
-   (section 10.5).
+2. Each of its gates is assigned a free spare of its type in the
+   centre-band islands, the gate that would lose most by going to its
+   second-best island first. A gate is placed at the mean of what it
+   connects to, the register that it drives counting most. The channel
+   islands stay for the bank ports. A net of the change logic with more
+   than 10 loads is split behind spare buffers of the islands nearest its
+   loads, and a late data net of revision B with several new loads hands
+   them to a spare buffer by its driver, so that no x1 gate drives the 28
+   gated data inputs alone.
+3. ``CTRL.HALT`` takes the spare flip-flop nearest ``STP_RULE``, in the
+   registers island. Its clock pin leaves the tie net and joins the nearest
+   leaf of the register clock tree. Its scan enable joins that of the
+   nearest flip-flop on the same leaf, and it enters that flip-flop's scan
+   chain directly after it, as the flip-flops of revision B did (section
+   10.5), so the new scan link stays within one leaf.
 4. The inputs of every used spare leave their tie net. The tie net keeps its
    other loads. The data input of each changed register leaves its old net,
    which now feeds the new gate.
