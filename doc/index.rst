@@ -22,4 +22,5 @@ Document               Content
 ``integration.rst``    Integration notes for the chip
 ``design_review.rst``  Faults found in the plan and their fixes
 ``release.rst``        Release 1.0: content, sign-off and open items
+``release-1.1.rst``    Release 1.1: spare cells, crosstalk, revision B1
 =====================  ================================================

@@ -72,14 +72,19 @@ def trace_chains(netlist, count):
     drivers = drivers_of(netlist)
     chains = [trace_chain(netlist, drivers, chain) for chain in range(count)]
 
+    # A spare flip-flop has its clock tied low until a fix takes it, so it
+    # needs no chain; every other scan flop does.
+    tied = {pins.get("L") for _, (master, pins) in netlist.instances.items()
+            if master.startswith("TIELO")}
     flops = {name for name, (_, pins) in netlist.instances.items() if "SI" in pins}
+    spares = {name for name in flops if netlist.instances[name][1].get("CLK") in tied}
     chained = [name for chain, _ in chains for name in chain]
-    unchained = sorted(flops - set(chained))
+    unchained = sorted(flops - spares - set(chained))
     if unchained:
         raise CheckError(f"{len(unchained)} scan flops on no chain: {' '.join(unchained[:4])}")
-    if len(chained) != len(flops):
+    if len(chained) != len(set(chained)):
         raise CheckError("a scan flop lies on two chains")
-    return chains
+    return chains, len(spares - set(chained))
 
 
 # ----------------------------------------------------------------------------
@@ -156,7 +161,7 @@ def main():
         if not 0 < args.chains <= 32:
             raise CheckError("the testbench drives 1 to 32 chains")
         netlist = read_netlist(args.netlist)
-        chains = trace_chains(netlist, args.chains)
+        chains, spares = trace_chains(netlist, args.chains)
         print(f"{'chain':>5}  {'flops':>5}  inverted")
         for index, (flops, odd) in enumerate(chains):
             print(f"{index:>5}  {len(flops):>5}  {'yes' if odd else 'no'}")
@@ -165,7 +170,8 @@ def main():
         print(f"FAIL  scan shift: {error}")
         return 1
     total = sum(len(flops) for flops, _ in chains)
-    print(f"PASS  scan shift: {len(chains)} chains, {total} flops, {args.netlist}")
+    print(f"PASS  scan shift: {len(chains)} chains, {total} flops, {args.netlist}"
+          f"{f' ({spares} spare flops with a tied clock outside the chains)' if spares else ''}")
     return 0
 
 

@@ -35,7 +35,20 @@ def test_intact_chains_pass():
     assert "PASS  scan shift: 2 chains, 6 flops" in output
 
 
+SPARE = ("  assign scan_out[0] = link_5;",
+         "  SDFHx1_ASAP7_75t_L spare (.CLK(low), .D(low), .SE(low), .SI(low), .QN(spare_out));\n"
+         "  assign scan_out[0] = link_5;")
+
+
+def test_spare_flop_with_tied_clock_passes():
+    code, output = run_check("spare", [SPARE])
+    assert code == 0, output
+    assert "(1 spare flops with a tied clock outside the chains)" in output
+
+
 @pytest.mark.parametrize("name, replacements, message", [
+    ("clocked_spare", [SPARE, ("SDFHx1_ASAP7_75t_L spare (.CLK(low)", "SDFHx1_ASAP7_75t_L spare (.CLK(clk)")],
+     "1 scan flops on no chain: spare"),
     ("cut", [(".SI(link_3)", ".SI(open)")],
      "chain 0: net open before third is driven by no scan flop"),
     ("swapped", [(".SI(link_1)", ".SI(link_4)"), (".SI(link_4), .QN(link_5)", ".SI(link_1), .QN(link_5)")],
