@@ -155,11 +155,30 @@ if {$mode ne ""} {
   # enable is held at 1, so the registers behind the gates, and the outputs
   # that they drive, are untimed there. Sign-off times them. Only the port
   # delays are judged in that mode.
-  set setup_checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
+  set setup_checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
   if {$mode eq "func"} { lappend setup_checks -unconstrained_endpoints }
   foreach fault [printed_faults $check_dir/setup_$mode.log [list check_setup -verbose {*}$setup_checks]] {
     fail "check_setup in $mode: $fault"
   }
+
+  # Spare flip-flops have their clock pin tied low until a fix takes one, so
+  # they are the only registers allowed without a clock.
+  set clocked [dict create]
+  foreach pin [all_registers -clock_pins -clock [all_clocks]] {
+    dict set clocked [get_full_name $pin] 1
+  }
+  set spares 0
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $clocked [get_full_name $pin]]} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 &&
+        [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr spares
+    } else {
+      fail "$mode: register clock pin [get_full_name $pin] has no clock"
+    }
+  }
+  if {$spares} { puts "handoff check: $mode: $spares spare flip-flops with a tied clock" }
   if {[llength [all_clocks]] != 2} { fail "$mode SDC gives [llength [all_clocks]] clocks" }
   if {$failures == $before} {
     puts "handoff check: $mode SDC read with no warning, check_setup [join $setup_checks] clean"
