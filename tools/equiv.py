@@ -39,9 +39,9 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE")
     parser.add_argument("--clock", action="append", default=[])
-    parser.add_argument("--reset", action="append", default=[],
-                        help="PORT=VALUE held for --reset-cycles ticks before the comparison")
-    parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--rename", default=None,
+                        help="file of 'INSTANCE REGISTER' lines: instances of the netlist that take "
+                             "the register names of the RTL in the copy that is compared")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock seconds")
     parser.add_argument("sources", nargs="+")
@@ -73,6 +73,19 @@ def main():
     text = open(args.netlist).read()
     for port in args.remove_port:
         text = remove_output(text, args.top, port)
+
+    # A spare flip-flop taken by a metal fix keeps its spare name in the
+    # layout. The compared copy gives it the RTL's register name, which
+    # changes no logic and lets the register be paired by name.
+    if args.rename:
+        for line in open(args.rename):
+            if not line.strip():
+                continue
+            old, new = line.split()
+            pattern = re.compile(r"(?<=\s)" + re.escape(old) + r"(?=\s*\()")
+            text, count = pattern.subn(lambda match, name=new: "\\" + name + " ", text)
+            if count != 1:
+                sys.exit(f"equiv: instance {old} found {count} times in {args.netlist}")
     with open(os.path.join(inputs, "net.v"), "w") as netlist:
         netlist.write(text)
 
@@ -98,13 +111,6 @@ def main():
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
     ]
-    # A register that no name pairs, such as a spare flip-flop taken by a
-    # metal fix, is paired by behaviour, which needs both designs to start
-    # from the reset.
-    if args.reset:
-        resets = ", ".join(item.replace("=", ": ") for item in args.reset)
-        job.append(f"reset: {{{resets}}}")
-        job.append(f"reset_cycles: {args.reset_cycles}")
     # Glitches and crossings are not judged with several clocks
     if len(args.clock) > 1:
         job.append("control_rule: off")

@@ -48,13 +48,11 @@ define equiv_run
 	  --libraries $(2)/libraries.txt --out $(3) $(EQUIV_FLAGS) $(5)
 endef
 
-# The same from the reset of both domains, for a netlist whose spare
-# flip-flop keeps its spare name
-EQUIV_RESET_FLAGS := --reset rst_n=0 --reset hresetn=0 --reset-cycles 4
-
-define equiv_run_from_reset
+# The same for a netlist whose spare flip-flops keep their spare names: a
+# file of 'INSTANCE REGISTER' lines renames them in the compared copy.
+define equiv_run_renamed
 	python3 tools/equiv.py --top $(4) --netlist $(1) --stages $(2)/stages \
-	  --libraries $(2)/libraries.txt --out $(3) $(EQUIV_FLAGS) $(EQUIV_RESET_FLAGS) $(5)
+	  --libraries $(2)/libraries.txt --out $(3) $(EQUIV_FLAGS) --rename $(6) $(5)
 endef
 
 # ----------------------------------------------------------------------------
