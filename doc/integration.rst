@@ -276,21 +276,26 @@ one inversion there.
 edge. In functional mode each ``scan_out`` follows the last flip-flop of its
 chain and carries no defined value.
 
-9. Revision B
-=============
+9. Revisions B and B1
+=====================
 
 Revision B adds one control bit to the ``CTRL`` register, which selects the
-self-trade rule. The register's bits are given in the following table.
+self-trade rule, and revision B1 a second, which halts trading. The
+register's bits are given in the following table.
 
 =====  ============  ==========  =====  =============================================
 Bit    Name          Revision    Reset  Function
 =====  ============  ==========  =====  =============================================
-0      ``ENABLE``    A and B     1      Orders are taken while set
+0      ``ENABLE``    all         1      Orders are taken while set
 1      ``STP_RULE``  A           0      Reserved, reads zero
-1      ``STP_RULE``  B           0      0 selects rule A, the behaviour of revision
+1      ``STP_RULE``  B, B1       0      0 selects rule A, the behaviour of revision
                                         A. 1 selects rule B, under which a resting
                                         order of the aggressor's owner is cancelled
                                         only when both orders carry the opt-in flag
+2      ``HALT``      A, B        0      Reserved, reads zero
+2      ``HALT``      B1          0      1 rejects every NEW that crosses the
+                                        opposite best level with status code 13,
+                                        ``REJ_HALTED``, quantity 0
 =====  ============  ==========  =====  =============================================
 
 The core reset clears ``STP_RULE``, so a revision B block leaves reset with
@@ -306,12 +311,23 @@ Sweep engine interface specification, section 4.3.
 
 Orders are taken within four cycles after a core reset, under rule A. Where
 rule B must apply from the first order after a core reset, the order source
-must be held until software has written ``CTRL`` and seen its OKAY. Both
-revisions return the same ID. With ``ENABLE`` clear, a write of 0x00000002 to
-``CTRL`` reads back as written only in revision B.
+must be held until software has written ``CTRL`` and seen its OKAY. All
+revisions return the same ID. With ``ENABLE`` clear and ``STATUS.IDLE`` set,
+a write of 0x00000006 to ``CTRL`` reads back as 0 in revision A, 2 in
+revision B and 6 in revision B1; software then writes the value it wants.
+
+In revision B1, a halted NEW gives no fill, changes no book state, sends no
+level update and counts in ``CNT_REJECTS``. It needs no update entry, so it
+is taken while the update buffer is full. A NEW that does not cross and every
+CANCEL are handled as in revision B, so a halted book can still be filled
+with resting orders and emptied by cancels. ``HALT`` is sampled with the rule
+when an order is taken, and the core reset clears it, so a block leaves reset
+trading; where it must come out of reset halted, the order source must be
+held until software has set the bit.
 
 The ports, pins, outline and clock tree do not change, so the chip needs no
-change of floorplan, routing or constraints between the two revisions.
+change of floorplan, routing or constraints between the three revisions.
+Revision B1 differs from revision B in metal and vias alone (section 12).
 
 10. Hand-off views
 ==================
@@ -458,31 +474,74 @@ them.
 
 The block is signed off without coupling between wires, and no limit of its
 specification asks for crosstalk margin. The router's coupling model gives
-the exposure of the final databases of runs 011 and 012 in the following
-table (``make crosstalk``, router's extraction). The figures are estimates,
-not sign-off results.
+the exposure of the final databases of run 017 in the following table
+(``make crosstalk``, router's extraction). The figures are estimates, not
+sign-off results.
 
 ========  ================  ======================  ======================
 Revision  Check             Without coupling        With coupling
 ========  ================  ======================  ======================
-A         Setup, SS         +68.7 ps, 0 failing     -143.5 ps, 697 failing
-A         Hold, FF          +8.7 ps, 0 failing      -48.4 ps, 1,461 failing
-B         Setup, SS         +68.7 ps, 0 failing     -270.2 ps, 1,873 failing
-B         Hold, FF          +8.7 ps, 0 failing      -48.6 ps, 1,463 failing
+A         Setup, SS         +66.9 ps, 0 failing     -46.4 ps, 13 failing
+A         Hold, FF          +7.2 ps, 0 failing      -31.4 ps, 239 failing
+B         Setup, SS         +66.9 ps, 0 failing     -48.4 ps, 9 failing
+B         Hold, FF          +6.9 ps, 0 failing      -31.4 ps, 234 failing
+B1        Setup, SS         +30.4 ps, 0 failing     -619.2 ps, 145 failing
+B1        Hold, FF          +6.2 ps, 0 failing      -33.9 ps, 252 failing
 ========  ================  ======================  ======================
 
-Of about 28,600 timed endpoints, some 1,500 to 1,900 fail with coupling. The
-worst setup endpoints in both revisions are the read data registers of the
-register handshake (``u_regs.hs_rdata``), on the 1,176 ps maximum delay from
-the ``hclk`` side. In revision B the ECO rerouted the handshake's address
-nets, which feed every bit of that read multiplexer, and that path reads
--115.7 ps with coupling against +84.9 ps in revision A. The hold endpoints
-that fail with coupling were counted but not sorted by kind.
+Release 1.0 estimated -143.5 ps of setup on 697 endpoints and -48.4 ps of
+hold on 1,461 for revision A. The failing endpoints were sorted by cause
+(record 010): every victim is a data net, none a clock net, and the losses
+come from slow edges on long nets at SS and from the slow early edges of
+delay cells at FF. The base now takes the HB4 delay cell alone, a hold
+uncertainty of 30 ps on the memory inputs during repair, a slew limit of
+80 ps on long nets with less than 400 ps of slack, and buffers by the driver
+of frozen nets that an ECO extends. The remaining hold failures are mostly
+at ports (output ports up to -11 ps) and at a few registers and memory
+inputs on long nets.
 
-A repair with the coupling model on was tried once at global route (run
-record 007, crosstalk exposure and routed path budgets). It closed the
-estimate to +51.3 ps of setup and +2.5 ps of hold at the cost of 9,483 hold
-buffers and 1,300 other buffers, more cells than the hold work of run record
-006 removed, and it was not kept. A chip sign-off that times crosstalk should time the
-block from its SPEF together with the chip's wires over it, and can expect the
-handshake read data paths to need attention first.
+Revision B1 joins existing long nets, the core reset and bits of the held
+AHB-Lite address among them, and its metal-only stage routes them anew
+from their register outputs without a buffer, since none may be added. Their
+new wiring, about 150 um, couples with clock trunks and the order bus, and
+the coupled setup estimate of revision B1 is -619.2 ps on 145 endpoints,
+most of them the handshake read data registers (``u_regs.hs_rdata``) on the
+1,176 ps maximum delay from the ``hclk`` side. A chip sign-off that times
+crosstalk should time the block from its SPEF together with the chip's wires
+over it, and can expect revision B1's handshake read path and the core reset
+to need attention first.
+
+12. Spare cells
+===============
+
+The base holds 676 spare cells in thirteen islands for changes in metal
+alone (Sweep engine specification, section 7.7). Every input of a spare is
+tied low by a ``TIELOx1`` of its island, on nets named ``spare_ISLAND_low_N``,
+and the instances are named ``spare_ISLAND_N``. The gates are dont_touch.
+The spare flip-flops (``SDFHx1``) have their clock tied low and stand outside
+the scan chains and the clock tree. Revision B1 uses 70 of them. The spares
+of each island, and those that revision B1 leaves free, are given in the
+following table.
+
+===========  ===========================  ======  ===========  ==================
+Island       Place (um)                   Cells   Used by B1   Free after B1
+===========  ===========================  ======  ===========  ==================
+registers    (43.7, 78.4), west edge      58      16           42
+sequencer    (129.6, 76.1)                114     30           84
+walker       (220.0, 54.1)                80      3            77
+datapath     (137.6, 80.8)                60      21           39
+east         (228.1, 85.9), east edge     60      0            60
+channel 0-7  centre of each bank-port     38      0            38 each
+             channel, y = 23.2 and 142.1
+Total                                     676     70           606
+===========  ===========================  ======  ===========  ==================
+
+A unit of 18 gates holds three OA21x2, two each of INVx1, NAND2x1, NOR2x1,
+AND2x2, OR2x2 and AOI21x1, and one each of OAI21x1, OAI22x1 and AOI22x1. The
+registers island holds 3 units, the sequencer island 6, the walker island 4,
+the datapath and east islands 3 each and each channel island 2. The
+centre-band islands also hold 2 to 4 ``BUFx4``, and each island 2 to 4
+flip-flops. The free spare flip-flops are the only registers of the
+hand-off netlist without a clock, which a chip's timing checks should
+expect. The hand-off read-back check allows an unclocked register only where
+a tie cell holds its clock pin.

@@ -195,6 +195,6 @@ $(ECO_B1_DIR)/nets_moved.txt: $(ECO_B1_DIR)/6_final.odb scripts/moved_nets.py
 eco-b1: $(ECO_B1_DIR)/final.gds $(ECO_B1_DIR)/nets_moved.txt
 
 revb1-equiv: $(ECO_B1_DIR)/final.v $(REVB1_SYN)/$(TOP).v
-	$(call equiv_run_from_reset,$(ECO_B1_DIR)/final.v,$(REVB1_SYN),$(BUILD)/equiv_revb1,$(TOP),$(REVB1_FILES))
+	$(call equiv_run_renamed,$(ECO_B1_DIR)/final.v,$(REVB1_SYN),$(BUILD)/equiv_revb1,$(TOP),$(REVB1_FILES),$(ECO_B1_DIR)/spare_registers.txt)
 
 .PHONY: eco-b1 revb1-equiv

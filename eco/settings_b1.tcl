@@ -43,6 +43,7 @@ set b1_outputs {
 # the nearest leaf of the register clock tree, and the scan enable and scan
 # chain of the nearest flip-flop on that leaf, right behind it.
 set b1_flop_near      u_regs.cfg_stp_rule
+set b1_flop_register  {u_regs.cfg_halt$_DFFE_PP_}
 set b1_clock_leaves   clknet_leaf_*_clk
 
 # Islands that the fix may draw on: the centre band's. The channel islands
@@ -55,5 +56,8 @@ set b1_islands {registers sequencer walker datapath east}
 set b1_max_fanout 10
 set b1_far_load   30
 
-# The changed nets route on M2 to M4, with M1 for pin access only.
-set b1_route_layers M2-M4
+# The changed nets route on the signal layers, M1 for pin access only.
+# Confined to M2 to M4, the long ones ran beside the order bus on M4 and the
+# coupling estimate lost 625 ps at SS, while the existing nets that the fix
+# joins change M5 to M7 in any case.
+set b1_route_layers M2-M7

@@ -563,6 +563,12 @@ set channel [open $results_dir/nets_rerouted.txt w]
 puts $channel [join [lsort $rerouted] "\n"]
 close $channel
 
+# The spare flip-flop keeps its spare name in the layout, which the frozen
+# check needs. Equivalence compares a copy in which it takes the RTL's name.
+set channel [open $results_dir/spare_registers.txt w]
+puts $channel "[$halt_flop getName] $b1_flop_register"
+close $channel
+
 set channel [open $results_dir/spares_used.txt w]
 foreach entry [lsort -index 0 $report] {
   puts $channel [join $entry "\t"]
