@@ -1,31 +1,31 @@
 name,figure,value
 mfe,bench_first_fill_cycles,7
 mfe,bench_sweep_fills_per_cycle,16
-mfe,cell_area_um2,9547.49
+mfe,cell_area_um2,10173.7
 mfe,core_area_um2,39190.5
 mfe,die_area_um2,40956.4
 mfe,excepted_endpoints,456
 mfe,exceptions,12
-mfe,hold_slack_ns,0.008351
+mfe,hold_slack_ns,0.00779
 mfe,max_delays_ns,13.676
 mfe,period_ns,1.176
-mfe,power_mw,77.1494
-mfe,setup_slack_ns,0.077217
+mfe,power_mw,77.1402
+mfe,setup_slack_ns,0.063152
 mfe,synth_cells,54702
 mfe,timed_endpoints,56994
-mfe,wire_length_um,887702
+mfe,wire_length_um,873644
 mfe_revb,bench_first_fill_cycles,7
 mfe_revb,bench_sweep_fills_per_cycle,16
-mfe_revb,cell_area_um2,9558.66
+mfe_revb,cell_area_um2,10189.3
 mfe_revb,core_area_um2,39190.5
 mfe_revb,die_area_um2,40956.4
 mfe_revb,excepted_endpoints,460
 mfe_revb,exceptions,12
-mfe_revb,hold_slack_ns,0.008666
+mfe_revb,hold_slack_ns,0.007098
 mfe_revb,max_delays_ns,13.676
 mfe_revb,period_ns,1.176
-mfe_revb,power_mw,77.1767
-mfe_revb,setup_slack_ns,0.077228
+mfe_revb,power_mw,77.1709
+mfe_revb,setup_slack_ns,0.062823
 mfe_revb,synth_cells,54870
 mfe_revb,timed_endpoints,57006
-mfe_revb,wire_length_um,892197
+mfe_revb,wire_length_um,878866
