@@ -46,6 +46,12 @@ set b1_flop_near      u_regs.cfg_stp_rule
 set b1_flop_register  {u_regs.cfg_halt$_DFFE_PP_}
 set b1_clock_leaves   clknet_leaf_*_clk
 
+# A gate type that an island has run out of may be taken by another type:
+# an AND2 by an OA21 with both OR inputs on the first input.
+set b1_substitutes {
+  AND2x2_ASAP7_75t_L {OA21x2_ASAP7_75t_L {A {A1 A2} B {B} Y {Y}}}
+}
+
 # Islands that the fix may draw on: the centre band's. The channel islands
 # stay for the bank ports.
 set b1_islands {registers sequencer walker datapath east}

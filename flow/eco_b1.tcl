@@ -322,13 +322,28 @@ proc island_of {inst} {
   return $island
 }
 
+# The cell types that can stand for a gate: its own, and the substitutes of
+# the settings, whose pins take the gate's pins as the map gives.
+proc stand_ins {master} {
+  global b1_substitutes
+  set types [list $master]
+  if {[dict exists $b1_substitutes $master]} {
+    lappend types {*}[dict keys [dict get $b1_substitutes $master]]
+  }
+  return $types
+}
+
 proc nearest_two {master point} {
   global free
   set best ""
   set first 1e30
   set second 1e30
   set island ""
-  foreach inst [dict get $free $master] {
+  set candidates {}
+  foreach type [stand_ins $master] {
+    if {[dict exists $free $type]} { lappend candidates {*}[dict get $free $type] }
+  }
+  foreach inst $candidates {
     set far [distance [centre $inst] $point]
     if {$far < $first} {
       if {[island_of $inst] ne $island} { set second $first }
@@ -351,10 +366,8 @@ while {[llength $pending]} {
   foreach cell $pending {
     lassign $cell name master pins
     if {![dict exists $site $name]} { error "eco b1: gate $name meets no register" }
-    if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
-      error "eco b1: no free $master left in the islands"
-    }
     lassign [nearest_two $master [dict get $site $name]] spare first second
+    if {$spare eq ""} { error "eco b1: no free $master left in the islands" }
     if {$second - $first > $regret} {
       set regret [expr {$second - $first}]
       set chosen $position
@@ -363,11 +376,16 @@ while {[llength $pending]} {
   }
   lassign [lindex $pending $chosen] name master pins
   set pending [lreplace $pending $chosen $chosen]
-  set spare [take_spare $master [dict get $site $name]]
+  lassign [nearest_two $master [dict get $site $name]] spare
+  set type [[$spare getMaster] getName]
+  dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $spare]
+  lappend used $spare
   dict for {pin net} $pins {
-    wire_pin $spare $pin [cone_db_net $net]
+    set targets [list $pin]
+    if {$type ne $master} { set targets [dict get $b1_substitutes $master $type $pin] }
+    foreach target $targets { wire_pin $spare $target [cone_db_net $net] }
   }
-  lappend report [list [$spare getName] $master [distance [centre $spare] [dict get $site $name]]]
+  lappend report [list [$spare getName] $type [distance [centre $spare] [dict get $site $name]]]
 }
 
 foreach {iterm key} $data_pins {
@@ -424,11 +442,13 @@ puts "eco b1: [$halt_flop getName] in the scan chain behind [$neighbour getName]
 # keeps its loads.
 set buffer_master $spare_buffer$spare_flavour
 set late_nets [dict create]
+set register_outputs [dict create]
 foreach {key name pin} [port_bits $b1_inputs] {
   if {$pin eq "D"} { dict set late_nets [[dict get $port_net $key] getName] [dict get $port_net $key] }
+  if {$pin eq "QN"} { dict set register_outputs [[dict get $port_net $key] getName] [dict get $port_net $key] }
 }
 set late_data $late_nets
-dict for {name net} $internal {
+dict for {name net} [dict merge $internal $register_outputs] {
   dict set late_nets [$net getName] $net
 }
 dict for {name net} $late_nets {
