@@ -39,6 +39,16 @@ set b1_outputs {
   rdata2_next       {u_regs.hs_rdata[2]}                D  1
 }
 
+# Ports whose net is taken at its buffered copy with a load nearest the
+# register given: the core reset's root runs from the middle of the core, and
+# the held AHB-Lite registers stand at the west edge.
+set b1_net_near {
+  reset          u_regs.cfg_stp_rule
+  wdata2_qn      u_regs.cfg_stp_rule
+  write_qn       u_regs.cfg_stp_rule
+  address_qn*    u_regs.cfg_stp_rule
+}
+
 # CTRL.HALT takes the free spare flip-flop nearest this register. It joins
 # the nearest leaf of the register clock tree, and the scan enable and scan
 # chain of the nearest flip-flop on that leaf, right behind it.

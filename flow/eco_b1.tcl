@@ -220,10 +220,49 @@ proc port_bits {entries} {
 
 set port_net  [dict create]
 set port_site [dict create]
+# A net that buffers copy (the core reset, held AHB-Lite registers) is taken
+# at the copy with a load nearest the register named for it, so that the fix
+# does not stretch the root across the core.
+proc nearest_copy {net point} {
+  set best $net
+  set nearest 1e30
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set far [distance [centre $inst] $point]
+      if {$far < $nearest} {
+        set nearest $far
+        set best $current
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      }
+    }
+  }
+  return $best
+}
+
+proc near_copy {key net} {
+  global b1_net_near
+  foreach {pattern reference} $b1_net_near {
+    if {![string match $pattern $key]} continue
+    set copy [nearest_copy $net [centre [register $reference]]]
+    if {$copy ne $net} { puts "eco b1: $key taken from [$copy getName]" }
+    return $copy
+  }
+  return $net
+}
+
 foreach {key name pin} [port_bits $b1_inputs] {
   if {$pin eq "NET"} {
     set net [$block findNet [db_name $name]]
     if {$net eq "NULL"} { error "eco b1: no net $name" }
+    set net [near_copy $key $net]
     set driver [net_driver $net]
     set site [centre [$driver getInst]]
   } else {
@@ -233,7 +272,7 @@ foreach {key name pin} [port_bits $b1_inputs] {
       set net [$iterm getNet]
       if {$net eq "NULL"} { error "eco b1: [$inst getName]/D has no net" }
     } else {
-      set net [output_net $inst $pin]
+      set net [near_copy $key [output_net $inst $pin]]
     }
     set site [centre $inst]
   }
