@@ -12,16 +12,14 @@ Sweep engine integration notes
 The sweep engine ``mfe`` is one hardened block of standard cells and 18 SRAM
 macros, placed once for each symbol group. Its outline is fixed at
 247.86 x 165.24 um, a 1.5:1 rectangle (Sweep engine specification, section
-7.1). Revision A and revision B have the same outline, pins and clock tree,
-so one floorplan slot serves both, and each revision comes with its own set
-of views (section 10). Ports, registers and the behaviour at the ports are
-given in the Sweep engine interface specification, and the architecture and
-budgets in the Sweep engine specification.
+7.1). Revisions A, B and B1 have the same outline and pins, so one floorplan
+slot serves all three, and each revision comes with its own set of views
+(section 10). Ports, registers and the behaviour at the ports are given in
+the Sweep engine interface specification, and the architecture and budgets
+in the Sweep engine specification.
 
-Figures in this document come from the routed databases of the netlist
-freeze at commit ``d317406``, run 011 for revision A and run 012 for
-revision B, unless a table names another run. Run 013, the release run,
-rebuilt both with the same netlists and sign-off figures. SRAM figures rest
+Figures in this document come from the routed databases of release 1.1,
+signed off in run 017, unless a table names another run. SRAM figures rest
 on the kit's typical-only abstract views and are estimates.
 
 2. Clocks
@@ -42,27 +40,34 @@ the memories. The arrival at the registers after an edge at the clock pin is
 given in the following table, in ps. The mean is taken midway between the
 early and late arrival at each register, as the port budgets of section 4
 count it. The earliest and latest arrivals carry the 5% derates of the SDC.
-Both come from ``make handoff`` on the routed databases of runs 011 and 012
-(commit d317406), with an ideal edge at the clock pin, as the timing models
-are written. Revision B's tree is revision A's, and its figures differ by the
-loads of the three new flip-flops.
+Both come from ``make handoff`` on the routed databases of run 017, with an
+ideal edge at the clock pin, as the timing models are written. Revision B's
+tree is revision A's, and its figures differ by the loads of the three new
+flip-flops.
 
 ========  ========  ======  ======  ========  ======
 Revision  Clock     Corner  Mean    Earliest  Latest
 ========  ========  ======  ======  ========  ======
-A         ``clk``   SS      264.8   234.3     321.1
-A         ``clk``   TT      201.0   176.4     241.2
-A         ``clk``   FF      165.1   143.4     195.7
-A         ``hclk``  SS      77.5    69.2      84.4
-A         ``hclk``  TT      58.1    52.3      62.9
-A         ``hclk``  FF      46.8    42.7      51.0
-B         ``clk``   SS      265.1   234.3     321.5
-B         ``clk``   TT      201.2   176.5     241.5
-B         ``clk``   FF      165.2   143.4     196.0
-B         ``hclk``  SS      77.5    69.2      84.5
-B         ``hclk``  TT      58.1    52.3      62.9
-B         ``hclk``  FF      46.9    42.7      51.0
+A         ``clk``   SS      265.9   235.2     318.1
+A         ``clk``   TT      200.8   179.0     238.6
+A         ``clk``   FF      164.5   146.4     193.5
+A         ``hclk``  SS      79.0    71.0      86.0
+A         ``hclk``  TT      59.4    53.9      65.0
+A         ``hclk``  FF      48.0    44.0      53.3
+B         ``clk``   SS      266.2   235.4     318.2
+B         ``clk``   TT      201.0   179.0     238.6
+B         ``clk``   FF      164.7   146.4     193.5
+B         ``hclk``  SS      79.2    71.1      86.1
+B         ``hclk``  TT      59.4    53.9      65.1
+B         ``hclk``  FF      48.1    44.1      53.4
 ========  ========  ======  ======  ========  ======
+
+Revision B1 has the buffers of revision B's tree, but its metal-only stage
+routes clock root and trunk nets anew (``clk``, ``clknet_0_clk``,
+``clknet_1_0__f_clk`` and ``clknet_leaf_0_clk`` among them), so its arrivals
+are not those of revision B. No database of revision B1 has passed sign-off
+yet, so it has no rows here. The chip must balance ``clk`` and ``hclk`` to
+the ``clock_latency.txt`` of the revision B1 views that it receives.
 
 The same figures stand in ``clock_latency.txt`` beside each revision's views,
 and the timing models carry the tree as clock-tree path arcs against the
@@ -195,56 +200,56 @@ in the path, and the block's figure below no longer holds.
 The specification allows 3% of the 0.70 V supply (21 mV) on each rail, from
 the chip's supply to the cells. The drops of the chip grid and of the block
 add, and the chip's share is what the block leaves of the limit. The shares
-are given in the following table, from sign-off of run 008 at the typical
-corner with the testbench workload (76.4 mW in all).
+are given in the following table, from sign-off of revision A in run 017 at
+the typical corner with the testbench workload (77.1 mW in all).
 
 ======  ===================  =====================
-Rail    Block drop, run 008  Left to the chip grid
+Rail    Block drop, run 017  Left to the chip grid
 ======  ===================  =====================
-VDD     11.9 mV (1.70%)      9.1 mV (1.30%)
-VSS     11.3 mV (1.62%)      9.7 mV (1.38%)
+VDD     12.0 mV (1.71%)      9.0 mV (1.29%)
+VSS     11.4 mV (1.63%)      9.6 mV (1.37%)
 ======  ===================  =====================
 
-Sign-off in runs 011 and 012 gave the same drops to 0.1 mV on both revisions
-(11.9 mV, 1.71%, on VDD and 11.3 mV, 1.62%, on VSS). The chip grid must hold
-its drop to every point of the block's M9 pins within these shares.
+Sign-off of revision B in run 017 gave the same drops to 0.1 mV (12.0 mV,
+1.71%, on VDD and 11.4 mV, 1.63%, on VSS). The chip grid must hold its drop
+to every point of the block's M9 pins within these shares.
 
 7.3 Macro power
 ---------------
 
 The power of each SRAM instance at the testbench workload is given in the
-following table, in mW, from sign-off's power report of run 008 (typical
-corner, 0.70 V, ``clk`` at 1.176 ns). The SRAM views are typical-only
-abstracts, so every figure of the table is an estimate.
+following table, in mW, from sign-off's power report of revision A in run
+017 (typical corner, 0.70 V, ``clk`` at 1.176 ns). The SRAM views are
+typical-only abstracts, so every figure of the table is an estimate.
 
 =======================================  ==================  ========  =========  =======  =====
 Instance                                 Macro               Internal  Switching  Leakage  Total
 =======================================  ==================  ========  =========  =======  =====
-``g_bank[0].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.290     0.003      0.129    2.423
-``g_bank[1].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
+``g_bank[0].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.290     0.004      0.129    2.423
+``g_bank[1].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.421
 ``g_bank[2].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
-``g_bank[3].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.420
+``g_bank[3].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
 ``g_bank[4].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[5].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
-``g_bank[6].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[6].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.419
 ``g_bank[7].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
-``g_bank[8].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.419
+``g_bank[8].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[9].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[10].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[11].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
 ``g_bank[12].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[13].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[14].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
-``g_bank[15].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
+``g_bank[15].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``u_directory.u_ask_sram.u_ram``         ``fakeram7_64x28``  2.291     0.001      0.129    2.421
-``u_directory.u_bid_sram.u_ram``         ``fakeram7_64x28``  2.291     0.002      0.129    2.422
+``u_directory.u_bid_sram.u_ram``         ``fakeram7_64x28``  2.291     0.003      0.129    2.423
 =======================================  ==================  ========  =========  =======  =====
 
 These are the figures of the macros' Liberty views alone, 43.6 mW for the 18
 instances. For its power figure and the IR analysis, sign-off adds the
 specification's 1.5 mW to each bank and 0.4 mW to each directory, which
-gives the 68.4 mW of macro power in run 008. The power reports of runs 011
-and 012 give the same figures to 0.001 mW on both revisions.
+gives the 68.4 mW of macro power in run 017. Revision B's power report of
+run 017 gives the same figures to 0.001 mW.
 
 8. Scan and test
 ================
@@ -254,23 +259,26 @@ clocks run at 100 MHz. In functional mode both must be held low. The block
 has 16 scan chains, cut along each clock tree once the tree is built, so that
 a shift path launches and captures on one leaf or on neighbouring leaves. The
 chains are given in the following table, with their lengths and the inversion
-between ``scan_in`` and ``scan_out``, from the scan shift check of runs 011
-and 012.
+between ``scan_in`` and ``scan_out``, from the scan shift check of the
+netlists of run 017.
 
-==========================  ========  ========================  ========================
-Chains                      Clock     Revision A                Revision B
-==========================  ========  ========================  ========================
-0                           ``clk``   875, not inverted         875, not inverted
-5                           ``clk``   875, inverted             878, not inverted
-10                          ``clk``   875, inverted             875, inverted
-14                          ``clk``   876, inverted             876, inverted
-1 to 4, 6 to 9, 11 to 13    ``clk``   876, not inverted         876, not inverted
-15                          ``hclk``  96, not inverted          96, not inverted
-==========================  ========  ========================  ========================
+==========================  ========  ===================  ===================  ===================
+Chains                      Clock     Revision A           Revision B           Revision B1
+==========================  ========  ===================  ===================  ===================
+0                           ``clk``   875, not inverted    875, not inverted    875, not inverted
+5                           ``clk``   875, inverted        878, not inverted    879, inverted
+10                          ``clk``   875, inverted        875, inverted        875, inverted
+14                          ``clk``   876, inverted        876, inverted        876, inverted
+1 to 4, 6 to 9, 11 to 13    ``clk``   876, not inverted    876, not inverted    876, not inverted
+15                          ``hclk``  96, not inverted     96, not inverted     96, not inverted
+==========================  ========  ===================  ===================  ===================
 
 Revision B's three new flip-flops follow ``u_regs.cfg_enable`` and
 ``u_sequencer.stp_q`` in chain 5 (section 9), which adds three flip-flops and
-one inversion there.
+one inversion there. In revision B1 the ``CTRL.HALT`` flip-flop, a spare
+flip-flop on the clock leaf ``clknet_leaf_66_clk``, follows
+``u_regs.count_low_q[12]`` in the same chain and adds one more flip-flop and
+one more inversion.
 
 ``scan_in[15:0]`` are on the west edge and ``scan_out[15:0]`` on the east
 edge. In functional mode each ``scan_out`` follows the last flip-flop of its
@@ -325,9 +333,12 @@ when an order is taken, and the core reset clears it, so a block leaves reset
 trading; where it must come out of reset halted, the order source must be
 held until software has set the bit.
 
-The ports, pins, outline and clock tree do not change, so the chip needs no
-change of floorplan, routing or constraints between the three revisions.
-Revision B1 differs from revision B in metal and vias alone (section 12).
+The ports, pins, outline and clock tree cells do not change, so the chip
+needs no change of floorplan, routing or constraints between the three
+revisions. Revision B1 differs from revision B in metal and vias alone
+(section 12), and some of that metal is clock wiring near the west end, so
+its clock arrivals differ from revision B's by a few picoseconds (section
+2).
 
 10. Hand-off views
 ==================
@@ -335,11 +346,13 @@ Revision B1 differs from revision B in metal and vias alone (section 12).
 10.1 Files
 ----------
 
-``make handoff`` writes the views of both revisions and reads each of them
-back. Revision A's come from the layout flow's routed database and go to
+``make handoff`` writes the views of the three revisions and reads each of
+them back. Revision A's come from the layout flow's routed database and go to
 ``build/handoff/revA/``. Revision B's come from the ECO's routed database and
-go to ``build/handoff/revB/``. Each folder holds the files of the following
-table.
+go to ``build/handoff/revB/``. Revision B1's come from the routed database of
+the metal-only stage and go to ``build/handoff/revB1/``. The read-back holds
+revisions B and B1 to the pins and outline of revision A. Each folder holds
+the files of the following table.
 
 =========================  =====================================================
 File                       Content
@@ -410,11 +423,12 @@ session has a slew at the input or clock pins. An arc that only one view
 holds fails, and so does a session that does not run. The report is
 ``model_compare.rpt`` beside each revision's views.
 
-Flat timing in this check disables the 392 arcs whose input is held by case
-analysis. Plain OpenSTA takes the slew of such an arc into the output of its
-gate, and on the 36 late clock-to-output arcs of ``fill_valid``,
-``md_valid`` and ``ord_ready`` it reads up to 9.2 ps later at SS than the
-models, which leave the held arcs out.
+Flat timing in this check disables the arcs whose input is held by case
+analysis, 609 in each of revisions A and B in run 017. Plain OpenSTA takes
+the slew of such an arc into the output of its gate, and on the 36 late
+clock-to-output arcs of ``fill_valid``, ``md_valid`` and ``ord_ready`` it
+reads up to 9.2 ps later at SS than the models, which leave the held arcs
+out.
 
 The tolerance is 3.5 ps on every arc. Both views see the same boundary
 conditions, so no slew or load difference between them enters, and what
@@ -426,22 +440,32 @@ setup arcs that lie exactly on a point. The tolerance is the sum of the two
 at SS, rounded up.
 
 The results are given in the following table, from ``make handoff-compare``
-on the routed databases of run 009. Each corner compares 4,376 arcs (400
+on the routed databases of run 017. Each corner compares 4,376 arcs (400
 setup, 400 hold, 3,568 clock-to-output and 8 from ``hresetn``). The figures
 are the largest difference of each kind, model minus flat, in ps.
 
 ========  ======  =====  =====  ===============  ===========  ======
 Revision  Corner  Setup  Hold   Clock to output  ``hresetn``  Result
 ========  ======  =====  =====  ===============  ===========  ======
-A         SS      +1.67  -0.30  +1.78            +0.08        pass
-A         FF      +1.46  -0.15  +0.79            +0.10        pass
-B         SS      +1.67  -0.29  +1.77            +0.09        pass
-B         FF      +1.46  -0.16  +0.79            +0.10        pass
+A         SS      -7.62  -0.26  +1.17            +0.09        fail
+A         FF      -3.52  +0.10  +0.66            +0.11        fail
+B         SS      -7.61  -0.25  +1.20            +0.09        fail
+B         FF      -3.53  +0.10  +0.66            +0.11        fail
 ========  ======  =====  =====  ===============  ===========  ======
 
-The largest setup difference is that of ``haddr[1]`` at SS and of ``hsel``
-or ``hready`` at FF, and the largest clock-to-output difference is the early
-arc of ``md_valid`` at SS.
+Both revisions fail the check on one arc, the setup of a rising
+``fill_credit`` against ``clk``, at both corners. In revision A the model
+gives 107.05 ps against 114.67 ps of flat timing at SS (-7.62 ps) and
+58.05 ps against 61.57 ps at FF (-3.52 ps). In revision B it gives 106.87 ps
+against 114.48 ps at SS and 57.96 ps against 61.49 ps at FF. The model is
+optimistic on that arc, so a chip that times the block from the models must
+add 8 ps of setup on ``fill_credit`` or time that port flat, with the
+netlist and SPEF. Every other arc is within the tolerance. The largest hold
+difference is that of ``ord_data[97]`` at SS and of ``scan_in[14]`` at FF,
+and the largest clock-to-output difference is the late arc from ``clk`` to
+``ord_ready`` at both corners.
+
+Revision B1 has no row, because no database of it has passed sign-off yet.
 
 10.3 Parasitics
 ---------------
@@ -526,10 +550,10 @@ following table.
 ===========  ===========================  ======  ===========  ==================
 Island       Place (um)                   Cells   Used by B1   Free after B1
 ===========  ===========================  ======  ===========  ==================
-registers    (43.7, 78.4), west edge      58      16           42
-sequencer    (129.6, 76.1)                114     30           84
+registers    (43.7, 78.4), west edge      58      22           36
+sequencer    (129.6, 76.1)                114     26           88
 walker       (220.0, 54.1)                80      3            77
-datapath     (137.6, 80.8)                60      21           39
+datapath     (137.6, 80.8)                60      19           41
 east         (228.1, 85.9), east edge     60      0            60
 channel 0-7  centre of each bank-port     38      0            38 each
              channel, y = 23.2 and 142.1

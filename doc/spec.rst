@@ -744,20 +744,28 @@ of section 2.1 to the bank address pin, unregistered. The cycle allows
 keeps the other 146 ps for clock skew between directories and banks and for
 OCV. If routed timing misses it, the slot bit is registered (section 5.1).
 
-The routed figures of revision A at SS in run 013, the latest signed-off
+The routed figures of revision A at SS in run 017, the latest signed-off
 run, are compared with the budgets in the following table
 (``make path-budgets``, with sign-off's parasitics). The delay is taken from
 the first pin of the path (directory or bank output) to its end, and the
 slack is the path's own, with clock arrivals, uncertainty and setup counted.
-Runs 011 and 013 gave the same figures.
 
 ====================================  ==========  ======  =======  ========
 Path                                  Delay (ps)  Budget  Margin   Slack
 ====================================  ==========  ======  =======  ========
-Slot bit, directory to bank address   644.5       700     +55.5    +165.9
-Bank read to capture                  249.7       871     +621.3   +583.0
-Owner bits through the mask           249.7       871     +621.3   +583.0
+Slot bit, directory to bank address   744.8       700     -44.8    +94.0
+Bank read to capture                  264.8       871     +606.2   +565.9
+Owner bits through the mask           249.1       871     +621.9   +560.2
 ====================================  ==========  ======  =======  ========
+
+The slot-bit path exceeds its budget by 44.8 ps in release 1.1 (644.5 ps in
+run 013 of release 1.0). Its slack stays +94.0 ps with clock arrivals, OCV
+and uncertainty counted, so the path is not registered, but it now uses 44.8
+ps of the 146 ps kept for skew and OCV. The crosstalk fixes of release 1.1
+hold the memory inputs to a hold uncertainty of 30 ps during repair, which
+puts more delay cells ahead of the bank address pins; that cause is
+inferred from the count of memory-input delay cells (1,649 to 2,481) and was
+not traced path by path.
 
 8.4 Hold
 --------
@@ -847,13 +855,17 @@ routed database (section 10).
 9.2 Netlist freeze
 ------------------
 
-The netlist, the layout scripts and the settings of revision A are frozen at
-commit d317406. ``make signoff`` from a clean checkout of that commit rebuilt
-revision A from synthesis to GDS and gave SIGNOFF PASS, with every project
-check passing (run 011, record 009). From that commit on, revision A's RTL,
-its flow scripts and settings, and the router's settings in ``tools/`` stay
-as they are, so that make rebuilds exactly that database, and revision B is
-made from it by the ECO of section 10.5.
+Release 1.0 froze the netlist, the layout scripts and the settings of
+revision A at commit d317406 (run 011, record 009). Release 1.1 reopened the
+base once, before tapeout, for the spare cells of section 7.7 and the
+crosstalk fixes of record 010, and froze it again at commit d0edcf3. In run
+017 a clean checkout of that commit was built from synthesis to GDS and the
+sign-off command gave SIGNOFF PASS for revision A with ``--record``, and the
+project checks passed on that build (record 011). From that commit on,
+revision A's RTL, its flow scripts and settings, and the router's settings
+in ``tools/`` stay as they are, so that make rebuilds exactly that database.
+Revision B is made from it by the ECO of section 10.5, and revision B1 from
+revision B by the metal-only fix of section 12.
 
 10. Revision B
 ==============
@@ -942,19 +954,20 @@ The ECO puts three gates (section 10.5) between the record's spare flag and
 owner bit 0 of the compare, and one gate between the bank's owner bit 0 and
 the compare. With their wires that is 50 to 80 ps at SS, so the path keeps
 over 500 ps of slack. Revision A's routed figures are those of section 8.3.
-The routed SS figures of revision B in run 013, measured in the same way, are
+The routed SS figures of revision B in run 017, measured in the same way, are
 given in the following table.
 
 ==============================  ==========  =========  ==========  =========
 Path                            Delay (ps)  Budget     Margin      Slack
 ==============================  ==========  =========  ==========  =========
-Bank read to capture, worst     304.6       871        +566.4      +528.0
-Owner bits through the mask     277.9       871        +593.1      +554.7
+Bank read to capture, worst     330.5       871        +540.5      +499.2
+Owner bits through the mask     302.9       871        +568.1      +526.8
 ==============================  ==========  =========  ==========  =========
 
-The ECO added 28.2 ps to the mask path. The worst bank read of revision B,
-from the spare flag through the enable term, is 54.9 ps longer than revision
-A's. The two sequencer flip-flops feed the 16 ports over the centre band, up
+The ECO added 53.8 ps to the mask path and 65.7 ps to the worst bank read,
+which runs from the spare flag through the enable term. Release 1.0 gave
+277.9 and 304.6 ps (run 013); the taps beside frozen drivers (record 010)
+add a buffer on some of these paths. The two sequencer flip-flops feed the 16 ports over the centre band, up
 to about 250 um, through a buffer tree that the ECO builds. They are loaded
 two cycles before the first bank read of their order, and their single-cycle
 path has most of the period.
