@@ -60,14 +60,21 @@ B         ``clk``   FF      164.7   146.4     193.5
 B         ``hclk``  SS      79.2    71.1      86.1
 B         ``hclk``  TT      59.4    53.9      65.1
 B         ``hclk``  FF      48.1    44.1      53.4
+B1        ``clk``   SS      272.4   241.2     324.0
+B1        ``clk``   TT      205.8   183.4     243.0
+B1        ``clk``   FF      168.6   150.0     197.1
+B1        ``hclk``  SS      79.3    71.2      86.2
+B1        ``hclk``  TT      59.5    54.0      65.2
+B1        ``hclk``  FF      48.1    44.1      53.4
 ========  ========  ======  ======  ========  ======
 
 Revision B1 has the buffers of revision B's tree, but its metal-only stage
 routes clock root and trunk nets anew (``clk``, ``clknet_0_clk``,
-``clknet_1_0__f_clk`` and ``clknet_leaf_0_clk`` among them), so its arrivals
-are not those of revision B. No database of revision B1 has passed sign-off
-yet, so it has no rows here. The chip must balance ``clk`` and ``hclk`` to
-the ``clock_latency.txt`` of the revision B1 views that it receives.
+``clknet_0_hclk`` and trunk and leaf nets near the west end), so its arrivals
+are not those of revision B: the mean ``clk`` latency at SS is 6.2 ps later.
+The rows of revision B1 come from ``make handoff`` on the revision B1
+database of run 017, and the chip must balance ``clk`` and ``hclk`` to the
+``clock_latency.txt`` of the revision B1 views when it takes revision B1.
 
 The same figures stand in ``clock_latency.txt`` beside each revision's views,
 and the timing models carry the tree as clock-tree path arcs against the
@@ -451,21 +458,24 @@ A         SS      -7.62  -0.26  +1.17            +0.09        fail
 A         FF      -3.52  +0.10  +0.66            +0.11        fail
 B         SS      -7.61  -0.25  +1.20            +0.09        fail
 B         FF      -3.53  +0.10  +0.66            +0.11        fail
+B1        SS      -7.59  -0.21  +1.17            +0.09        fail
+B1        FF      -3.54  +0.11  +0.73            +0.11        fail
 ========  ======  =====  =====  ===============  ===========  ======
 
-Both revisions fail the check on one arc, the setup of a rising
+All three revisions fail the check on one arc, the setup of a rising
 ``fill_credit`` against ``clk``, at both corners. In revision A the model
 gives 107.05 ps against 114.67 ps of flat timing at SS (-7.62 ps) and
 58.05 ps against 61.57 ps at FF (-3.52 ps). In revision B it gives 106.87 ps
-against 114.48 ps at SS and 57.96 ps against 61.49 ps at FF. The model is
+against 114.48 ps at SS and 57.96 ps against 61.49 ps at FF, and in
+revision B1 99.94 ps against 107.53 ps at SS and 53.22 ps against 56.76 ps
+at FF. The model is
 optimistic on that arc, so a chip that times the block from the models must
 add 8 ps of setup on ``fill_credit`` or time that port flat, with the
 netlist and SPEF. Every other arc is within the tolerance. The largest hold
 difference is that of ``ord_data[97]`` at SS and of ``scan_in[14]`` at FF,
 and the largest clock-to-output difference is the late arc from ``clk`` to
-``ord_ready`` at both corners.
-
-Revision B1 has no row, because no database of it has passed sign-off yet.
+``ord_ready`` at both corners, except in revision B1 at FF, where it is the
+arc to ``scan_out[4]``.
 
 10.3 Parasitics
 ---------------
@@ -509,8 +519,8 @@ A         Setup, SS         +66.9 ps, 0 failing     -46.4 ps, 13 failing
 A         Hold, FF          +7.2 ps, 0 failing      -31.4 ps, 239 failing
 B         Setup, SS         +66.9 ps, 0 failing     -48.4 ps, 9 failing
 B         Hold, FF          +6.9 ps, 0 failing      -31.4 ps, 234 failing
-B1        Setup, SS         +30.4 ps, 0 failing     -619.2 ps, 145 failing
-B1        Hold, FF          +6.2 ps, 0 failing      -33.9 ps, 252 failing
+B1        Setup, SS         +35.5 ps, 0 failing     -260.1 ps, 43 failing
+B1        Hold, FF          +6.6 ps, 0 failing      -32.3 ps, 237 failing
 ========  ================  ======================  ======================
 
 Release 1.0 estimated -143.5 ps of setup on 697 endpoints and -48.4 ps of
@@ -524,16 +534,20 @@ of frozen nets that an ECO extends. The remaining hold failures are mostly
 at ports (output ports up to -11 ps) and at a few registers and memory
 inputs on long nets.
 
-Revision B1 joins existing long nets, the core reset and bits of the held
-AHB-Lite address among them, and its metal-only stage routes them anew
-from their register outputs without a buffer, since none may be added. Their
-new wiring, about 150 um, couples with clock trunks and the order bus, and
-the coupled setup estimate of revision B1 is -619.2 ps on 145 endpoints,
-most of them the handshake read data registers (``u_regs.hs_rdata``) on the
-1,176 ps maximum delay from the ``hclk`` side. A chip sign-off that times
-crosstalk should time the block from its SPEF together with the chip's wires
-over it, and can expect revision B1's handshake read path and the core reset
-to need attention first.
+Revision B1 adds no buffer of its own making: its new nets run between the
+spares of different islands and from registers to them, and every failing
+setup endpoint of revision B1 lies on such a path (``make crosstalk`` on the
+revision B1 database of run 017, sorted in ``crosstalk_sort.rpt``). The worst
+endpoints are the walker's registers of the halted take (-260.1 ps at
+``u_walker.active_q``); the largest loss of one net, -285.9 ps, is on
+``eco_b1_net_53``, 96 um from a NAND2 of the sequencer island to an OR2 of
+the register island, which runs beside ``clknet_0_clk`` on M6 (5.5 fF of its
+23.8 fF). 33 of the 43 endpoints are the sequencer's status and state
+registers, whose data inputs the fix moved to spare OA21 gates, on paths
+from ``u_regs.cfg_band_base[0]`` through the band check. Every victim is a
+data net. A chip sign-off that times crosstalk should time the block
+from its SPEF together with the chip's wires over it, and can expect
+revision B1's halt logic to need attention first.
 
 12. Spare cells
 ===============

@@ -1335,20 +1335,20 @@ pin that the change drives.
 Each changed register takes its old data input through one gate. The
 following table lists the 34 data inputs that the change drives.
 
-==============================  =====  ==========================================
-Register                        Bits   New data input
-==============================  =====  ==========================================
-``state_q``                     2      old OR ``h``
-``status_code_q``               0, 2,  old OR ``h``
-                                3
-``status_code_q``               1      old AND NOT ``h``
-``status_quantity_q``           23:0   old AND NOT ``h``
-``active_q``, ``enter_valid_q``,       old AND NOT ``h``
+==================================  =====  ==========================================
+Register                            Bits   New data input
+==================================  =====  ==========================================
+``state_q``                         2      old OR ``h``
+``status_code_q``                   0, 2,  old OR ``h``
+                                    3
+``status_code_q``                   1      old AND NOT ``h``
+``status_quantity_q``               23:0   old AND NOT ``h``
+``active_q``, ``enter_valid_q``,           old AND NOT ``h``
 ``dir_ready_q`` (walker)
-``hs_rdata``                    2      old OR (read of ``CTRL`` AND ``HALT``)
-``CTRL.HALT``                          gate enable ? (NOT ``rst`` AND held write
-                                       data bit 2) : old value
-==============================  =====  ==========================================
+``hs_rdata``                        2      old OR (read of ``CTRL`` AND ``HALT``)
+``CTRL.HALT``                              gate enable ? (NOT ``rst`` AND held write
+                                           data bit 2) : old value
+==================================  =====  ==========================================
 
 The read of ``CTRL`` is decoded from the handshake state, the synchronized
 request, the held write flag and the held address, all register outputs.
@@ -1422,7 +1422,8 @@ same limits, keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``
 against revision B's routed database under ``[frozen]``, and has goals of at
 most 0 added and 0 moved cells. Under ``[frozen]``, sign-off holds the
 layers that it names unchanged, so the configuration names the layers that
-the fix leaves alone.
+the fix leaves alone. Run 017 gave SIGNOFF PASS for revision B1 with
+``--record`` and run 018 with ``--release`` (record 013).
 
 12.6 Cost of the spare cells
 ----------------------------

@@ -28,9 +28,9 @@ Islands after timing placement, legalized    +68.3 ps   +4.8 ps   5,219   pass
 Islands held through the timing placement    -          -         -       fail: islands away from
                                                                           their units, channel islands
                                                                           pushed out of the channels
-Islands after timing placement, held through +70.0 ps   +7.1 ps   3,864   pass
-an incremental placement, channel islands
-in their channel's group
+Islands after timing placement, held         +70.0 ps   +7.1 ps   3,864   pass
+through an incremental placement, channel
+islands in their channel's group
 Islands as needed by revision B1 (two west   +66.7 ps   +5.9 ps   4,055   pass
 islands, walker island, OA21 and buffers)
 With the crosstalk fixes of record 010       +66.9 ps   +7.2 ps   4,589   pass

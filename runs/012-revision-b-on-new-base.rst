@@ -2,9 +2,9 @@
 .. 012-revision-b-on-new-base.rst : revision B remade on the base of 1.1
 .. ============================================================================
 
-=======================================================
+========================================================
 Record 012: revision B remade on the base of release 1.1
-=======================================================
+========================================================
 
 Revision B is made on the new base (record 011) by the ECO stage of release
 1.0 (``make eco``, ``flow/eco.tcl``), unchanged but for what the new base

@@ -168,3 +168,63 @@ did not reach.
      - -
      - -
      - Record 009, netlist freeze and sign-off of both revisions
+   * - 015
+     - 24e6559 + record 010
+     - GDS and coupled estimate, crosstalk fixes (setup -13.1 ps on 2 ends, hold -35.8 ps on 295 with coupling)
+     - +68.7 (router)
+     - 0
+     - +9.6 (FF, router)
+     - 0
+     - 0
+     - -
+     - Record 010, crosstalk estimate sorted by cause and fixed
+   * - 016
+     - 8757bea to cc5860b
+     - GDS, trials of the spare islands and of the revision B1 stage
+     - +66.9 (A), +35.5 (B1) (router)
+     - 0
+     - +7.2 (A), +6.6 (B1) (FF, router)
+     - 0
+     - 0
+     - -
+     - Records 011 and 013
+   * - 017
+     - d0edcf3 (A, B), cc5860b (B1)
+     - sign-off with ``--record`` from clean checkouts: A PASS, B PASS, B1 PASS; own checks pass
+     - +63.2 (A), +62.8 (B), +27.0 (B1)
+     - 0
+     - +7.8 (A), +7.1 (B), +7.0 (B1) (FF)
+     - 0
+     - 0
+     - 10,174 (A), 10,189 (B), 10,189 (B1) (cells)
+     - Records 011, 012 and 013
+   * - 018
+     - f396fb2 (A), b6579fb (B), 6139e25 (B1)
+     - sign-off with ``--release`` from clean checkouts: A PASS, B PASS, B1 PASS
+     - +63.2 (A), +62.8 (B), +27.0 (B1)
+     - 0
+     - +7.8 (A), +7.1 (B), +7.0 (B1) (FF)
+     - 0
+     - 0
+     - 10,174 (A), 10,189 (B), 10,189 (B1) (cells)
+     - Records 011 and 013
+   * - 019
+     - cc5860b
+     - hand-off views of A, B and B1; read-back pass; model comparison fails on one arc (``fill_credit`` setup, -7.6 ps at SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 011
+   * - 020
+     - cc5860b
+     - equivalence of the revision B1 netlist with the RTL patched for revisions B and B1 (``make revb1-equiv``): equivalent, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 013
