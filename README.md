@@ -7,83 +7,109 @@ opposite side 16 resting orders per cycle, and up to 16 fills leave in
 parallel on a credit-based bus. The block is implemented in ASAP7 for a
 1.176 ns core clock (850 MHz), with a 400 MHz AHB-Lite port for configuration
 and counters. Revision B changes the self-trade rule and is made as an ECO on
-revision A's routed database.
+revision A's routed database. Revision B1 adds a trading halt to revision B
+in spare cells and metal alone.
 
 <img src="doc/figures/placement.png" width="360" alt="Placed layout">
 
+Placed layout of revision A from run 017 (commit `d0edcf3`), drawn by
+`make picture`; `doc/figures/routed.png` shows the routed layout of the same
+database.
+
 ## Status
 
-Release 1.0 holds both revisions, and both are signed off.
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of
-commit `80925bd` rebuilt revision A, ran the ECO of revision B on it, and
-gave **SIGNOFF PASS** with `--release` for both configurations
-(`signoff/mfe.toml`, `signoff/mfe_revb.toml`), with every own check passing
-on each revision (run 013). Equivalence then proved the routed netlists of
-both revisions equal to their RTL in functional mode (run 014). The release
-note lists what sign-off estimated or left out, and what the project's own
-runs add.
+Release 1.1 (`doc/release-1.1.rst`) holds three revisions: revision A on a
+base reopened once for spare-cell islands and crosstalk fixes, revision B
+made on it by the ECO stage of release 1.0, and revision B1, a trading halt
+made in spare cells and metal alone on revision B. The netlist is frozen
+again at commit `d0edcf3`. Sign-off of run 017, from clean checkouts, gave
+**SIGNOFF PASS** for all three configurations (`signoff/mfe.toml`,
+`signoff/mfe_revb.toml`, `signoff/mfe_revb1.toml`) with `--record`, and run
+018 gave **SIGNOFF PASS** with `--release` for all three configurations
+(revision A at commit `f396fb2`, revision B at `b6579fb`, revision B1 at
+`6139e25`). Every own check passed on each revision. SRAM figures rest on typical-only abstract
+views and are estimates. Run numbers are those of the run table in
+`runs/index.rst`, which names the record of each run.
 
-The netlist is frozen at commit `d317406`: `make signoff` from a clean
-checkout of it gave **SIGNOFF PASS** for revision A with every own check
-passing (run 011). Revision B is that database with the ECO of `eco/`
-(run 012). Run numbers are those of the run table, which names the record
-of each run. SRAM figures rest on typical-only abstract views and are
-estimates.
+The targets and the figures of run 017 are given in the following table:
+revisions A and B from a clean checkout of commit `d0edcf3`, revision B1
+from one of commit `cc5860b`. The release runs of run 018 gave the same
+figures.
 
-| Target | Limit | Revision A | Revision B |
-|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps | +77.2 ps | +77.2 ps |
-| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,352 ps in shift | met, +1,314 ps in shift |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (FF), +29.5 ps (SS) | +8.7 ps (FF), +29.5 ps (SS) |
-| Port budgets, skew at port registers | locked limits | pass | pass |
-| First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles |
-| Sweep rate | at least 15.2 fills per cycle | 16 | 16 |
-| Standard cells at synthesis | about 48,000, at most 96,000 | 54,702 (first synthesis 45,755) | 54,870 (patched RTL) |
-| SLVT share | at most 32% of cells | 1.2% of 68,936 cells | 1.2% of 69,061 cells |
-| Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2), 47.6% | same |
-| Pin edges, macro rows, reserved M7 tracks, chains | as specified | pass | pass, clock tree, pins and outline frozen |
-| Global route overflow, pin access at macros | none | 0, 0 | 0, 0 |
-| Static IR drop | within 3% per rail | 1.71% (VDD), 1.62% (VSS) | 1.71%, 1.62% |
-| DRC, LVS | clean | 0, pass | 0, pass |
-| ECO: moved cells | at most 150 | - | 0 (133 added, 8 removed) |
-| Testbench, mutants, coverage | pass, 26/30 and 14/20, 90% | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% |
+| Target | Limit | Revision A | Revision B | Revision B1 |
+|---|---|---|---|---|
+| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps | +63.2 ps | +62.8 ps | +27.0 ps |
+| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,403 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +12.8 ps (SS) |
+| Port budgets, skew at port registers | locked limits | pass | pass | pass |
+| First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Sweep rate | at least 15.2 fills per cycle | 16 | 16 | 16 |
+| Standard cells at synthesis | about 48,000, at most 96,000 | 54,702 | 54,870 (patched RTL) | 56,254 (RTL patched twice) |
+| SLVT share | at most 32% of cells | 2.0% of 70,881 | 2.0% of 71,047 | 2.0% of 71,047 |
+| Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2) | same | same |
+| Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline and clock tree frozen |
+| Global route overflow, pin access at macros | none | 0, 0 | 0, 0 | 0, 0 |
+| Static IR drop | within 3% per rail | 1.71% (VDD), 1.63% (VSS) | 1.71%, 1.63% | 1.71%, 1.63% |
+| DRC, LVS | clean | 0, pass | 0, pass | 0, pass |
+| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 175 added, 9 removed, 0 moved | 0 added, 0 removed, 0 moved; 70 spares used |
+| Testbench, mutants, coverage | pass | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% |
 
-Figures of both revisions come from runs 011 and 012 (commit `d317406`) and
-run 013 (commit `80925bd`), which gave equal figures. Hold cells fell from
-10,230 in run 008 to 3,655 in run 011 (11 on scan inputs) when the chains
-were cut along the clock tree and the tree's skew bound was tightened (record
-006).
+Against release 1.0, revision A has 1,945 more placed cells (70,881), 626
+um2 more cell area (10,173.7 um2), 934 more hold cells (4,589) and 0.03 mW
+more leakage (2.44 mW), for 676 spare cells and the crosstalk fixes (records
+010 and 011). The coupled setup estimate of revision A went from -143.5 ps on
+697 endpoints to -46.4 ps on 13, and the coupled hold estimate from -48.4 ps
+on 1,461 to -31.4 ps on 239.
 
 ## Closed and open
 
-Closed: both revisions through sign-off (above); the specification, the
-interface specification, the design review with the revision B rows; the
-reference model, both protocol models (`make model`); the RTL, frozen at
-`44cccbc`, and the revision B patches of RTL, testbench and model in `eco/`;
-synthesis, floorplan, power grid, scan, placement, clock tree, routing, the
-ECO stage and the hand-off views of both revisions (`make handoff`); the
-own checks for scan shift, unknown control outputs after reset, the SLVT
-share and the floorplan, on each revision; the routed path budgets and the
-crosstalk estimate (record 007); equivalence of the routed netlists of both
-revisions with their RTL in functional mode (run 014).
+Closed: revisions A, B and B1 through sign-off with `--record` (run 017) and
+`--release` (run 018); the specification
+with the spare-cell plan (section 7.7) and revision B1 (section 12), the
+interface specification, the design review with the revision B and B1 rows;
+the reference model and both protocol models (`make model`); the RTL, frozen
+at `44cccbc`, and the patches of revisions B and B1 in `eco/`; synthesis,
+floorplan, power grid, scan, placement with the spare islands, clock tree,
+routing, the ECO stages of revisions B and B1 and the hand-off views of all
+three revisions (`make handoff`); the own checks for scan shift, unknown
+control outputs after reset, the SLVT share and the floorplan with the spare
+islands, on each revision; the routed path budgets; the crosstalk estimate
+sorted by cause (record 010); equivalence of the revision B1 netlist with
+the RTL patched twice (`make revb1-equiv`).
 
 Open, with their figures and causes:
 
-- Crosstalk is not signed off. The router's coupling model estimates -143.5 ps
-  of setup at SS (697 endpoints) and -48.4 ps of hold at FF (1,461) on
-  revision A, and -270.2 ps and -48.6 ps on revision B, against +68.7 and
-  +8.7 ps without coupling (databases of runs 011 and 012). No limit asks for
-  crosstalk margin, and a repair at global route took 9,483 hold buffers, so
-  it was not kept (record 007, integration notes, section 11).
+- Crosstalk is not signed off. The coupling estimate of revision A is
+  -46.4 ps of setup at SS (13 endpoints) and -31.4 ps of hold at FF (239),
+  of revision B -48.4 ps (9) and -31.4 ps (234), after the fixes of record
+  010 (release 1.0: -143.5 ps and -48.4 ps). Revision B1 reads -260.1 ps of
+  setup on 43 endpoints and -32.3 ps of hold (237): its halt logic runs on
+  nets between spares of different islands, up to 96 um long and beside
+  `clknet_0_clk` on M6, and the worst endpoints are the walker's and the
+  sequencer's registers that take it (integration notes, section 11).
+  No limit asks for crosstalk margin.
+- The fixes cost 730 cells against the few hundred aimed at, and the
+  memory-input delay cells (2,481) exceed the hold plan's 2,400.
+- The slot-bit path exceeds its 700 ps budget by 44.8 ps at +94.0 ps of
+  slack (specification, section 8.3).
+- The timing models fail the comparison with flat timing on one arc:
+  setup of `fill_credit` is 7.6 ps optimistic at SS (3.5 ps tolerance) in
+  every revision; all other 4,375 arcs agree (integration notes, section
+  10.2).
+- Revision B1's metal-only routing moved 15 unchanged nets, among them
+  clock root and trunk nets, to clear end-of-line rules at the splice, and it
+  changes M1 to M7; sign-off holds V7, M8, V8 and M9 (record 013). Its mean
+  `clk` latency at SS is 6.2 ps later than revision B's, and the chip must
+  take the clock latencies of the revision B1 views (integration notes,
+  section 2).
+- Revision B1's setup slack at SS is +27.0 ps against +62.8 ps of revision
+  B; the halted take's paths through the spares set it (record 013).
 - Sign-off counts two control mutants as survivors because its own proof of
   them stays undecided. `make mutant-proofs` proves that neither changes an
   output (specification, section 11.2).
-- After a core reset revision B takes orders under rule A until software
-  writes `CTRL` (interface specification, section 8.1); the order source
-  must be held where rule B must apply from the first order.
-- The hand-off SPEF is the same at every corner, because the kit has one set
-  of extraction rules, and the timing models were not compared with flat
-  timing (integration notes, section 10).
+- After a core reset revisions B and B1 take orders under rule A and
+  trading, until software writes `CTRL` (interface specification, section
+  8.1).
 
 ## Use
 
@@ -94,22 +120,27 @@ The test command, which CI runs on every landing:
 It runs the testbench, mutants, coverage and design checks through the installed
 `signoff` command (`signoff run signoff/mfe.toml --only lock,design,bench,mutants,coverage`),
 the unit tests (`pytest`, the AHB-Lite handshake test), the testbench on the
-patched design of revision B and its model tests, synthesis, the flow through
-placement, the floorplan and scan check, equivalence of the placed netlist
-with the RTL, and the early sign-off run on the placed design. It takes about
-15 minutes on eight threads.
+patched designs of revisions B and B1 and their model tests, synthesis, the
+flow through placement, the floorplan and scan check, equivalence of the
+placed netlist with the RTL, and the early sign-off run on the placed
+design. It took 20 minutes on eight threads of the same machine, with other
+runs sharing it.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
-it, and runs the sign-off command with both configurations
-(`signoff/mfe.toml`, `signoff/mfe_revb.toml`) and the project's own checks on
-each. It runs outside CI and takes 65 to 120 minutes on eight threads of a
-15-core machine with 48 GB (65 minutes in run 013).
+it and the metal-only ECO of revision B1 on revision B, and runs the
+sign-off command with all three configurations (`signoff/mfe.toml`,
+`signoff/mfe_revb.toml`, `signoff/mfe_revb1.toml`) and the project's own
+checks on each. It runs outside CI. Each sign-off run took 21 to 39 minutes
+on 7 to 14 threads of a 15-core machine with 48 GB in runs 017 and 018, with
+other runs sharing the machine, so the three sign-off runs take about 65 to
+120 minutes, and the layout stages come on top where they are rebuilt.
 
 Other targets: `make synth`, `make place`, `make gds`, `make eco`,
-`make revb-equiv`, `make handoff` (views of both revisions in
-`build/handoff/revA` and `revB`), `make path-budgets`, `make crosstalk`,
-`make picture`, `make own-checks`, `make sim-bench` and `make model`
-(outside CI).
+`make eco-b1`, `make revb-equiv`, `make revb1-equiv`, `make handoff` (views
+of all three revisions in `build/handoff/revA`, `revB` and `revB1`, with the
+comparison of the timing models and flat timing), `make path-budgets`,
+`make crosstalk`, `make picture`, `make own-checks`, `make sim-bench` and
+`make model` (outside CI).
 
 ## Tools
 
@@ -130,7 +161,7 @@ KLayout, Rumur) do the rest.
 | `murphi/` | protocol models of the sweep pipeline and the register handshake |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages, ECO stage, hand-off and checks |
-| `eco/` | revision B: patches of RTL, testbench and model, ECO settings |
+| `eco/` | revisions B and B1: patches of RTL, testbench and model, change logic of B1, ECO settings |
 | `tools/` | tool-specific scripts and settings |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface specification, design review, integration notes, release note |
