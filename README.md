@@ -18,7 +18,8 @@ database.
 
 ## Status
 
-Release 1.1 (`doc/release-1.1.rst`) holds three revisions: revision A on a
+Release 1.1 is commit `6139e25` (release note `doc/release-1.1.rst`), and
+later commits change documents only. It holds three revisions: revision A on a
 base reopened once for spare-cell islands and crosstalk fixes, revision B
 made on it by the ECO stage of release 1.0, and revision B1, a trading halt
 made in spare cells and metal alone on revision B. The netlist is frozen
