@@ -130,7 +130,7 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DI
 	$(MAKE) --no-print-directory crosstalk XTALK_RESULTS=$(ECO_DIR) XTALK_OUT=$(BUILD)/checks_revb/crosstalk.rpt || status=1; \
 	signoff run signoff/$(TOP)_revb1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD)/checks_revb1 SCAN_NETLIST=$(ECO_B1_DIR)/final.v \
-	  SLVT_NETLIST=$(ECO_B1_DIR)/final.v XCHECK_DESIGN=$(REVB1_DESIGN) \
+	  SLVT_NETLIST=$(ECO_B1_DIR)/final.v XCHECK_DESIGN=$(REVB1_DESIGN) ARRIVAL_REFERENCE=$(ECO_DIR) \
 	  XCHECK_NETLISTS="$(REVB1_SYN)/$(TOP).v $(ECO_B1_DIR)/final.v" || status=1; \
 	python3 scripts/check_floorplan.py --def $(ECO_B1_DIR)/final.def --netlist $(REVB1_SYN)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory crosstalk XTALK_RESULTS=$(ECO_B1_DIR) XTALK_OUT=$(BUILD)/checks_revb1/crosstalk.rpt || status=1; \

@@ -69,14 +69,53 @@ crosstalk: $(XTALK_RESULTS)/6_final.odb
 	$(call crosstalk_run,$(XTALK_RESULTS),$(XTALK_OUT))
 
 # ----------------------------------------------------------------------------
-# All three
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# The chip balances its clock against revision B's timing views, so a
+# metal-only revision must leave the arrival of clk and hclk at every sink as
+# it is. Each folder and corner is timed in a session of its own, every time
+# the target runs, and a session that fails leaves no table. The spare
+# flip-flops that the fix clocks are excepted.
+ARRIVAL_REFERENCE ?=
+ARRIVAL_COMPARED  ?= $(ECO_B1_DIR)
+ARRIVAL_SPARES    ?= $(ARRIVAL_COMPARED)/spare_registers.txt
+ARRIVAL_OUT       ?= $(BUILD)/checks_revb1
+ARRIVAL_CORNERS   := SS FF
+ARRIVAL_CLOCKS    := clk hclk
+ARRIVAL_LIMIT     := 0.5
+ARRIVAL_TABLES     = $(ARRIVAL_OUT)/clock_arrivals
+
+# Revision B is the reference unless another folder is given. own-checks
+# compares clock arrivals only where the reference is given.
+arrival_reference  = $(or $(ARRIVAL_REFERENCE),$(ECO_DIR))
+
+clock-arrivals: private PNR_THREADS := 4
+clock-arrivals:
+	@rm -rf $(ARRIVAL_TABLES) $(ARRIVAL_OUT)/clock_arrivals.rpt
+	@mkdir -p $(ARRIVAL_TABLES)
+	@for corner in $(ARRIVAL_CORNERS); do \
+	  for side in reference:$(arrival_reference) compared:$(ARRIVAL_COMPARED); do \
+	    name=$${side%%:*}_$$corner; \
+	    ARRIVAL_CORNER=$$corner RESULTS=$${side#*:} ARRIVAL_TABLE=$(ARRIVAL_TABLES)/$$name.tsv \
+	      $(call pnr_run,flow/clock_arrivals.tcl,$(ARRIVAL_TABLES)/$$name.log) > /dev/null \
+	      || echo "clock arrivals: the $${side%%:*} session at $$corner failed ($(ARRIVAL_TABLES)/$$name.log)"; \
+	    grep '^clock arrivals:' $(ARRIVAL_TABLES)/$$name.log || true; \
+	  done; \
+	done
+	python3 scripts/clock_arrivals.py --tables $(ARRIVAL_TABLES) --corners $(ARRIVAL_CORNERS) \
+	  --clocks $(ARRIVAL_CLOCKS) --limit $(ARRIVAL_LIMIT) $(if $(ARRIVAL_SPARES),--spares $(ARRIVAL_SPARES)) \
+	  --out $(ARRIVAL_OUT)/clock_arrivals.rpt
+
+# ----------------------------------------------------------------------------
+# Own checks
 # ----------------------------------------------------------------------------
 
 own-checks:
 	@status=0; \
-	for check in scan-sim xcheck slvt-share; do \
+	for check in scan-sim xcheck slvt-share $(if $(ARRIVAL_REFERENCE),clock-arrivals); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: scan-sim xcheck slvt-share own-checks path-budgets crosstalk mutant-proofs
+.PHONY: scan-sim xcheck slvt-share own-checks path-budgets crosstalk mutant-proofs clock-arrivals
