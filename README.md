@@ -140,8 +140,17 @@ Other targets: `make synth`, `make place`, `make gds`, `make eco`,
 `make eco-b1`, `make revb-equiv`, `make revb1-equiv`, `make handoff` (views
 of all three revisions in `build/handoff/revA`, `revB` and `revB1`, with the
 comparison of the timing models and flat timing), `make path-budgets`,
-`make crosstalk`, `make picture`, `make own-checks`, `make sim-bench` and
-`make model` (outside CI).
+`make crosstalk`, `make clock-arrivals`, `make picture`, `make own-checks`,
+`make sim-bench` and `make model` (outside CI).
+
+`make clock-arrivals` times revisions B and B1 at SS and FF, each in a
+session of its own, and compares the early and late arrival of `clk` and
+`hclk` at every sink (`build/checks_revb1/clock_arrivals.rpt`). It fails on
+any difference above 0.5 ps and on a sink found in one revision only, except
+the spare flip-flops that revision B1 clocks, because the chip balances its
+clock against revision B's views. The sign-off of revision B1 runs it among
+the own checks. `ARRIVAL_REFERENCE`, `ARRIVAL_COMPARED`, `ARRIVAL_SPARES` and
+`ARRIVAL_OUT` select other folders.
 
 ## Tools
 
