@@ -10,7 +10,7 @@ set view        [setting_from_env COMPARE_VIEW flat]
 set table_file  [setting_from_env COMPARE_TABLE $handoff_dir/compare/${view}_$corner.txt]
 
 if {$corner ni {SS TT FF}} { error "handoff compare: unknown corner $corner" }
-if {$view ni {flat model}} { error "handoff compare: unknown view $view" }
+if {$view ni {flat writer model}} { error "handoff compare: unknown view $view" }
 
 proc read_text {file_name} {
   set channel [open $file_name]
@@ -23,17 +23,19 @@ proc read_text {file_name} {
 # Design
 # ----------------------------------------------------------------------------
 
-# Flat timing reads the routed netlist with the hand-off SPEF of the corner.
-# The model is placed in a top of the same ports, taken from the netlist's
-# own port list.
+# Flat timing reads the routed netlist with the hand-off SPEF of the corner,
+# in the chip's view (flat) or with the arcs that the model writer leaves out
+# disabled (writer). The model is placed in a top of the same ports, taken
+# from the netlist's own port list.
 set netlist_file $handoff_dir/$top_module.v
-if {$view eq "flat"} {
+set lib_file     [setting_from_env COMPARE_LIB $handoff_dir/${top_module}_$corner.lib]
+if {$view ne "model"} {
   foreach lib [string map [list _SS_ _${corner}_] $slow_libs] { read_liberty $lib }
   read_verilog $netlist_file
   link_design $top_module
   read_spef $handoff_dir/${top_module}_$corner.spef
 } else {
-  read_liberty $handoff_dir/${top_module}_$corner.lib
+  read_liberty $lib_file
 
   set channel [open $netlist_file]
   set declarations {}
@@ -49,7 +51,7 @@ if {$view eq "flat"} {
   close $channel
   if {![llength $names]} { error "handoff compare: no ports in $netlist_file" }
 
-  set top_file [file dirname $table_file]/model_top_$corner.v
+  set top_file [file rootname $table_file]_top.v
   set channel [open $top_file w]
   puts $channel "module ${top_module}_model_top ([join $names {, }]);"
   puts $channel [join $declarations "\n"]
@@ -79,15 +81,38 @@ foreach line [split [read_text $handoff_dir/${top_module}_func.sdc] "\n"] {
 }
 set_propagated_clock [all_clocks]
 
-# Held arcs
-# OpenSTA takes the slew of an arc whose input case analysis holds into the
-# gate's output, so a gate with one input held at its enabling level passes
-# on the slew of the held net (up to 8 ps more on a clock-to-output arc at
-# SS). These arcs are disabled, as the model writer leaves them out. Arcs
-# that are held through another pin, and the conditional checks of the scan
-# flops and clock gates, stay as they are.
+# ----------------------------------------------------------------------------
+# Arcs left out by the model writer
+# ----------------------------------------------------------------------------
+
+# The writer's view disables the arcs that the model writer leaves out and
+# flat timing follows: arcs from one output of a cell to another (CON to SN
+# of the full and half adders), and arcs whose input case analysis holds,
+# through which OpenSTA passes the slew of the held net. Arcs held through
+# another pin, and the conditional checks of the scan flops and clock gates,
+# stay as they are.
+set output_arcs 0
 set held_arcs 0
-if {$view eq "flat"} {
+if {$view eq "writer"} {
+  set output_pairs [dict create]
+  foreach cell [get_lib_cells */*] {
+    foreach arc_set [$cell timing_arc_sets] {
+      set from [$arc_set from]
+      if {$from eq "NULL" || [get_property $from direction] ne "output"} continue
+      dict set output_pairs [get_name $cell] [get_name $from] [get_name [$arc_set to]] 1
+    }
+  }
+  dict for {cell_name pairs} $output_pairs {
+    set instances [get_cells -hierarchical -quiet -filter "ref_name == $cell_name"]
+    if {![llength $instances]} continue
+    dict for {from targets} $pairs {
+      foreach to [dict keys $targets] {
+        set_disable_timing -from $from -to $to $instances
+        incr output_arcs [llength $instances]
+      }
+    }
+  }
+
   with_output_to_variable held { report_disabled_edges }
   foreach line [split $held "\n"] {
     if {![regexp {^(\S+) (\S+) (\S+) constant (\S+)=[01]$} $line -> instance from to pin]} continue
@@ -212,10 +237,10 @@ foreach input $inputs {
 # The last line marks a complete table.
 file mkdir [file dirname $table_file]
 set channel [open $table_file w]
-if {$view eq "flat"} {
-  set source "netlist and SPEF, $held_arcs held arcs disabled"
-} else {
-  set source "${top_module}_$corner.lib"
+switch $view {
+  flat    { set source "netlist and SPEF, no arc disabled" }
+  writer  { set source "netlist and SPEF, $output_arcs output-to-output and $held_arcs held arcs disabled" }
+  default { set source $lib_file }
 }
 puts $channel "# $view $corner: $source, [llength $inputs] inputs, [llength $outputs] outputs"
 foreach key [lsort [dict keys $arcs]] {
