@@ -33,13 +33,14 @@ HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraint
 # outline this one must keep (may be empty).
 
 define handoff_revision
-HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
-HANDOFF_ENV_$(1)   := RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
+HANDOFF_VIEWS_$(1)   := $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+HANDOFF_WRITTEN_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/written/mfe_$(corner).lib)
+HANDOFF_ENV_$(1)     := RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
 
 $(call content_stamp,$(HANDOFF_DIR)/$(1)/inputs.sha256,$(2)/6_final.odb $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPTS))
 $(HANDOFF_DIR)/$(1)/inputs.sha256: $(2)/6_final.odb $(HANDOFF_CONSTRAINTS)
 
-$$(HANDOFF_VIEWS_$(1)) handoff-$(1): private PNR_THREADS := 4
+$$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_WRITTEN_$(1)) handoff-$(1): private PNR_THREADS := 4
 
 # Constraints are resolved with all corners loaded, so that each reference
 # register lies near the mean arrival at every corner. The functional
@@ -55,11 +56,24 @@ $(HANDOFF_DIR)/$(1)/mfe_shift.sdc: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
 # Each corner's model is written in a session of its own. With several
 # corners loaded, every model takes the slow clock-to-output. The TT session
 # also writes the abstract and the netlist.
-$(HANDOFF_DIR)/$(1)/mfe.lef $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_TT.lib &: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
+$(HANDOFF_DIR)/$(1)/mfe.lef $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/written/mfe_TT.lib &: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
 	HANDOFF_CORNER=TT $$(HANDOFF_ENV_$(1)) $$(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/handoff_TT.log)
 
-$(HANDOFF_DIR)/$(1)/mfe_%.lib: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
+$(HANDOFF_DIR)/$(1)/written/mfe_%.lib: $(HANDOFF_DIR)/$(1)/mfe_func.sdc
 	HANDOFF_CORNER=$$* $$(HANDOFF_ENV_$(1)) $$(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/handoff_$$*.log)
+
+# The writer leaves out the arcs from one cell output to another and the
+# case-held arcs, which chip timing of the netlist follows. Each arc of the
+# written model is moved by what they add in flat timing, in the pessimistic
+# direction only (Sweep engine integration notes, section 10.2).
+$(HANDOFF_DIR)/$(1)/mfe_%.lib: $(HANDOFF_DIR)/$(1)/written/mfe_%.lib $(HANDOFF_DIR)/$(1)/compare/flat_%.txt \
+                               $(HANDOFF_DIR)/$(1)/compare/writer_%.txt scripts/handoff_correct.py scripts/handoff_compare.py
+	python3 scripts/handoff_correct.py --written $$< --flat $(HANDOFF_DIR)/$(1)/compare/flat_$$*.txt \
+	  --writer $(HANDOFF_DIR)/$(1)/compare/writer_$$*.txt --report $(HANDOFF_DIR)/$(1)/compare/correction_$$*.txt --out $$@
+
+# The written models and the flat tables of every corner stay for the record
+.SECONDARY: $$(HANDOFF_WRITTEN_$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat writer, \
+              $(HANDOFF_DIR)/$(1)/compare/$(view)_$(corner).txt))
 
 $(HANDOFF_DIR)/$(1)/mfe.gds: $(2)/final.gds
 	@mkdir -p $$(@D)
@@ -70,9 +84,10 @@ handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(if $(3),handoff-$(3))
 	HANDOFF_REFERENCE=$(if $(3),$(HANDOFF_DIR)/$(3)) $$(HANDOFF_ENV_$(1)) \
 	  $$(call pnr_run,flow/handoff_check.tcl,$(HANDOFF_DIR)/$(1)/check.log)
 
-# Timing models against flat timing
-# Each table is rebuilt with the report removed first, so that a session
-# that fails leaves no report behind.
+# Flat timing in the chip's view (flat) and in the writer's (writer), and
+# the models as corrected (model) and as written (written). Each table is
+# rebuilt with the report removed first, so that a session that fails leaves
+# no report behind.
 $(HANDOFF_DIR)/$(1)/compare/flat_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.spef \
                                         $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
 	@mkdir -p $$(@D)
@@ -80,15 +95,31 @@ $(HANDOFF_DIR)/$(1)/compare/flat_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=flat COMPARE_TABLE=$$@ \
 	  sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
 
+$(HANDOFF_DIR)/$(1)/compare/writer_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.spef \
+                                          $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
+	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=writer COMPARE_TABLE=$$@ \
+	  sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
+
 $(HANDOFF_DIR)/$(1)/compare/model_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.lib \
                                          $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
 	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=model COMPARE_TABLE=$$@ \
-	  sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
+	  COMPARE_LIB=$(HANDOFF_DIR)/$(1)/mfe_$$*.lib sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
 
-handoff-compare-$(1): $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF_DIR)/$(1)/compare/flat_$(corner).txt \
-                                                           $(HANDOFF_DIR)/$(1)/compare/model_$(corner).txt)
+$(HANDOFF_DIR)/$(1)/compare/written_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/written/mfe_%.lib \
+                                           $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
+	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=model COMPARE_TABLE=$$@ \
+	  COMPARE_LIB=$(HANDOFF_DIR)/$(1)/written/mfe_$$*.lib sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
+
+# The corrected models are checked against the chip's view, and the models as
+# written against the writer's, which shows that nothing else is left out.
+handoff-compare-$(1): $(foreach corner,$(HANDOFF_COMPARED),$(foreach view,flat writer model written, \
+                        $(HANDOFF_DIR)/$(1)/compare/$(view)_$(corner).txt))
 	python3 scripts/handoff_compare.py --revision $(1) --tables $(HANDOFF_DIR)/$(1)/compare \
 	  --corners $(HANDOFF_COMPARED) --out $(HANDOFF_DIR)/$(1)/model_compare.rpt
 

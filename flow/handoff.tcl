@@ -50,7 +50,10 @@ source $::env(STAGE_HOOKS)
 # Timing model
 # ----------------------------------------------------------------------------
 
-set lib_file $handoff_dir/${top_module}_$corner.lib
+# The model goes to written/ and is completed from flat timing in the
+# hand-off rules (Sweep engine integration notes, section 10.2).
+file mkdir $handoff_dir/written
+set lib_file $handoff_dir/written/${top_module}_$corner.lib
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $lib_file
 
 # A constant output has no arc, and chip timing would see an unconstrained

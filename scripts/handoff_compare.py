@@ -72,30 +72,24 @@ def compare_corner(model, flat, tolerance):
     return rows, only_model, only_flat, worst
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--revision", required=True)
-    parser.add_argument("--tables", required=True, type=pathlib.Path)
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
-    parser.add_argument("--tolerance", type=float, default=TOLERANCE)
-    parser.add_argument("--out", required=True, type=pathlib.Path)
-    args = parser.parse_args()
+# Each pair names the tables of its two views, model first
+PAIRS = {
+    "model:flat": "Models against flat timing, as chip timing sees the netlist",
+    "written:writer": "Models as written against flat timing without the arcs that the writer leaves out",
+}
 
-    report = [
-        f"Timing models against flat timing, revision {args.revision}",
-        f"Tolerance {args.tolerance:.1f} ps on every arc, model minus flat",
-        "",
-    ]
-    failures = []
 
+def compare_pair(pair, args, report, failures):
+    model_view, flat_view = pair.split(":")
+    report += [PAIRS.get(pair, f"{model_view} against {flat_view}"), ""]
     for corner in args.corners:
         report.append(f"Corner {corner}")
         try:
-            model, model_title = read_table(args.tables / f"model_{corner}.txt")
-            flat, flat_title = read_table(args.tables / f"flat_{corner}.txt")
+            model, model_title = read_table(args.tables / f"{model_view}_{corner}.txt")
+            flat, flat_title = read_table(args.tables / f"{flat_view}_{corner}.txt")
         except TableError as error:
             report += [f"  FAIL  {error}", ""]
-            failures.append(f"{corner}: {error}")
+            failures.append(f"{pair} {corner}: {error}")
             continue
 
         rows, only_model, only_flat, worst = compare_corner(model, flat, args.tolerance)
@@ -110,12 +104,12 @@ def main():
         report.append(f"  {'All':<18} {compared:>6}")
 
         for key in only_model:
-            report.append(f"  FAIL  in the model only: {key[0]} {arc_name(key)}")
+            report.append(f"  FAIL  in {model_view} only: {key[0]} {arc_name(key)}")
         for key in only_flat:
-            report.append(f"  FAIL  in flat timing only: {key[0]} {arc_name(key)}")
+            report.append(f"  FAIL  in {flat_view} only: {key[0]} {arc_name(key)}")
         for size, key in worst[:20]:
-            report.append(f"  FAIL  {key[0]} {arc_name(key)}: model {model[key]:.2f} ps, "
-                          f"flat {flat[key]:.2f} ps")
+            report.append(f"  FAIL  {key[0]} {arc_name(key)}: {model_view} {model[key]:.2f} ps, "
+                          f"{flat_view} {flat[key]:.2f} ps")
         if len(worst) > 20:
             report.append(f"  FAIL  and {len(worst) - 20} more arcs beyond the tolerance")
 
@@ -124,12 +118,34 @@ def main():
             report.append(f"  FAIL  no {title.lower()} arc in either view")
         missing = len(only_model) + len(only_flat)
         if missing or worst or empty:
-            failures.append(f"{corner}: {missing} arcs in one view only, "
+            failures.append(f"{pair} {corner}: {missing} arcs in one view only, "
                             f"{len(worst)} beyond {args.tolerance:.1f} ps")
             report.append(f"  FAIL  {corner}")
         else:
             report.append(f"  PASS  {corner}, {compared} arcs within {args.tolerance:.1f} ps")
         report.append("")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--tables", required=True, type=pathlib.Path)
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--pairs", nargs="+", default=list(PAIRS))
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    report = [
+        f"Timing models against flat timing, revision {args.revision}",
+        f"Tolerance {args.tolerance:.1f} ps on every arc, model minus flat",
+        "",
+    ]
+    failures = []
+    for pair in args.pairs:
+        if pair.count(":") != 1:
+            parser.error(f"pair {pair} is not MODEL:FLAT")
+        compare_pair(pair, args, report, failures)
 
     verdict = "FAIL" if failures else "PASS"
     report.append(f"{verdict}  revision {args.revision}")
