@@ -371,7 +371,8 @@ File                       Content
                            supply pins on M9 and the obstructions of section 5
 ``mfe_SS.lib``,            Timing models of the functional mode, one corner a
 ``mfe_TT.lib``,            session, from constraints without the driving cell
-``mfe_FF.lib``             of the ports
+``mfe_FF.lib``             of the ports, corrected for the arcs that the model
+                           writer leaves out (section 10.2)
 ``mfe.v``                  Verilog netlist after routing, with scan chains
 ``mfe_SS.spef``,           Parasitics of the routed layout for each corner
 ``mfe_TT.spef``,           (section 10.3)
@@ -380,6 +381,11 @@ File                       Content
 ``mfe_shift.sdc``          resolved for the revision's routed tree
 ``clock_latency.txt``      Clock arrival at the registers (section 2)
 ``model_compare.rpt``      Timing models against flat timing (section 10.2)
+``written/``               The models as the writer left them, before the
+                           correction
+``compare/``               Port arcs of each view of the comparison, and the
+                           corrections of each corner (``correction_SS.txt``,
+                           ``correction_TT.txt``, ``correction_FF.txt``)
 =========================  =====================================================
 
 10.2 Timing models
@@ -420,22 +426,108 @@ the block was signed off. The clock-to-output arcs and the arcs from
 ``hresetn`` are written without derates and take those of chip timing, like
 the arcs of any cell.
 
-``make handoff-compare``, which ``make handoff`` also runs, checks the SS and
-FF models of each revision against flat timing. It times every port arc of
-the model, placed in a top with the block's ports, and the same arc of the
-hand-off netlist with the hand-off SPEF of the corner. Both sessions run in
-plain OpenSTA with the clocks, case analysis, derates and loads of the
-hand-off SDC. Each arc starts from a zero delay at its port, and neither
-session has a slew at the input or clock pins. An arc that only one view
-holds fails, and so does a session that does not run. The report is
-``model_compare.rpt`` beside each revision's views.
+The model writer leaves out two kinds of arcs of the kit's Liberty, which
+flat timing of the netlist follows.
 
-Flat timing in this check disables the arcs whose input is held by case
-analysis, 609 in each of revisions A and B in run 017. Plain OpenSTA takes
-the slew of such an arc into the output of its gate, and on the 36 late
-clock-to-output arcs of ``fill_valid``, ``md_valid`` and ``ord_ready`` it
-reads up to 9.2 ps later at SS than the models, which leave the held arcs
-out.
+* Arcs from one output of a cell to another. The full adder ``FAx1`` and the
+  half adder ``HAxp5`` have arcs from ``CON`` to ``SN`` under ``when``
+  conditions, so OpenSTA times a path from an input through ``CON`` on to
+  ``SN``. Each revision holds 2,360 full adders and no half adder.
+* Arcs whose input is held by case analysis, 609 in revisions A and B and
+  593 in revision B1. OpenSTA passes the slew of such an arc on to the
+  output of the gate.
+
+Chip timing of the hand-off netlist sees both kinds. A plain OpenSTA session
+that reads the kit's SS Liberty, ``mfe.v``, ``mfe_SS.spef`` and
+``mfe_func.sdc`` of revision A as delivered, with no arc disabled, reports
+the late clock-to-output from ``clk`` to a rising ``fill_valid[2]``
+(``report_checks -rise_to``) as 537.72 ps. The same session with the 609
+held arcs disabled reports 532.31 ps, as the model as written does
+(532.64 ps). The difference arises at ``_077568_`` (``NAND2x1``), whose
+output takes the slew of the arc from its held input, 37.7 ps, in place of
+the 22.2 ps of its own path, and the next gate is 4.8 ps slower for it.
+
+The setup of a rising ``fill_credit`` against ``clk`` runs through the two
+inverters at the port (``rebuffer14120``, ``INVx6``, and ``rebuffer275``,
+``INVx5``), ``remap21331`` (``NAND2x2``) and a chain of full adders from
+``_080065_`` to ``_092495_``, then through ``_092496_`` (``AOI32xp33``) to
+the ``D`` pin of ``u_fill_out.credit_q[4]$_DFF_P_`` (``SDFHx4``). The first
+and the last adder of the chain are passed from ``A`` through ``CON`` to
+``SN``. In revision A at SS the capture clock arrives after 245.3 ps and the
+setup time is 33.1 ps, and flat timing gives 114.67 ps. With ``CON`` to
+``SN`` disabled on every ``FAx1`` it gives 107.02 ps, as the model as
+written does (107.05 ps). The path then passes both adders from ``A`` to
+``SN`` directly, which is 6.1 ps earlier at ``_080065_`` and 1.5 ps earlier
+at ``_092495_``. Both views read the first point of the setup table, with
+no slew at the input and clock pins, so neither interpolation nor slew
+enters. The arc in each view is given in the following table, in ps.
+
+========  ======  ===========  =============  ================  ===============
+Revision  Corner  Flat timing  Writer's view  Model as written  Corrected model
+========  ======  ===========  =============  ================  ===============
+A         SS      114.67       107.02         107.05            114.69
+A         FF      61.57        58.05          58.05             61.57
+B         SS      114.48       106.84         106.87            114.51
+B         FF      61.49        57.97          57.96             61.48
+B1        SS      107.53       99.89          99.94             107.58
+B1        FF      56.76        53.24          53.22             56.74
+========  ======  ===========  =============  ================  ===============
+
+Each model is therefore corrected after the writer. Flat timing of the
+hand-off netlist and SPEF is run twice at each corner (SS, TT and FF): in
+the chip's view, with no arc disabled, and in the writer's view, with the
+arcs from one cell output to another and the held arcs disabled. The
+difference of the two views on a port arc is added to the whole table of
+that arc in the written model. This covers the setup and hold constraints
+and the clock-to-output and input-to-output delays, whose early values
+stand in the groups with an ``sdf_cond``. A difference is added only where
+it makes the arc more pessimistic (a later late delay, an earlier early
+delay, a larger setup or hold) and where it reaches 0.005 ps, half of the
+model's last digit. The correction therefore never makes an arc of the
+model less pessimistic than the writer wrote it. Each difference is
+measured at the conditions of the comparison below (no slew at the input
+and clock pins, the hand-off loads) and moves every point of its table by
+the same amount. The corrected model keeps the name ``mfe_CORNER.lib``, and
+a comment at its head and beside each moved table gives the reason.
+
+The corrections of each corner are given in the following table, from the
+hand-off comparison of release 1.2. The other corrected arcs are the late
+clock-to-output arcs of ``fill_valid`` (16 rising, up to +5.54 ps at SS,
+and 16 falling, up to +1.23 ps), which pass a held arc, the late
+clock-to-output of a falling ``md_valid`` (up to +1.75 ps), the setup of a
+falling ``fill_credit`` (+1.51 ps at SS) and its holds (up to +0.22 ps).
+No early arc needs a correction.
+
+========  ======  ==============  ===========  ==================================
+Revision  Corner  Arcs corrected  Largest, ps  Clock to rising ``fill_valid``, ps
+========  ======  ==============  ===========  ==================================
+A         SS      37              +7.64        +5.41
+A         TT      36              +5.07        +3.48
+A         FF      36              +3.52        +2.66
+B         SS      37              +7.64        +5.54
+B         TT      36              +5.07        +3.57
+B         FF      36              +3.52        +2.76
+B1        SS      37              +7.64        +5.54
+B1        TT      36              +5.07        +3.58
+B1        FF      36              +3.52        +2.76
+========  ======  ==============  ===========  ==================================
+
+The largest correction of every corner is that of the setup of a rising
+``fill_credit``.
+
+``make handoff-compare``, which ``make handoff`` also runs, checks the SS and
+FF models of each revision. It times every port arc of the model, placed in
+a top with the block's ports, and the same arc of the hand-off netlist with
+the hand-off SPEF of the corner. All sessions run in plain OpenSTA with the
+clocks, case analysis, derates and loads of the hand-off SDC. Each arc
+starts from a zero delay at its port, and no session has a slew at the
+input or clock pins. Two comparisons are made at each corner. The
+corrected models are compared with flat timing in the chip's view, and the
+models as written with the writer's view, which shows that the two kinds of
+arcs above are all that the writer leaves out. An arc beyond the tolerance
+in either comparison fails, and so do an arc that only one view holds and a
+session that does not run. The report is ``model_compare.rpt`` beside each
+revision's views.
 
 The tolerance is 3.5 ps on every arc. Both views see the same boundary
 conditions, so no slew or load difference between them enters, and what
@@ -446,36 +538,43 @@ writer's characterization of each table point adds up to 1.7 ps, as seen on
 setup arcs that lie exactly on a point. The tolerance is the sum of the two
 at SS, rounded up.
 
-The results are given in the following table, from ``make handoff-compare``
-on the routed databases of run 017. Each corner compares 4,376 arcs (400
-setup, 400 hold, 3,568 clock-to-output and 8 from ``hresetn``). The figures
-are the largest difference of each kind, model minus flat, in ps.
+The results of the hand-off comparison of release 1.2 are given in the
+following table. Each corner compares 4,376 arcs (400 setup, 400 hold,
+3,568 clock-to-output and 8 from ``hresetn``). The figures are the largest
+difference of each kind between the corrected models and flat timing in
+the chip's view, model minus flat, in ps.
 
 ========  ======  =====  =====  ===============  ===========  ======
 Revision  Corner  Setup  Hold   Clock to output  ``hresetn``  Result
 ========  ======  =====  =====  ===============  ===========  ======
-A         SS      -7.62  -0.26  +1.17            +0.09        fail
-A         FF      -3.52  +0.10  +0.66            +0.11        fail
-B         SS      -7.61  -0.25  +1.20            +0.09        fail
-B         FF      -3.53  +0.10  +0.66            +0.11        fail
-B1        SS      -7.59  -0.21  +1.17            +0.09        fail
-B1        FF      -3.54  +0.11  +0.73            +0.11        fail
+A         SS      +1.67  -0.26  +1.17            +0.09        pass
+A         FF      +1.69  +0.10  +0.66            +0.11        pass
+B         SS      +1.67  -0.25  +1.20            +0.09        pass
+B         FF      +1.69  +0.10  +0.66            +0.11        pass
+B1        SS      +1.66  +0.28  +1.17            +0.09        pass
+B1        FF      +1.68  +0.11  +0.73            +0.11        pass
 ========  ======  =====  =====  ===============  ===========  ======
 
-All three revisions fail the check on one arc, the setup of a rising
-``fill_credit`` against ``clk``, at both corners. In revision A the model
-gives 107.05 ps against 114.67 ps of flat timing at SS (-7.62 ps) and
-58.05 ps against 61.57 ps at FF (-3.52 ps). In revision B it gives 106.87 ps
-against 114.48 ps at SS and 57.96 ps against 61.49 ps at FF, and in
-revision B1 99.94 ps against 107.53 ps at SS and 53.22 ps against 56.76 ps
-at FF. The model is
-optimistic on that arc, so a chip that times the block from the models must
-add 8 ps of setup on ``fill_credit`` or time that port flat, with the
-netlist and SPEF. Every other arc is within the tolerance. The largest hold
-difference is that of ``ord_data[97]`` at SS and of ``scan_in[14]`` at FF,
-and the largest clock-to-output difference is the late arc from ``clk`` to
-``ord_ready`` at both corners, except in revision B1 at FF, where it is the
-arc to ``scan_out[4]``.
+Every arc of the three revisions is within the tolerance in both
+comparisons. The models as written against the writer's view give the same
+largest differences, except the hold of revision B1 at SS (+0.27 ps). The
+largest setup difference is that of ``hready`` at SS and of ``hresetn`` at
+FF. The largest hold difference is that of ``ord_data[97]`` at SS in
+revisions A and B, of ``fill_credit`` at SS in revision B1, and of
+``scan_in[14]`` at FF. The largest clock-to-output difference is
+the late arc from ``clk`` to ``ord_ready``, except in revision B1 at FF,
+where it is the arc to ``scan_out[4]``. The remaining differences are the
+writer's own and go either way. Against flat timing, the corrected models
+give clock-to-output arcs up to 0.69 ps early (``md_data[18]`` at SS), holds
+up to 0.26 ps smaller and setups up to 0.16 ps smaller, all within the
+tolerance.
+
+Before the correction, the written models fail the comparison with the
+chip's view in every revision. They fail on the setup of a rising
+``fill_credit`` at both corners (107.05 ps against 114.67 ps at SS in
+revision A, and 58.05 ps against 61.57 ps at FF), and at SS on the 16 late
+clock-to-output arcs of a rising ``fill_valid``, which are up to 5.10 ps
+early in revision A and up to 5.23 ps early in revision B.
 
 10.3 Parasitics
 ---------------

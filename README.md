@@ -93,10 +93,13 @@ Open, with their figures and causes:
   memory-input delay cells (2,481) exceed the hold plan's 2,400.
 - The slot-bit path exceeds its 700 ps budget by 44.8 ps at +94.0 ps of
   slack (specification, section 8.3).
-- The timing models fail the comparison with flat timing on one arc:
-  setup of `fill_credit` is 7.6 ps optimistic at SS (3.5 ps tolerance) in
-  every revision; all other 4,375 arcs agree (integration notes, section
-  10.2).
+- The timing models hold flat timing within 3.5 ps on every arc of the
+  three revisions only after a correction: the model writer leaves out the
+  full adders' arcs from `CON` to `SN` and the case-held arcs, which chip
+  timing of the netlist follows (setup of `fill_credit` 7.6 ps, clock to
+  `fill_valid` 5.5 ps at SS). Each model is moved by the difference measured
+  in flat timing, in the pessimistic direction only (integration notes,
+  section 10.2).
 - Revision B1's metal-only routing moved 15 unchanged nets, among them
   clock root and trunk nets, to clear end-of-line rules at the splice, and it
   changes M1 to M7; sign-off holds V7, M8, V8 and M9 (record 013). Its mean
