@@ -89,32 +89,43 @@ handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(if $(3),handoff-$(3))
 # rebuilt with the report removed first, so that a session that fails leaves
 # no report behind.
 $(HANDOFF_DIR)/$(1)/compare/flat_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.spef \
-                                        $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+                                        $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl flow/handoff_arcs.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
 	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=flat COMPARE_TABLE=$$@ \
 	  sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
 
 $(HANDOFF_DIR)/$(1)/compare/writer_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.spef \
-                                          $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+                                          $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl flow/handoff_arcs.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
 	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=writer COMPARE_TABLE=$$@ \
 	  sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
 
 $(HANDOFF_DIR)/$(1)/compare/model_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.lib \
-                                         $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+                                         $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl flow/handoff_arcs.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
 	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=model COMPARE_TABLE=$$@ \
 	  COMPARE_LIB=$(HANDOFF_DIR)/$(1)/mfe_$$*.lib sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
 
 $(HANDOFF_DIR)/$(1)/compare/written_%.txt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/written/mfe_%.lib \
-                                           $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl
+                                           $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_compare.tcl flow/handoff_arcs.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@ $(HANDOFF_DIR)/$(1)/model_compare.rpt
 	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* COMPARE_VIEW=model COMPARE_TABLE=$$@ \
 	  COMPARE_LIB=$(HANDOFF_DIR)/$(1)/written/mfe_$$*.lib sta -no_splash -threads 4 -exit flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1
+
+# Chip timing of the netlist as delivered, and with the arcs that the model
+# writer leaves out disabled: which of the two views a chip sees.
+$(HANDOFF_DIR)/$(1)/chip_view_%.rpt: $(HANDOFF_DIR)/$(1)/mfe.v $(HANDOFF_DIR)/$(1)/mfe_%.spef \
+                                     $(HANDOFF_DIR)/$(1)/mfe_func.sdc flow/settings.tcl flow/handoff_chip_view.tcl flow/handoff_arcs.tcl
+	rm -f $$@
+	HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* CHIP_VIEW_REPORT=$$@ \
+	  sta -no_splash -threads 4 -exit flow/handoff_chip_view.tcl > $$(@:.rpt=.log) 2>&1
+	test -f $$@
+
+handoff-chip-view-$(1): $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF_DIR)/$(1)/chip_view_$(corner).rpt)
 
 # The corrected models are checked against the chip's view, and the models as
 # written against the writer's, which shows that nothing else is left out.
@@ -123,10 +134,10 @@ handoff-compare-$(1): $(foreach corner,$(HANDOFF_COMPARED),$(foreach view,flat w
 	python3 scripts/handoff_compare.py --revision $(1) --tables $(HANDOFF_DIR)/$(1)/compare \
 	  --corners $(HANDOFF_COMPARED) --out $(HANDOFF_DIR)/$(1)/model_compare.rpt
 
-handoff: handoff-$(1) handoff-compare-$(1)
+handoff: handoff-$(1) handoff-compare-$(1) handoff-chip-view-$(1)
 handoff-compare: handoff-compare-$(1)
 
-.PHONY: handoff-$(1) handoff-compare-$(1)
+.PHONY: handoff-$(1) handoff-compare-$(1) handoff-chip-view-$(1)
 endef
 
 # ----------------------------------------------------------------------------
