@@ -75,6 +75,12 @@ are not those of revision B: the mean ``clk`` latency at SS is 6.2 ps later.
 The rows of revision B1 come from ``make handoff`` on the revision B1
 database of run 017, and the chip must balance ``clk`` and ``hclk`` to the
 ``clock_latency.txt`` of the revision B1 views when it takes revision B1.
+``make clock-arrivals`` compares the arrival at every sink of revision B1
+with revision B at SS and FF (run 023): ``clk`` arrives up to 11.4 ps later
+at SS (7.1 ps on average, at every one of its 13,215 sinks) and up to 7.9 ps
+later at FF, and ``hclk`` within 0.07 ps. A chip balanced to revision B's
+views therefore must not take revision B1's database without re-timing
+``clk``.
 
 The same figures stand in ``clock_latency.txt`` beside each revision's views,
 and the timing models carry the tree as clock-tree path arcs against the
@@ -440,10 +446,12 @@ flat timing of the netlist follows.
 Chip timing of the hand-off netlist sees both kinds. A plain OpenSTA session
 that reads the kit's SS Liberty, ``mfe.v``, ``mfe_SS.spef`` and
 ``mfe_func.sdc`` of revision A as delivered, with no arc disabled, reports
-the late clock-to-output from ``clk`` to a rising ``fill_valid[2]``
-(``report_checks -rise_to``) as 537.72 ps. The same session with the 609
-held arcs disabled reports 532.31 ps, as the model as written does
-(532.64 ps). The difference arises at ``_077568_`` (``NAND2x1``), whose
+the late arrival of a rising ``fill_valid[2]`` from ``clk`` as 537.72 ps.
+The same session with the writer's arcs disabled reports 532.31 ps, as the
+model as written does (532.64 ps). ``make handoff`` runs this session for
+each revision at SS and FF (``flow/handoff_chip_view.tcl``, reports
+``chip_view_SS.rpt`` and ``chip_view_FF.rpt`` beside the views); the figures
+here are those of run 021. The difference arises at ``_077568_`` (``NAND2x1``), whose
 output takes the slew of the arc from its held input, 37.7 ps, in place of
 the 22.2 ps of its own path, and the next gate is 4.8 ps slower for it.
 
@@ -491,7 +499,7 @@ the same amount. The corrected model keeps the name ``mfe_CORNER.lib``, and
 a comment at its head and beside each moved table gives the reason.
 
 The corrections of each corner are given in the following table, from the
-hand-off comparison of release 1.2. The other corrected arcs are the late
+hand-off comparison of release 1.2 (run 021). The other corrected arcs are the late
 clock-to-output arcs of ``fill_valid`` (16 rising, up to +5.54 ps at SS,
 and 16 falling, up to +1.23 ps), which pass a held arc, the late
 clock-to-output of a falling ``md_valid`` (up to +1.75 ps), the setup of a
@@ -538,7 +546,7 @@ writer's characterization of each table point adds up to 1.7 ps, as seen on
 setup arcs that lie exactly on a point. The tolerance is the sum of the two
 at SS, rounded up.
 
-The results of the hand-off comparison of release 1.2 are given in the
+The results of the hand-off comparison of release 1.2 (run 021) are given in the
 following table. Each corner compares 4,376 arcs (400 setup, 400 hold,
 3,568 clock-to-output and 8 from ``hresetn``). The figures are the largest
 difference of each kind between the corrected models and flat timing in

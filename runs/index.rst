@@ -228,3 +228,63 @@ did not reach.
      - -
      - -
      - Record 013
+   * - 021
+     - 8969b99
+     - hand-off views of revisions A, B and B1 (``make handoff``, 48 minutes beside sign-off runs): corrected models against flat timing in the chip's view and models as written against the writer's view, all arcs within 3.5 ps at SS and FF; chip-view sessions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 014
+   * - 022
+     - 8969b99 + stage on ``b1-confined``
+     - revision B1 confined to its nets, seven trials on 4 threads: routed clean with no unchanged net moved in trials 5 and 6, setup at SS -466.9 and -129.5 ps (router's timing); not signed off
+     - -129.5
+     - -
+     - +6.9 (FF)
+     - -
+     - 0
+     - -
+     - Record 014
+   * - 023
+     - 8969b99
+     - clock arrivals of revision B1 against revision B at SS and FF (``make clock-arrivals``): revision B1 of release 1.1 fails, ``clk`` up to +11.382 ps late at SS (mean +7.146 ps, all 13,215 sinks above 0.5 ps) and +7.856 ps at FF; ``hclk`` at most +0.072 ps, pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 014
+   * - 024
+     - 980c81a
+     - sign-off of revision B with ``--release`` from a clean checkout: SIGNOFF PASS, 30 checks, 45 minutes on 8 threads
+     - +62.8
+     - -
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 10,189.3
+     - Record 014
+   * - 025
+     - 980c81a
+     - sign-off of revision A with ``--release`` from a clean checkout: SIGNOFF PASS, 29 checks, 48 minutes on 8 threads
+     - +63.2
+     - -
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 10,173.7
+     - Record 014
+   * - 026
+     - 8969b99
+     - sign-off of revision B1 with ``--release`` from a clean checkout: SIGNOFF PASS, 30 checks, 52 minutes on 8 threads; sign-off counts 170 nets with changed wiring against revision B, as in run 017
+     - +27.0
+     - -
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,189.3
+     - Record 014

@@ -18,24 +18,30 @@ database.
 
 ## Status
 
-Release 1.1 is commit `6139e25` (release note `doc/release-1.1.rst`), and
-later commits change documents only. It holds three revisions: revision A on a
-base reopened once for spare-cell islands and crosstalk fixes, revision B
-made on it by the ECO stage of release 1.0, and revision B1, a trading halt
-made in spare cells and metal alone on revision B. The netlist is frozen
-again at commit `d0edcf3`. Sign-off of run 017, from clean checkouts, gave
-**SIGNOFF PASS** for all three configurations (`signoff/mfe.toml`,
-`signoff/mfe_revb.toml`, `signoff/mfe_revb1.toml`) with `--record`, and run
-018 gave **SIGNOFF PASS** with `--release` for all three configurations
-(revision A at commit `f396fb2`, revision B at `b6579fb`, revision B1 at
-`6139e25`). Every own check passed on each revision. SRAM figures rest on typical-only abstract
-views and are estimates. Run numbers are those of the run table in
-`runs/index.rst`, which names the record of each run.
+Release 1.2 is commit `@RELEASE` (release note `doc/release-1.2.rst`). It
+makes the timing models of all three revisions hold against chip timing on
+every port arc, and keeps the databases of release 1.1 (commit `6139e25`,
+release note `doc/release-1.1.rst`): revision A on a base reopened once for
+spare-cell islands and crosstalk fixes, revision B made on it by the ECO
+stage of release 1.0, and revision B1, a trading halt made in spare cells
+and metal alone on revision B. The netlist is frozen at commit `d0edcf3`.
+Sign-off of run 017, from clean checkouts, gave **SIGNOFF PASS** for all
+three configurations (`signoff/mfe.toml`, `signoff/mfe_revb.toml`,
+`signoff/mfe_revb1.toml`) with `--record`. In release 1.2, `--release` gave
+**SIGNOFF PASS** for revisions B (run 024) and A (run 025) from a clean
+checkout of commit `980c81a`, and **SIGNOFF PASS** for revision B1 (run 026) from one
+of commit `8969b99`. The own checks of run 017 stand for the unchanged
+databases; the new clock-arrival check of revision B1 fails on it, a listed
+miss (run 023). A revision B1 confined to the nets that it changes was
+tried and is not reached (record 014, section 2).
+SRAM figures rest on typical-only abstract views and are estimates. Run
+numbers are those of the run table in `runs/index.rst`, which names the
+record of each run.
 
 The targets and the figures of run 017 are given in the following table:
 revisions A and B from a clean checkout of commit `d0edcf3`, revision B1
-from one of commit `cc5860b`. The release runs of run 018 gave the same
-figures.
+from one of commit `cc5860b`. The databases are the same in release 1.2, and
+its release runs gave the same figures.
 
 | Target | Limit | Revision A | Revision B | Revision B1 |
 |---|---|---|---|---|
@@ -65,15 +71,19 @@ on 1,461 to -31.4 ps on 239.
 ## Closed and open
 
 Closed: revisions A, B and B1 through sign-off with `--record` (run 017) and
-`--release` (run 018); the specification
-with the spare-cell plan (section 7.7) and revision B1 (section 12), the
-interface specification, the design review with the revision B and B1 rows;
-the reference model and both protocol models (`make model`); the RTL, frozen
-at `44cccbc`, and the patches of revisions B and B1 in `eco/`; synthesis,
-floorplan, power grid, scan, placement with the spare islands, clock tree,
-routing, the ECO stages of revisions B and B1 and the hand-off views of all
-three revisions (`make handoff`); the own checks for scan shift, unknown
-control outputs after reset, the SLVT share and the floorplan with the spare
+`--release` (release 1.1: run 018; release 1.2: runs 024, 025 and 026);
+the specification with the spare-cell plan (section 7.7) and revision B1
+(section 12), the interface specification, the design review with the
+revision B and B1 rows; the reference model and both protocol models (`make
+model`); the RTL, frozen at `44cccbc`, and the patches of revisions B and B1
+in `eco/`; synthesis, floorplan, power grid, scan, placement with the spare
+islands, clock tree, routing, the ECO stages of revisions B and B1 and the
+hand-off views of all three revisions (`make handoff`); timing models that
+hold chip timing within 3.5 ps on every port arc of the three revisions,
+corrected after the model writer for the full adders' `CON` to `SN` arcs and
+the case-held arcs that chip timing follows (record 014, integration notes,
+section 10.2, run 021); the own checks for scan shift, unknown control
+outputs after reset, the SLVT share and the floorplan with the spare
 islands, on each revision; the routed path budgets; the crosstalk estimate
 sorted by cause (record 010); equivalence of the revision B1 netlist with
 the RTL patched twice (`make revb1-equiv`).
@@ -93,21 +103,25 @@ Open, with their figures and causes:
   memory-input delay cells (2,481) exceed the hold plan's 2,400.
 - The slot-bit path exceeds its 700 ps budget by 44.8 ps at +94.0 ps of
   slack (specification, section 8.3).
-- The timing models hold flat timing within 3.5 ps on every arc of the
-  three revisions only after a correction: the model writer leaves out the
-  full adders' arcs from `CON` to `SN` and the case-held arcs, which chip
-  timing of the netlist follows (setup of `fill_credit` 7.6 ps, clock to
-  `fill_valid` 5.5 ps at SS). Each model is moved by the difference measured
-  in flat timing, in the pessimistic direction only (integration notes,
-  section 10.2).
-- Revision B1's metal-only routing moved 15 unchanged nets, among them
-  clock root and trunk nets, to clear end-of-line rules at the splice, and it
-  changes M1 to M7; sign-off holds V7, M8, V8 and M9 (record 013). Its mean
-  `clk` latency at SS is 6.2 ps later than revision B's, and the chip must
-  take the clock latencies of the revision B1 views (integration notes,
-  section 2).
+- Revision B1 is that of release 1.1. Its metal-only routing moved 15
+  unchanged nets, among them clock root and trunk nets, to clear end-of-line
+  rules at the splice, and it changes M1 to M7; sign-off holds V7, M8, V8 and
+  M9 (record 013). The own clock-arrival check (`make clock-arrivals`) fails
+  on it, a listed miss: `clk` arrives up to 11.4 ps later than in revision B at SS (mean 7.1 ps, all 13,215 sinks above the 0.5 ps limit) and up to 7.9 ps later at FF, while `hclk` differs by at most 0.07 ps (run 023). The chip must take the clock latencies of
+  the revision B1 views (integration notes, section 2).
+- A revision B1 confined to its nets was tried (record 014, section 2, run
+  022): its best trials routed clean with no unchanged net moved and V5 to
+  M9 as they were, but missed setup at SS by 129.5 ps at best (router's
+  timing), and their `clk` arrivals differed from revision B's by up to
+  0.78 ps at SS. Most OA21
+  spares leave their `A2` and `B` pins one free track to share, on which two
+  new wires end face to face. That stage is on the branch `b1-confined`.
 - Revision B1's setup slack at SS is +27.0 ps against +62.8 ps of revision
   B; the halted take's paths through the spares set it (record 013).
+- The model correction is measured at the comparison's boundary conditions
+  and moves every point of a table alike; transition tables are not
+  corrected, and the TT models are corrected but not compared (integration
+  notes, section 10.2).
 - Sign-off counts two control mutants as survivors because its own proof of
   them stays undecided. `make mutant-proofs` proves that neither changes an
   output (specification, section 11.2).
@@ -128,7 +142,7 @@ patched designs of revisions B and B1 and their model tests, synthesis, the
 flow through placement, the floorplan and scan check, equivalence of the
 placed netlist with the RTL, and the early sign-off run on the placed
 design. It took 20 minutes on eight threads of the same machine, with other
-runs sharing it.
+runs sharing it, and 26 minutes for release 1.2 beside two sign-off runs.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it and the metal-only ECO of revision B1 on revision B, and runs the
@@ -142,7 +156,8 @@ other runs sharing the machine, so the three sign-off runs take about 65 to
 Other targets: `make synth`, `make place`, `make gds`, `make eco`,
 `make eco-b1`, `make revb-equiv`, `make revb1-equiv`, `make handoff` (views
 of all three revisions in `build/handoff/revA`, `revB` and `revB1`, with the
-comparison of the timing models and flat timing), `make path-budgets`,
+comparison of the timing models and flat timing, and the chip-view sessions
+`chip_view_SS.rpt` and `chip_view_FF.rpt`), `make path-budgets`,
 `make crosstalk`, `make clock-arrivals`, `make picture`, `make own-checks`,
 `make sim-bench` and `make model` (outside CI).
 
@@ -152,7 +167,9 @@ session of its own, and compares the early and late arrival of `clk` and
 any difference above 0.5 ps and on a sink found in one revision only, except
 the spare flip-flops that revision B1 clocks, because the chip balances its
 clock against revision B's views. The sign-off of revision B1 runs it among
-the own checks. `ARRIVAL_REFERENCE`, `ARRIVAL_COMPARED`, `ARRIVAL_SPARES` and
+the own checks, and it fails on the revision B1 database of this release, a
+listed miss (record 014, section 3), so `make signoff` ends with a failure
+there. `ARRIVAL_REFERENCE`, `ARRIVAL_COMPARED`, `ARRIVAL_SPARES` and
 `ARRIVAL_OUT` select other folders.
 
 ## Tools
