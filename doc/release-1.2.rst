@@ -9,7 +9,7 @@ Release 1.2
 1. Content
 ==========
 
-Release 1.2 of the sweep engine ``mfe`` is commit @RELEASE. It makes the
+Release 1.2 of the sweep engine ``mfe`` is commit 4bcff9e. It makes the
 timing models of every revision hold against chip timing on every port arc,
 and adds a chip-view run and a clock-arrival check to the hand-off. The
 databases of all three revisions are those of release 1.1: revisions A and B

@@ -18,7 +18,8 @@ database.
 
 ## Status
 
-Release 1.2 is commit `@RELEASE` (release note `doc/release-1.2.rst`). It
+Release 1.2 is commit `4bcff9e` (release note `doc/release-1.2.rst`), and
+later commits change documents only. It
 makes the timing models of all three revisions hold against chip timing on
 every port arc, and keeps the databases of release 1.1 (commit `6139e25`,
 release note `doc/release-1.1.rst`): revision A on a base reopened once for
