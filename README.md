@@ -19,9 +19,8 @@ database.
 ## Status
 
 Release 1.2 is commit `4bcff9e` (release note `doc/release-1.2.rst`), and
-later commits change documents only. It
-makes the timing models of all three revisions hold against chip timing on
-every port arc, and keeps the databases of release 1.1 (commit `6139e25`,
+later commits change documents only. It makes the timing models of all
+three revisions hold against chip timing on every port arc, and keeps the databases of release 1.1 (commit `6139e25`,
 release note `doc/release-1.1.rst`): revision A on a base reopened once for
 spare-cell islands and crosstalk fixes, revision B made on it by the ECO
 stage of release 1.0, and revision B1, a trading halt made in spare cells
