@@ -5,6 +5,9 @@
 # Change logic, mapped onto the cell types of the spare islands
 set b1_cones_top  mfe_revb1_cones
 
+# Cell types that the change logic is not mapped onto: none.
+set b1_cone_refused {}
+
 # Port bits of the change logic: port, register (a %d takes the bit), pin,
 # width. An input on a data pin takes the register's data net of revision B,
 # read before any pin is moved, and an output drives that data pin. HALT is
@@ -56,10 +59,24 @@ set b1_flop_near      u_regs.cfg_stp_rule
 set b1_flop_register  {u_regs.cfg_halt$_DFFE_PP_}
 set b1_clock_leaves   clknet_leaf_*_clk
 
+# A gate that uses every input and would take a spare whose input pins side
+# by side share their one free track is split into two gates, each on its
+# own spare; '@' is the net between them. An OA21's A2 and B pins lie 54 nm
+# apart, and in most OA21 spares the islands' tie wiring leaves them one
+# track to share, on which two new wires end face to face (record 014).
+set b1_split {
+  OA21x2_ASAP7_75t_L {OR2x2_ASAP7_75t_L {A A1 B A2 Y @} AND2x2_ASAP7_75t_L {A @ B B Y Y}}
+}
+
+# Spares that the fix does not take. The output of this OR2 lies beside a
+# pin of the sequencer's halt enable net: held, either wire shut the other's
+# pin in, and routed together they ended face to face (record 014).
+set b1_spares_refused {spare_sequencer_65}
+
 # A gate type that an island has run out of may be taken by another type:
-# an AND2 by an OA21 with both OR inputs on the first input.
+# an AND2 by an OA21 whose second OR input stays on its low tie.
 set b1_substitutes {
-  AND2x2_ASAP7_75t_L {OA21x2_ASAP7_75t_L {A {A1 A2} B {B} Y {Y}}}
+  AND2x2_ASAP7_75t_L {OA21x2_ASAP7_75t_L {A {A1} B {B} Y {Y}}}
 }
 
 # Islands that the fix may draw on: the centre band's. The channel islands
@@ -72,8 +89,35 @@ set b1_islands {registers sequencer walker datapath east}
 set b1_max_fanout 10
 set b1_far_load   30
 
-# The changed nets route on the signal layers, M1 for pin access only.
-# Confined to M2 to M4, the long ones ran beside the order bus on M4 and the
-# coupling estimate lost 625 ps at SS, while the existing nets that the fix
-# joins change M5 to M7 in any case.
-set b1_route_layers M2-M7
+# A spare whose input pins side by side share their only free track counts
+# this much farther (um) when spares are chosen, since the wires to those pins
+# end face to face on that track and the router walls one of them in: such a
+# spare is taken only where it is much nearer than another. At 1000 um the
+# CTRL.HALT logic took an OAI22 of the sequencer island and missed setup at
+# SS by 467 ps (record 014).
+set b1_shared_track_penalty 40.0
+
+
+# Pins from which no branch starts, INSTANCE/PIN: the branch of a joined
+# net starts from its nearest pin with free tracks above it, and from this
+# one the router left the branch's end against a held wire end in every
+# round (record 014).
+set b1_start_refused {
+  u_regs.refuse_wait\[0\]$_DFFE_PP_/SI
+}
+
+# The new wires and branches route on M2 to M4, M1 for pin access only, so
+# that V4 and everything above it stay as in revision B.
+set b1_route_layers M2-M4
+
+# New wires keep tracks free beside every clock wire of this length (um) or
+# more, one on M2 and two above, so that they couple less to the clock: with
+# one track above M2 from 5 um, 86 clock nets took up to 0.7 fF more and 90
+# sinks arrived up to 0.78 ps later at SS (record 014).
+set b1_clock_keep_off 1.0
+
+# Nets whose pins span this length (um) or more would route with double
+# spacing. Empty: none does. Against the held wiring the router left over a
+# thousand spacing violations at the splice with double spacing from 20 um
+# and from 50 um, against under a hundred without it (record 014).
+set b1_spaced_length {}
