@@ -121,9 +121,9 @@ A stage that leaves every unchanged wire in place was written and tried on
 the revision B database of this release (run 022, 4 threads, trials one at a
 time). It did not reach a layout that meets setup and the clock-arrival
 limit together in this release, and revision B1 of release 1.2 is therefore
-the database of release 1.1. The stage is kept on the branch
-``b1-confined`` (commit ``7df0c08``); main builds revision B1 as release
-1.1 did.
+the database of release 1.1. The stage is commit ``7df0c08``,
+which the history of main holds without taking its files (merge
+``692d3ab``); main builds revision B1 as release 1.1 did.
 
 2.1 The stage tried
 -------------------

@@ -115,7 +115,8 @@ Open, with their figures and causes:
   timing), and their `clk` arrivals differed from revision B's by up to
   0.78 ps at SS. Most OA21
   spares leave their `A2` and `B` pins one free track to share, on which two
-  new wires end face to face. That stage is on the branch `b1-confined`.
+  new wires end face to face. That stage is commit `7df0c08`, held in
+  main's history without its files.
 - Revision B1's setup slack at SS is +27.0 ps against +62.8 ps of revision
   B; the halted take's paths through the spares set it (record 013).
 - The model correction is measured at the comparison's boundary conditions
