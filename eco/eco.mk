@@ -137,23 +137,45 @@ revb1-pytest: $(REVB1_DESIGN)
 # Revision B1: metal-only ECO on revision B's routed database
 # ----------------------------------------------------------------------------
 
-# The change logic is synthesized with only the cell types of the spare
-# islands, then each gate takes a free spare near its registers.
+# The change logic is mapped by hand onto the cell types of the spare
+# islands, then each gate takes a free spare near its registers. The mapped
+# netlist must equal the change logic before any spare is taken.
 SPARE_TYPES  := $(shell echo 'set ::env(FLOW_HOME) /; source flow/settings.tcl; \
                   foreach {type count} $$spare_unit { puts $$type$$spare_flavour }; \
                   puts $$spare_buffer$$spare_flavour' | tclsh)
+SPARE_LIBS   := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz))
 ECO_B1_DIR   := $(BUILD)/eco_b1
-B1_CONES_V   := $(REVB1_DIR)/cones.v
+B1_CONES_V   := eco/revb1_cones_mapped.v
 B1_CONES_TCL := $(REVB1_DIR)/cones.tcl
 
-$(B1_CONES_V): eco/revb1_cones.sv eco/revb1_cones.sdc flow/settings.tcl
-	$(call spare_synth_run,$@,mfe_revb1_cones,$(SPARE_TYPES),eco/revb1_cones.sdc,eco/revb1_cones.sv)
+B1_CONES_PROOF = read_verilog -sv eco/revb1_cones.sv; rename mfe_revb1_cones gold; \
+                 $(foreach lib,$(SPARE_LIBS),read_liberty -ignore_miss_func $(lib);) \
+                 read_verilog $(B1_CONES_V); rename mfe_revb1_cones gate; proc; flatten; opt_clean; \
+                 miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; \
+                 sat -verify -prove-asserts miter
 
-$(B1_CONES_TCL): $(B1_CONES_V) scripts/eco_spare_cones.py
+$(REVB1_DIR)/cones_equal.txt: eco/revb1_cones.sv $(B1_CONES_V)
+	@mkdir -p $(@D)
+	rm -f $@
+	test -n "$(SPARE_LIBS)"
+	yosys -q -l $(@:.txt=.log) -p '$(B1_CONES_PROOF)'
+	echo "mapped change logic equal to mfe_revb1_cones" > $@
+
+$(B1_CONES_TCL): $(B1_CONES_V) scripts/eco_spare_cones.py $(REVB1_DIR)/cones_equal.txt
+	@mkdir -p $(@D)
 	python3 scripts/eco_spare_cones.py --netlist $< --allowed "$(SPARE_TYPES)" --out $@
 
-$(eval $(call content_stamp,$(ECO_B1_DIR)/inputs.sha256,$(ECO_DIR)/6_final.odb $(B1_CONES_TCL) $(PNR_SDC) flow/settings.tcl eco/settings_b1.tcl flow/eco_b1.tcl flow/stage_procs.tcl flow/netlist_procs.tcl $(PNR_HOOKS)))
-$(ECO_B1_DIR)/inputs.sha256: $(ECO_DIR)/6_final.odb $(B1_CONES_TCL)
+# Spares whose pins have a free track above them in revision B's wiring
+B1_ISLAND_PATTERN = ^$(shell echo 'set ::env(FLOW_HOME) /; source flow/settings.tcl; puts $$spare_prefix' | tclsh)_($(shell echo 'source eco/settings_b1.tcl; puts [join $$b1_islands |]' | tclsh))_[0-9]+$$
+
+$(ECO_B1_DIR)/spare_access.txt: $(ECO_DIR)/final.def scripts/spare_access.py scripts/eco_wiring.py scripts/def_wiring.py eco/settings_b1.tcl
+	@mkdir -p $(@D)
+	openroad -python -exit scripts/spare_access.py $(addprefix --lef ,$(B1_LEFS)) --def $< \
+	  --pattern '$(B1_ISLAND_PATTERN)' --out $@.new 2>&1 | tail -1
+	mv $@.new $@
+
+$(eval $(call content_stamp,$(ECO_B1_DIR)/inputs.sha256,$(ECO_DIR)/6_final.odb $(B1_CONES_TCL) $(ECO_B1_DIR)/spare_access.txt $(PNR_SDC) flow/settings.tcl eco/settings_b1.tcl flow/eco_b1.tcl flow/stage_procs.tcl flow/netlist_procs.tcl $(PNR_HOOKS)))
+$(ECO_B1_DIR)/inputs.sha256: $(ECO_DIR)/6_final.odb $(B1_CONES_TCL) $(ECO_B1_DIR)/spare_access.txt
 
 # Netlist edits on the spares, with the changed nets left unrouted
 $(ECO_B1_DIR)/1_patched.def: private PNR_THREADS := 4
@@ -161,24 +183,82 @@ $(ECO_B1_DIR)/1_patched.def: $(ECO_B1_DIR)/inputs.sha256
 	ECO_BASE=$(ECO_DIR) ECO_CONES=$(B1_CONES_TCL) NETLIST=$(PNR_NETLIST) SDC_FILES="$(PNR_SDC)" \
 	  RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1.tcl,$(ECO_B1_DIR)/eco_b1.log)
 
-# Every other net held as special wiring, the changed nets routed alone, and
-# their wiring put back into the patched layout
+# A net of revision B that loses a pin loses that pin's stub alone, and one
+# that gains pins keeps its wires and gets a scratch net from the new pins to
+# its nearest pin. The routing session holds every other wire as special
+# wiring and keeps new wires a track off long clock wires.
 B1_LEFS = $(shell echo 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/settings.tcl; \
             puts [join [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]]' | tclsh)
+B1_SETTING = $(shell echo 'source eco/settings_b1.tcl; puts $$$(1)' | tclsh)
 
-B1_HOLD_MARGIN := 10
+B1_ROUNDS      := 10
 
-$(ECO_B1_DIR)/2_held.def: $(ECO_B1_DIR)/1_patched.def scripts/hold_nets.py
-	openroad -python -exit scripts/hold_nets.py $(addprefix --lef ,$(B1_LEFS)) --margin $(B1_HOLD_MARGIN) \
-	  --def $< --changed $(ECO_B1_DIR)/nets_rerouted.txt --out $@ 2>&1 | tee $(ECO_B1_DIR)/hold_nets.log
+$(ECO_B1_DIR)/2_trimmed.def $(ECO_B1_DIR)/3_scratch.def $(ECO_B1_DIR)/branches.txt &: \
+    $(ECO_B1_DIR)/1_patched.def eco/settings_b1.tcl scripts/eco_wiring.py scripts/def_wiring.py
+	rm -f $(ECO_B1_DIR)/3_scratch.def
+	openroad -python -exit scripts/eco_wiring.py $(addprefix --lef ,$(B1_LEFS)) \
+	  --def $< --changed $(ECO_B1_DIR)/nets_rerouted.txt --joined $(ECO_B1_DIR)/nets_joined.txt \
+	  --route-layers $(call B1_SETTING,b1_route_layers) --clock-keep-off $(call B1_SETTING,b1_clock_keep_off) \
+	  --settings eco/settings_b1.tcl \
+	  --trimmed $(ECO_B1_DIR)/2_trimmed.def --scratch $(ECO_B1_DIR)/3_scratch.def \
+	  --branches $(ECO_B1_DIR)/branches.txt --report $(ECO_B1_DIR)/eco_wiring.rpt 2>&1 | tee $(ECO_B1_DIR)/eco_wiring.log
+	test -f $(ECO_B1_DIR)/3_scratch.def
 
-$(ECO_B1_DIR)/3_routed.def: private PNR_THREADS := 4
-$(ECO_B1_DIR)/3_routed.def: $(ECO_B1_DIR)/2_held.def flow/eco_b1_route.tcl
-	RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1_route.tcl,$(ECO_B1_DIR)/eco_b1_route.log)
+# Rounds of routing, splicing and checking. A violation between a new wire
+# and a held one becomes a blockage of the next round, and the new wires that
+# it names are routed again while every other wire, the new ones of earlier
+# rounds included, is held: the new wire moves and the held one stays.
+# Unchanged nets never move. Of two new wires that meet at pins side by
+# side, one is routed again and the other held; where the router finds no
+# way into a pin that way, the round is routed again with the other one.
+B1_SPLICE = python3 scripts/splice_nets.py --trimmed $(ECO_B1_DIR)/2_trimmed.def \
+              --changed $(ECO_B1_DIR)/nets_rerouted.txt --joined $(ECO_B1_DIR)/nets_joined.txt \
+              --branches $(ECO_B1_DIR)/branches.txt --out $(ECO_B1_DIR)/4_spliced.def
+B1_BLOCKAGES = python3 scripts/eco_blockages.py --count $(ECO_B1_DIR)/4_splice_count.txt \
+                 --drc $(ECO_B1_DIR)/4_splice_drc.rpt --changed $(ECO_B1_DIR)/nets_rerouted.txt \
+                 --joined $(ECO_B1_DIR)/nets_joined.txt --branches $(ECO_B1_DIR)/branches.txt
+B1_REROUND = openroad -python -exit scripts/eco_reround.py $(addprefix --lef ,$(B1_LEFS))
 
-$(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/3_routed.def scripts/splice_nets.py
-	python3 scripts/splice_nets.py --patched $(ECO_B1_DIR)/1_patched.def --routed $< \
-	  --changed $(ECO_B1_DIR)/nets_rerouted.txt --out $@
+$(ECO_B1_DIR)/final.def: private PNR_THREADS := 4
+$(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/3_scratch.def flow/eco_b1_route.tcl flow/eco_b1_check.tcl \
+                         scripts/splice_nets.py scripts/eco_blockages.py scripts/eco_reround.py
+	rm -f $@ $(ECO_B1_DIR)/3_session_*.def $(ECO_B1_DIR)/3_routed_*.def $(ECO_B1_DIR)/4_splice_drc_*.rpt \
+	  $(ECO_B1_DIR)/route_blockages_*.txt $(ECO_B1_DIR)/route_again_*.txt
+	routed=""; \
+	for round in $$(seq 1 $(B1_ROUNDS)); do \
+	  echo "eco b1: routing round $$round"; \
+	  session=$(ECO_B1_DIR)/3_scratch.def; last=$$((round - 1)); \
+	  for turn in 1 2; do \
+	    if [ $$round -gt 1 ]; then \
+	      if [ $$turn -eq 2 ]; then \
+	        echo "eco b1: round $$round routed again with the other wire of each pair at pins"; \
+	        rm -f $(ECO_B1_DIR)/route_blockages_$$last.txt; touch $(ECO_B1_DIR)/route_blockages_$$last.txt; \
+	        $(B1_BLOCKAGES) --round $$round --out $(ECO_B1_DIR)/route_blockages_$$last.txt \
+	          --rip $(ECO_B1_DIR)/route_again_$$last.txt || true; \
+	      fi; \
+	      session=$(ECO_B1_DIR)/3_session_$$round.def; rm -f $$session; \
+	      $(B1_REROUND) --routed $(ECO_B1_DIR)/3_routed_$$last.def --rip $(ECO_B1_DIR)/route_again_$$last.txt \
+	        --blockages $(ECO_B1_DIR)/route_blockages_$$last.txt --out $$session 2>&1 | tail -3; \
+	      test -f $$session || exit 1; \
+	    fi; \
+	    rm -f $(ECO_B1_DIR)/4_spliced.def $(ECO_B1_DIR)/3_routed_$$round.def; \
+	    B1_SESSION=$$session B1_ROUTED=$(ECO_B1_DIR)/3_routed_$$round.def RESULTS=$(ECO_B1_DIR) \
+	      $(call pnr_run,flow/eco_b1_route.tcl,$(ECO_B1_DIR)/eco_b1_route_$$round.log) || true; \
+	    if [ -f $(ECO_B1_DIR)/3_routed_$$round.def ]; then break; fi; \
+	    if [ $$round -eq 1 ] || [ $$turn -eq 2 ]; then exit 1; fi; \
+	  done; \
+	  routed="$$routed --routed $(ECO_B1_DIR)/3_routed_$$round.def"; \
+	  rm -f $(ECO_B1_DIR)/4_splice_count.txt; \
+	  $(B1_SPLICE) $$routed || exit 1; \
+	  RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1_check.tcl,$(ECO_B1_DIR)/eco_b1_check_$$round.log); \
+	  cp $(ECO_B1_DIR)/4_splice_drc.rpt $(ECO_B1_DIR)/4_splice_drc_$$round.rpt; \
+	  touch $(ECO_B1_DIR)/route_blockages_$$round.txt; \
+	  status=0; $(B1_BLOCKAGES) --round $$round --out $(ECO_B1_DIR)/route_blockages_$$round.txt \
+	    --rip $(ECO_B1_DIR)/route_again_$$round.txt || status=$$?; \
+	  if [ $$status -eq 0 ]; then mv $(ECO_B1_DIR)/4_spliced.def $@; exit 0; fi; \
+	  if [ $$status -ne 1 ]; then exit 1; fi; \
+	done; \
+	echo "eco b1: violations left after $(B1_ROUNDS) rounds"; exit 1
 
 $(ECO_B1_DIR)/6_final.odb: private PNR_THREADS := 4
 $(ECO_B1_DIR)/6_final.odb: $(ECO_B1_DIR)/final.def flow/eco_b1_finish.tcl flow/gds_merge.py
@@ -187,10 +267,14 @@ $(ECO_B1_DIR)/6_final.odb: $(ECO_B1_DIR)/final.def flow/eco_b1_finish.tcl flow/g
 
 $(ECO_B1_DIR)/final.v $(ECO_B1_DIR)/final.gds: $(ECO_B1_DIR)/6_final.odb
 
-# Nets other than the changed ones whose wires the stage moved
-$(ECO_B1_DIR)/nets_moved.txt: $(ECO_B1_DIR)/6_final.odb scripts/moved_nets.py
-	python3 scripts/moved_nets.py --before $(ECO_B1_DIR)/1_patched.def --after $(ECO_B1_DIR)/final.def \
-	  --changed $(ECO_B1_DIR)/nets_rerouted.txt --out $@
+# The wiring that the fix changed: new nets, branches and stubs alone. The
+# stage fails where an unchanged net moved or a joined net lost more than
+# its stubs.
+$(ECO_B1_DIR)/nets_moved.txt: $(ECO_B1_DIR)/final.def scripts/moved_nets.py
+	python3 scripts/moved_nets.py --before $(ECO_B1_DIR)/1_patched.def --trimmed $(ECO_B1_DIR)/2_trimmed.def \
+	  --after $(ECO_B1_DIR)/final.def --changed $(ECO_B1_DIR)/nets_rerouted.txt \
+	  --joined $(ECO_B1_DIR)/nets_joined.txt --out $@.new --report $(ECO_B1_DIR)/wiring_change.rpt
+	mv $@.new $@
 
 eco-b1: $(ECO_B1_DIR)/final.gds $(ECO_B1_DIR)/nets_moved.txt
 

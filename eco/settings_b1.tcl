@@ -56,10 +56,29 @@ set b1_flop_near      u_regs.cfg_stp_rule
 set b1_flop_register  {u_regs.cfg_halt$_DFFE_PP_}
 set b1_clock_leaves   clknet_leaf_*_clk
 
+# Gates that stand by the register given, whatever their pins connect to.
+# The walker's decode stands by the walker's registers, so that the long
+# wire from the sequencer's late state nets ends on one small gate input and
+# not on the three gates that drive the registers (record 015).
+set b1_gate_sites {
+  u_walker_clear  u_walker.active_q
+  u_walker_pass   u_walker.active_q
+}
+
+# Spares that the fix does not take. The output of this OR2 lies beside a
+# pin of the sequencer's halt enable net: held, either wire shut the other's
+# pin in, and routed together they ended face to face (record 014).
+# The tie wire of the walker island's spare_walker_low_6 ends beside that of
+# spare_walker_low_7, and with the stubs of this NAND2 and NOR2 removed its
+# line end met the other's (record 015).
+set b1_spares_refused {spare_sequencer_65 spare_walker_56 spare_walker_57 spare_walker_58}
+
 # A gate type that an island has run out of may be taken by another type:
-# an AND2 by an OA21 with both OR inputs on the first input.
+# an AND2 by an OA21 whose second OR input stays on its low tie. A2 then
+# keeps its tie wire, so the track that A2 and B may share goes to B alone
+# and such a spare counts as one with a track for each input.
 set b1_substitutes {
-  AND2x2_ASAP7_75t_L {OA21x2_ASAP7_75t_L {A {A1 A2} B {B} Y {Y}}}
+  AND2x2_ASAP7_75t_L {OA21x2_ASAP7_75t_L {A {A1} B {B} Y {Y}}}
 }
 
 # Islands that the fix may draw on: the centre band's. The channel islands
@@ -72,8 +91,35 @@ set b1_islands {registers sequencer walker datapath east}
 set b1_max_fanout 10
 set b1_far_load   30
 
-# The changed nets route on the signal layers, M1 for pin access only.
-# Confined to M2 to M4, the long ones ran beside the order bus on M4 and the
-# coupling estimate lost 625 ps at SS, while the existing nets that the fix
-# joins change M5 to M7 in any case.
-set b1_route_layers M2-M7
+# A spare whose input pins side by side share their only free track counts
+# this much farther (um) when spares are chosen, since the wires to those pins
+# end face to face on that track and the router walls one of them in: such a
+# spare is taken only where it is much nearer than another. At 1000 um the
+# CTRL.HALT logic took an OAI22 of the sequencer island and missed setup at
+# SS by 467 ps (record 014).
+set b1_shared_track_penalty 40.0
+
+
+# Pins from which no branch starts, INSTANCE/PIN: the branch of a joined
+# net starts from its nearest pin with free tracks above it, and from this
+# one the router left the branch's end against a held wire end in every
+# round (record 014).
+set b1_start_refused {
+  u_regs.refuse_wait\[0\]$_DFFE_PP_/SI
+}
+
+# The new wires and branches route on M2 to M4, M1 for pin access only, so
+# that V4 and everything above it stay as in revision B.
+set b1_route_layers M2-M4
+
+# New wires keep tracks free beside every clock wire of this length (um) or
+# more, one on M2 and two above, so that they couple less to the clock: with
+# one track above M2 from 5 um, 86 clock nets took up to 0.7 fF more and 90
+# sinks arrived up to 0.78 ps later at SS (record 014).
+set b1_clock_keep_off 1.0
+
+# Nets whose pins span this length (um) or more would route with double
+# spacing. Empty: none does. Against the held wiring the router left over a
+# thousand spacing violations at the splice with double spacing from 20 um
+# and from 50 um, against under a hundred without it (record 014).
+set b1_spaced_length {}

@@ -68,17 +68,28 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# Each net that the fix touches keeps the pins that it had before the first
+# edit, so that the stage can tell which pins a net gained and lost.
 set touched [dict create]
+set pins_before [dict create]
+proc pin_name {iterm} {
+  list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+}
+
 proc mark {net} {
-  global touched
-  if {$net ne "NULL"} { dict set touched [$net getName] $net }
+  global touched pins_before
+  if {$net eq "NULL" || [dict exists $touched [$net getName]]} return
+  dict set touched [$net getName] $net
+  dict set pins_before [$net getName] [lmap iterm [$net getITerms] { pin_name $iterm }]
 }
 
 set net_count 0
+set created [dict create]
 proc new_net {} {
-  global block net_count
+  global block net_count created
   incr net_count
   set net [odb::dbNet_create $block eco_b1_net_$net_count]
+  dict set created [$net getName] 1
   mark $net
   return $net
 }
@@ -96,9 +107,9 @@ proc output_net {inst pin} {
 
 proc move_pin {iterm net} {
   mark [$iterm getNet]
+  mark $net
   $iterm disconnect
   $iterm connect $net
-  mark $net
 }
 
 # ----------------------------------------------------------------------------
@@ -124,10 +135,23 @@ proc free_spare {inst} {
   return 1
 }
 
+# Only spares whose pins the router can reach past the held wiring count,
+# since no wire of an unchanged net may move to make way.
+set reachable [dict create]
+set channel [open [setting_from_env ECO_SPARE_ACCESS $results_dir/spare_access.txt]]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign [split $line "\t"] name access
+  if {$access ni {own shared}} { error "eco b1: unparsed line of the spare access list: $line" }
+  dict set reachable $name [expr {$access eq "shared" ? $b1_shared_track_penalty : 0.0}]
+}
+close $channel
+
 set free [dict create]
 set island_pattern [format {^%s_(%s)_[0-9]+$} $spare_prefix [join $b1_islands |]]
 foreach inst [$block getInsts] {
   if {![regexp $island_pattern [$inst getName]]} continue
+  if {![dict exists $reachable [$inst getName]]} continue
+  if {[$inst getName] in $b1_spares_refused} continue
   if {![free_spare $inst]} continue
   dict lappend free [[$inst getMaster] getName] $inst
 }
@@ -143,8 +167,9 @@ proc take_spare {master point} {
   }
   set best ""
   set nearest 1e30
+  global reachable
   foreach inst [dict get $free $master] {
-    set far [distance [centre $inst] $point]
+    set far [expr {[distance [centre $inst] $point] + [dict get $reachable [$inst getName]]}]
     if {$far < $nearest} {
       set nearest $far
       set best $inst
@@ -302,18 +327,26 @@ foreach {port kind} $cone_ports {
 # A gate is placed at the mean of what its pins connect to: the register
 # whose data input it drives, which counts eight times so that the gate
 # stands by it, a register that it reads, twice, or the mean of the other
-# gates on an internal net. Gates that
-# meet only other gates take their place from those, so a few passes settle
-# every gate.
+# gates on an internal net. Gates that meet only other gates take their
+# place from those, so a few passes settle every gate. A gate of
+# b1_gate_sites stands by the register given there.
 set cone_net [dict create]
 foreach cell $cone_cells {
   lassign $cell name master pins
   dict for {pin net} $pins { dict lappend cone_net $net $name }
 }
 set site [dict create]
+set fixed_site [dict create]
+foreach {name reference} $b1_gate_sites {
+  dict set fixed_site $name [centre [register $reference]]
+}
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach cell $cone_cells {
     lassign $cell name master pins
+    if {[dict exists $fixed_site $name]} {
+      dict set site $name [dict get $fixed_site $name]
+      continue
+    }
     set points {}
     dict for {pin net} $pins {
       if {[dict exists $port_site $net]} {
@@ -373,7 +406,7 @@ proc stand_ins {master} {
 }
 
 proc nearest_two {master point} {
-  global free
+  global free reachable
   set best ""
   set first 1e30
   set second 1e30
@@ -384,6 +417,9 @@ proc nearest_two {master point} {
   }
   foreach inst $candidates {
     set far [distance [centre $inst] $point]
+    if {[[$inst getMaster] getName] eq $master} {
+      set far [expr {$far + [dict get $reachable [$inst getName]]}]
+    }
     if {$far < $first} {
       if {[island_of $inst] ne $island} { set second $first }
       set first $far
@@ -424,7 +460,21 @@ while {[llength $pending]} {
     if {$type ne $master} { set targets [dict get $b1_substitutes $master $type $pin] }
     foreach target $targets { wire_pin $spare $target [cone_db_net $net] }
   }
-  lappend report [list [$spare getName] $type [distance [centre $spare] [dict get $site $name]]]
+  # A substitute's inputs that the gate leaves free stay on their tie, which
+  # must then hold them low.
+  if {$type ne $master} {
+    set wired [concat {*}[dict values [dict get $b1_substitutes $master $type]]]
+    foreach iterm [$spare getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getName] in $wired} continue
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        error "eco b1: [$spare getName]/[$mterm getName] stands for $master only when held low"
+      }
+    }
+  }
+  lappend report [list [$spare getName] $type [distance [centre $spare] [dict get $site $name]] $name]
 }
 
 foreach {iterm key} $data_pins {
@@ -511,7 +561,7 @@ dict for {name net} $late_nets {
   wire_pin $buffer A $net
   wire_pin $buffer Y $below
   foreach iterm $far { move_pin $iterm $below }
-  lappend report [list [$buffer getName] $buffer_master [distance [centre $buffer] $origin]]
+  lappend report [list [$buffer getName] $buffer_master [distance [centre $buffer] $origin] "buffer of $name"]
   puts "eco b1: [llength $far] far loads of $name behind [$buffer getName]"
 }
 
@@ -561,14 +611,17 @@ foreach net [dict values $internal] {
     dict lappend groups $best $iterm
   }
   dict for {island members} $groups {
+    # The island's centre by its free buffers before any is taken, so that
+    # the last buffer of an island still has a point to be near
+    set point [island_centre $island]
     for {set first 0} {$first < [llength $members]} {incr first $b1_max_fanout} {
       set group [lrange $members $first [expr {$first + $b1_max_fanout - 1}]]
-      set buffer [take_spare $buffer_master [island_centre $island]]
+      set buffer [take_spare $buffer_master $point]
       set below [new_net]
       wire_pin $buffer A $net
       wire_pin $buffer Y $below
       foreach iterm $group { move_pin $iterm $below }
-      lappend report [list [$buffer getName] $buffer_master 0.0]
+      lappend report [list [$buffer getName] $buffer_master 0.0 "buffer of [$net getName]"]
     }
   }
 }
@@ -596,27 +649,38 @@ if {[llength $faults]} { error "eco b1: not a metal-only change:\n  [join [lrang
 puts [format "eco b1: %d spares used (%d gates and buffers, 1 flip-flop), %d data inputs moved" \
         [llength $used] [llength $report] [expr {[llength $data_pins] / 2}]]
 foreach entry [lsort -index 0 $report] {
-  lassign $entry name master far
-  puts [format "eco b1: spare %-20s %-22s %5.1f um from its place" $name $master $far]
+  lassign $entry name master far gate
+  puts [format "eco b1: spare %-20s %-22s %5.1f um from its place  %s" $name $master $far $gate]
 }
 
 # ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
 
-# The changed nets lose their wires and every other wire stays. They are
-# routed in a session of their own, in which every other net is held as
-# special wiring, because the router moves the wires of neighbours to make
-# way even where they are marked fixed.
+# A new net is routed whole. A net of revision B that gains or loses pins
+# keeps its wires: a pin that leaves it takes its own stub along, and a pin
+# that joins it gets a branch from the nearest pin of the net. Both are done
+# on the layout file, in which every other net is held as it is.
 set rerouted {}
+set joined {}
 dict for {name net} $touched {
   if {[catch { $net getName }]} continue
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set before [dict get $pins_before $name]
+  set after  [lmap iterm [$net getITerms] { pin_name $iterm }]
+  set added   [lmap pin $after  { if {$pin in $before} continue; set pin }]
+  set removed [lmap pin $before { if {$pin in $after} continue; set pin }]
+  if {![llength $added] && ![llength $removed]} continue
   lappend rerouted $name
+  if {[dict exists $created $name] || [$net getWire] eq "NULL"} continue
+  foreach pin $added   { lappend joined [list $name added {*}$pin] }
+  foreach pin $removed { lappend joined [list $name removed {*}$pin] }
 }
-puts "eco b1: [llength $rerouted] nets to route"
+puts "eco b1: [llength $rerouted] nets changed, [llength [lsort -unique [lmap entry $joined { lindex $entry 0 }]]] of them nets of revision B that keep their wires"
+
+set channel [open $results_dir/nets_joined.txt w]
+foreach entry [lsort $joined] { puts $channel [join $entry "\t"] }
+close $channel
 
 set channel [open $results_dir/nets_rerouted.txt w]
 puts $channel [join [lsort $rerouted] "\n"]

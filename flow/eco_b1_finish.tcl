@@ -19,26 +19,15 @@ if {[info exists ::env(STAGE_HOOKS)]} { source $::env(STAGE_HOOKS) }
 source $rc_script
 source flow/stage_procs.tcl
 
-# The spliced wiring is checked as a whole. The router of the held session
-# does not apply the end-of-line rules against fixed wiring, so a few new
-# wires can end too close to a held one. Where the check finds such
-# violations the router clears them here, with every net regular, and the
-# nets whose wires it then moves are listed against the patched layout.
-detailed_route -check_only -output_drc $results_dir/4_splice_drc.rpt \
+# The spliced wiring is checked once more as a whole. The rounds of the
+# stage end without violations, and no router pass may clear them here,
+# because it would move held wires.
+detailed_route -check_only -output_drc $results_dir/5_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer    [lindex [split $signal_layers -] 1]
 set violations [detailed_route_num_drvs]
 puts "eco b1: the spliced layout has $violations violations"
-if {$violations} {
-  detailed_route -output_drc $results_dir/5_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1] \
-    -bridge_antennas -no_timing -verbose 0
-  set violations [detailed_route_num_drvs]
-  puts "eco b1: $violations violations after the router cleared the splice"
-  if {$violations} { error "eco b1: $violations routing violations" }
-  write_def $results_dir/final.def
-}
+if {$violations} { error "eco b1: $violations routing violations" }
 check_antennas -report_file $results_dir/5_route_antenna.rpt
 
 write_db      $results_dir/6_final.odb

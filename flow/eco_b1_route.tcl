@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_b1_route.tcl : routing of the changed nets alone
+# eco_b1_route.tcl : routing of the new nets and branches alone
 # ============================================================================
 
 source flow/settings.tcl
@@ -8,14 +8,46 @@ set flow_stage eco_b1
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $results_dir/2_held.def
+# The first round routes every new net and branch from the scratch session;
+# a later round reads the last round's session, in which only the flagged
+# wires are unrouted.
+set scratch_def [expr {[info exists ::env(B1_SESSION)] ? $::env(B1_SESSION) : "$results_dir/3_scratch.def"}]
+set routed_def  [expr {[info exists ::env(B1_ROUTED)]  ? $::env(B1_ROUTED)  : "$results_dir/3_routed.def"}]
+read_def $scratch_def
 if {[info exists ::env(STAGE_HOOKS)]} { source $::env(STAGE_HOOKS) }
 
-# Every unchanged net near the changed ones is special wiring here, so
-# global routing and the router see its metal as fixed and route the changed
-# nets alone, on the fix's layers.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# A later round's session holds the blockages that move new wires off held
+# ones where the last round broke a rule (eco_reround.py).
+
+# Long new wires get double spacing, so that they couple less to their
+# neighbours.
+set spaced 0
+if {$b1_spaced_length ne ""} { create_ndr -name eco_b1_spaced -spacing *2 }
+foreach net [expr {$b1_spaced_length eq "" ? {} : [$block getNets]}] {
+  if {[$net isSpecial]} continue
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  if {[llength $boxes] < 2} continue
+  set xs [concat {*}[lmap box $boxes { list [$box xMin] [$box xMax] }]]
+  set ys [concat {*}[lmap box $boxes { list [$box yMin] [$box yMax] }]]
+  set length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
+                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  if {$length < $b1_spaced_length} continue
+  assign_ndr -ndr eco_b1_spaced -net [$net getName]
+  incr spaced
+}
+puts "eco b1: $spaced nets routed with double spacing"
+
+# Every unchanged net near the new wires is special wiring here, so global
+# routing and the router see its metal as fixed and route the new nets and
+# branches alone, on the fix's layers.
 set_routing_layers -signal $b1_route_layers -clock $b1_route_layers
-global_route -guide_file $results_dir/3_routed.guide
+# The held wiring takes most of the capacity that global routing counts in
+# the fix's layers, while the detailed router finds room between its wires.
+global_route -guide_file [file rootname $routed_def].guide -allow_congestion
 
 detailed_route \
   -output_drc $results_dir/3_route_drc.rpt \
@@ -25,7 +57,7 @@ detailed_route \
   -verbose 1
 # The held nets' rectangles break area and end-of-line rules that their
 # joined wires meet, so this count is no verdict. The spliced layout is
-# checked whole when the views are written.
+# checked whole afterwards.
 puts "eco b1: the router counts [detailed_route_num_drvs] violations with the held wiring"
 
-write_def $results_dir/3_routed.def
+write_def $routed_def

@@ -11,16 +11,21 @@ def   = "build/eco_b1/final.def"
 gds   = "build/eco_b1/final.gds"
 
 # Metal-only fix on the routed revision B database. Sign-off holds the
-# layers named under layers unchanged. The new wires run on M1 to M4, but
-# existing nets that the fix joins lose wiring that they had on M5 to M7, and
-# the router clears the splice with the full range, so the fix leaves V7, M8,
-# V8 and M9 alone. The reserved M7 tracks keep their obstructions, which the
-# floorplan check holds.
+# layers named under layers unchanged: every layer that the fix leaves alone.
+# New wires and branches run on M2 to M4, with M1 and V1 for pin access. The
+# stubs of loads that leave a net are removed with the pins, and those of
+# _056041_ (to the D pin of status_code_q[3]) and _056068_ (to that of
+# state_q[2]) ran up to M5 (record 015), so V4 and M5 change by removal
+# alone. Every wire of an unchanged net stays as it was, which the goal on
+# nets_rerouted below holds: the fix changes 149 nets (the stage's count in
+# build/eco_b1/nets_rerouted.txt), the new ones and those that gain or lose
+# a pin, and a moved neighbour would add to them. The reserved M7 tracks
+# keep their obstructions, which the floorplan check holds.
 
 [frozen]
 start  = "build/eco/final.def"
 keep   = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["spare_registers_*"]
 reason = "the CTRL.HALT flip-flop is a spare flip-flop of the registers island that joins the nearest leaf of the register clock tree, as the specification, section 12.4, plans"
 
@@ -31,3 +36,7 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 149
