@@ -55,20 +55,3 @@ define equiv_run_renamed
 	  --libraries $(2)/libraries.txt --out $(3) $(EQUIV_FLAGS) --rename $(6) $(5)
 endef
 
-# ----------------------------------------------------------------------------
-# Change logic on spare cells
-# ----------------------------------------------------------------------------
-# Arguments: output netlist, top module, cell types allowed, constraints,
-# sources. Every other cell of the slow LVT libraries is left out, so that
-# the logic maps onto the types of the spare islands alone.
-
-SPARE_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SPARE_LIBS     := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(SPARE_LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz))
-
-define spare_synth_run
-	@mkdir -p $(dir $(1))
-	$(SYNTH_TOOL) --top $(2) $(addprefix --lib ,$(SPARE_LIBS)) \
-	  $$(zcat $(SPARE_LIBS) | sed -n 's/^ *cell *( *\([A-Za-z0-9_]*\).*/\1/p' | \
-	     grep -v -x -F $(foreach type,$(3),-e $(type)) | sed 's/^/--dont-use /') \
-	  --sdc $(4) --same-polarity -o $(1) $(5) 2>&1 | tee $(basename $(1)).log
-endef
