@@ -36,11 +36,11 @@ mfe_revb1,core_area_um2,39190.5
 mfe_revb1,die_area_um2,40956.4
 mfe_revb1,excepted_endpoints,464
 mfe_revb1,exceptions,12
-mfe_revb1,hold_slack_ns,0.006989
+mfe_revb1,hold_slack_ns,0.007018
 mfe_revb1,max_delays_ns,13.676
 mfe_revb1,period_ns,1.176
-mfe_revb1,power_mw,77.1888
-mfe_revb1,setup_slack_ns,0.02704
+mfe_revb1,power_mw,77.1812
+mfe_revb1,setup_slack_ns,0.058417
 mfe_revb1,synth_cells,56254
 mfe_revb1,timed_endpoints,57010
-mfe_revb1,wire_length_um,880494
+mfe_revb1,wire_length_um,880873
