@@ -426,11 +426,12 @@ halt with rule B, the ``ENABLE`` interaction and the forcing of code 13.
      - High
      - ``CTRL.HALT`` AND (state = ``S_IDLE``) is decoded from register
        outputs, and the sweep take from two bits of the next state, so the
-       late nets pass two gates. The change logic is mapped against its
-       arrival times, fanout is split behind buffers of the island nearest
-       each load, and each gate is placed by its register (section 12.4).
-     - Setup at SS of revision B1's sign-off. ECO run record with the
-       slack of the paths through the spares.
+       late nets pass two gates. The change logic is mapped by hand, the
+       quantity registers' enable comes from three gates, each gate is
+       placed by its register, and the walker's decode by the walker's
+       registers (section 12.4).
+     - Setup at SS of revision B1's sign-off. ECO run records with the
+       slack of the paths through the spares (records 013 and 015).
    * - RB1-2
      - ``D AND NOT h`` has one single-cell form among the island types,
        AND2, and the change needs about 26 in the sequencer. The west island
@@ -516,3 +517,80 @@ halt with rule B, the ``ENABLE`` interaction and the forcing of code 13.
        names the held registers as the source, so no name is needed
        (section 12.5).
      - Equivalence and crossing check of revision B1's sign-off.
+
+Revision B1 confined to its nets
+================================
+
+Section 12.4 was rewritten for release 1.2, in which revision B1 is made as
+a metal change confined to the nets that it changes, and that section was
+reviewed the same way, with the requirements, sections 7.7 and 12 and the
+change logic as input. The faults found are listed in the following table.
+Cases that held included every gate of the hand-mapped change logic against
+section 12.3, the state encoding of the halted take, the hold value of the
+status registers, the read-back of ``CTRL``, the reset of ``CTRL.HALT`` and
+the spares that the islands hold for the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RB1C-1
+     - The setup budget of 12.4 added about 140 ps to the state register's
+       +153 ps, which leaves +13 ps, far below the aim of setup within
+       15 ps of revision B's +62.8 ps.
+     - High
+     - The budget is set from the aim: at most about 105 ps added, the
+       drivers' slowing included. The walker's registers, about 80 um from
+       the state register, come to 100 to 120 ps, and the routed timing
+       decides them.
+     - Setup at SS of revision B1's sign-off (+58.4 ps, run 031).
+   * - RB1C-2
+     - "The nearest leaf of the register clock tree" may be the gated leaf
+       of ``CTRL`` or an ``hclk`` leaf in the registers island, which would
+       move ``ENABLE`` and ``STP_RULE`` or put ``CTRL.HALT`` in the wrong
+       domain.
+     - High
+     - 12.4 names the leaves that qualify: those of the ``clk`` register
+       tree that no clock gate feeds, as the stage already chose them.
+     - Scan shift check (``CTRL.HALT`` in a ``clk`` chain) and clock
+       arrivals of run 028.
+   * - RB1C-3
+     - The 0.5 ps limit on clock arrivals was neither budgeted nor checked:
+       a pin and branch of about 1.3 fF on a weak leaf move its sinks by
+       about 1.3 ps.
+     - Medium
+     - 12.4 budgets the new pin on a ``BUFx12f`` leaf (about 0.3 ps), keeps
+       new wires off clock wires, and ``make clock-arrivals`` checks every
+       sink.
+     - ``make clock-arrivals`` (run 028: +0.441 ps at SS).
+   * - RB1C-4
+     - "That pin's stub" was not defined for a data pin that leaves a late
+       net, and a branch from the nearest pin alone may double the late
+       wire where the old wire's end lies by the register.
+     - Medium
+     - 12.4 defines the stub as the wiring that leads only to that pin. The
+       branch starts at a pin, since the splice joins pin shapes; the
+       routed timing shows no loss from it.
+     - Stage check that a joined net lost its stubs alone; setup of run
+       031.
+   * - RB1C-5
+     - A removed stub that climbs to M6 would change V5, which sign-off
+       holds.
+     - Low
+     - None needed: the stage reports the layers of the changed wiring,
+       and sign-off's ``[frozen]`` check fails on such a change. In this
+       revision the stubs reach M5 at most.
+     - ``[frozen]`` check of run 031.
+   * - RB1C-6
+     - A limit on changed nets that the stage itself counts checks nothing
+       that the stage does not already know.
+     - Low
+     - None needed: the limit is a committed number (149), and the stage
+       also compares the wiring of every unchanged net with revision B's
+       and fails on any difference.
+     - ``nets_rerouted`` goal and ``nets_moved.txt`` of run 028.

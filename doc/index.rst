@@ -23,6 +23,6 @@ Document               Content
 ``design_review.rst``  Faults found in the plan and their fixes
 ``release.rst``        Release 1.0: content, sign-off and open items
 ``release-1.1.rst``    Release 1.1: spare cells, crosstalk, revision B1
-``release-1.2.rst``    Release 1.2: timing models that hold, clock
-                       arrivals of revision B1
+``release-1.2.rst``    Release 1.2: timing models that hold, revision
+                       B1 confined to its nets
 =====================  ================================================

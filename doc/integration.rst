@@ -40,10 +40,10 @@ the memories. The arrival at the registers after an edge at the clock pin is
 given in the following table, in ps. The mean is taken midway between the
 early and late arrival at each register, as the port budgets of section 4
 count it. The earliest and latest arrivals carry the 5% derates of the SDC.
-Both come from ``make handoff`` on the routed databases of run 017, with an
-ideal edge at the clock pin, as the timing models are written. Revision B's
-tree is revision A's, and its figures differ by the loads of the three new
-flip-flops.
+Revisions A and B come from ``make handoff`` on the routed databases of run
+017, with an ideal edge at the clock pin, as the timing models are written.
+Revision B's tree is revision A's, and its figures differ by the loads of
+the three new flip-flops.
 
 ========  ========  ======  ======  ========  ======
 Revision  Clock     Corner  Mean    Earliest  Latest
@@ -60,27 +60,24 @@ B         ``clk``   FF      164.7   146.4     193.5
 B         ``hclk``  SS      79.2    71.1      86.1
 B         ``hclk``  TT      59.4    53.9      65.1
 B         ``hclk``  FF      48.1    44.1      53.4
-B1        ``clk``   SS      272.4   241.2     324.0
-B1        ``clk``   TT      205.8   183.4     243.0
-B1        ``clk``   FF      168.6   150.0     197.1
-B1        ``hclk``  SS      79.3    71.2      86.2
-B1        ``hclk``  TT      59.5    54.0      65.2
+B1        ``clk``   SS      266.2   235.4     318.2
+B1        ``clk``   TT      201.0   179.0     238.6
+B1        ``clk``   FF      164.7   146.4     193.5
+B1        ``hclk``  SS      79.2    71.1      86.2
+B1        ``hclk``  TT      59.5    53.9      65.1
 B1        ``hclk``  FF      48.1    44.1      53.4
 ========  ========  ======  ======  ========  ======
 
-Revision B1 has the buffers of revision B's tree, but its metal-only stage
-routes clock root and trunk nets anew (``clk``, ``clknet_0_clk``,
-``clknet_0_hclk`` and trunk and leaf nets near the west end), so its arrivals
-are not those of revision B: the mean ``clk`` latency at SS is 6.2 ps later.
-The rows of revision B1 come from ``make handoff`` on the revision B1
-database of run 017, and the chip must balance ``clk`` and ``hclk`` to the
-``clock_latency.txt`` of the revision B1 views when it takes revision B1.
-``make clock-arrivals`` compares the arrival at every sink of revision B1
-with revision B at SS and FF (run 023): ``clk`` arrives up to 11.4 ps later
-at SS (7.1 ps on average, at every one of its 13,215 sinks) and up to 7.9 ps
-later at FF, and ``hclk`` within 0.07 ps. A chip balanced to revision B's
-views therefore must not take revision B1's database without re-timing
-``clk``.
+Revision B1 keeps every wire of revision B's clock nets and adds one
+branch, from ``clknet_leaf_66_clk`` to the clock pin of the ``CTRL.HALT``
+flip-flop, and its new wires keep tracks free beside clock wires (record
+015). Its rows come from ``make handoff`` on the revision B1 database of run
+028 (run 030) and equal revision B's to 0.1 ps. ``make clock-arrivals``
+compares the arrival at every sink of revision B1 with revision B at SS and
+FF (run 028): ``clk`` arrives at most 0.441 ps later at SS (0.015 ps on
+average) and 0.306 ps at FF, the most at the 20 sinks of the leaf that takes
+the new flip-flop, and ``hclk`` at most 0.160 ps and 0.077 ps later. A chip
+balanced to revision B's views can take revision B1's database as it is.
 
 The same figures stand in ``clock_latency.txt`` beside each revision's views,
 and the timing models carry the tree as clock-tree path arcs against the
@@ -440,7 +437,7 @@ flat timing of the netlist follows.
   conditions, so OpenSTA times a path from an input through ``CON`` on to
   ``SN``. Each revision holds 2,360 full adders and no half adder.
 * Arcs whose input is held by case analysis, 609 in revisions A and B and
-  593 in revision B1. OpenSTA passes the slew of such an arc on to the
+  616 in revision B1. OpenSTA passes the slew of such an arc on to the
   output of the gate.
 
 Chip timing of the hand-off netlist sees both kinds. A plain OpenSTA session
@@ -477,8 +474,8 @@ A         SS      114.67       107.02         107.05            114.69
 A         FF      61.57        58.05          58.05             61.57
 B         SS      114.48       106.84         106.87            114.51
 B         FF      61.49        57.97          57.96             61.48
-B1        SS      107.53       99.89          99.94             107.58
-B1        FF      56.76        53.24          53.22             56.74
+B1        SS      114.58       106.94         106.96            114.60
+B1        FF      61.55        58.03          58.02             61.54
 ========  ======  ===========  =============  ================  ===============
 
 Each model is therefore corrected after the writer. Flat timing of the
@@ -546,8 +543,9 @@ writer's characterization of each table point adds up to 1.7 ps, as seen on
 setup arcs that lie exactly on a point. The tolerance is the sum of the two
 at SS, rounded up.
 
-The results of the hand-off comparison of release 1.2 (run 021) are given in the
-following table. Each corner compares 4,376 arcs (400 setup, 400 hold,
+The results of the hand-off comparison of release 1.2 are given in the
+following table, for revisions A and B from run 021 and for revision B1
+from run 030. Each corner compares 4,376 arcs (400 setup, 400 hold,
 3,568 clock-to-output and 8 from ``hresetn``). The figures are the largest
 difference of each kind between the corrected models and flat timing in
 the chip's view, model minus flat, in ps.
@@ -559,23 +557,21 @@ A         SS      +1.67  -0.26  +1.17            +0.09        pass
 A         FF      +1.69  +0.10  +0.66            +0.11        pass
 B         SS      +1.67  -0.25  +1.20            +0.09        pass
 B         FF      +1.69  +0.10  +0.66            +0.11        pass
-B1        SS      +1.66  +0.28  +1.17            +0.09        pass
-B1        FF      +1.68  +0.11  +0.73            +0.11        pass
+B1        SS      +2.06  -0.25  +1.19            +0.09        pass
+B1        FF      +1.66  +0.10  +0.66            +0.11        pass
 ========  ======  =====  =====  ===============  ===========  ======
 
 Every arc of the three revisions is within the tolerance in both
 comparisons. The models as written against the writer's view give the same
-largest differences, except the hold of revision B1 at SS (+0.27 ps). The
-largest setup difference is that of ``hready`` at SS and of ``hresetn`` at
-FF. The largest hold difference is that of ``ord_data[97]`` at SS in
-revisions A and B, of ``fill_credit`` at SS in revision B1, and of
-``scan_in[14]`` at FF. The largest clock-to-output difference is
-the late arc from ``clk`` to ``ord_ready``, except in revision B1 at FF,
-where it is the arc to ``scan_out[4]``. The remaining differences are the
-writer's own and go either way. Against flat timing, the corrected models
-give clock-to-output arcs up to 0.69 ps early (``md_data[18]`` at SS), holds
-up to 0.26 ps smaller and setups up to 0.16 ps smaller, all within the
-tolerance.
+largest differences. The largest setup difference is that of ``hready`` at
+SS and of ``hresetn`` at FF in revisions A and B, and of ``hresetn`` at SS
+and ``hsel`` at FF in revision B1. The largest hold difference is that of
+``ord_data[97]`` at SS and of ``scan_in[14]`` at FF. The largest
+clock-to-output difference is the late arc from ``clk`` to ``ord_ready``.
+The remaining differences are the writer's own and go either way. Against
+flat timing, the corrected models give clock-to-output arcs up to 0.70 ps
+early (``md_data[18]`` at SS), holds up to 0.26 ps smaller and setups up to
+0.16 ps smaller, all within the tolerance.
 
 Before the correction, the written models fail the comparison with the
 chip's view in every revision. They fail on the setup of a rising
@@ -615,9 +611,9 @@ them.
 
 The block is signed off without coupling between wires, and no limit of its
 specification asks for crosstalk margin. The router's coupling model gives
-the exposure of the final databases of run 017 in the following table
-(``make crosstalk``, router's extraction). The figures are estimates, not
-sign-off results.
+the exposure of the final databases in the following table (``make
+crosstalk``, router's extraction): revisions A and B of run 017, revision B1
+of run 028. The figures are estimates, not sign-off results.
 
 ========  ================  ======================  ======================
 Revision  Check             Without coupling        With coupling
@@ -626,8 +622,8 @@ A         Setup, SS         +66.9 ps, 0 failing     -46.4 ps, 13 failing
 A         Hold, FF          +7.2 ps, 0 failing      -31.4 ps, 239 failing
 B         Setup, SS         +66.9 ps, 0 failing     -48.4 ps, 9 failing
 B         Hold, FF          +6.9 ps, 0 failing      -31.4 ps, 234 failing
-B1        Setup, SS         +35.5 ps, 0 failing     -260.1 ps, 43 failing
-B1        Hold, FF          +6.6 ps, 0 failing      -32.3 ps, 237 failing
+B1        Setup, SS         +66.9 ps, 0 failing     -173.5 ps, 43 failing
+B1        Hold, FF          +6.9 ps, 0 failing      -31.4 ps, 234 failing
 ========  ================  ======================  ======================
 
 Release 1.0 estimated -143.5 ps of setup on 697 endpoints and -48.4 ps of
@@ -641,20 +637,21 @@ of frozen nets that an ECO extends. The remaining hold failures are mostly
 at ports (output ports up to -11 ps) and at a few registers and memory
 inputs on long nets.
 
-Revision B1 adds no buffer of its own making: its new nets run between the
-spares of different islands and from registers to them, and every failing
-setup endpoint of revision B1 lies on such a path (``make crosstalk`` on the
-revision B1 database of run 017, sorted in ``crosstalk_sort.rpt``). The worst
-endpoints are the walker's registers of the halted take (-260.1 ps at
-``u_walker.active_q``); the largest loss of one net, -285.9 ps, is on
-``eco_b1_net_53``, 96 um from a NAND2 of the sequencer island to an OR2 of
-the register island, which runs beside ``clknet_0_clk`` on M6 (5.5 fF of its
-23.8 fF). 33 of the 43 endpoints are the sequencer's status and state
-registers, whose data inputs the fix moved to spare OA21 gates, on paths
-from ``u_regs.cfg_band_base[0]`` through the band check. Every victim is a
-data net. A chip sign-off that times crosstalk should time the block
-from its SPEF together with the chip's wires over it, and can expect
-revision B1's halt logic to need attention first.
+Revision B1 adds no cell of its own making. Of its 43 failing setup
+endpoints, 32 are registers of the halted take (the sequencer's status and
+state registers and the walker's three registers) and 11 are revision B's
+own (``make crosstalk`` on the revision B1 database of run 028, sorted in
+``crosstalk_sort.rpt``). The worst path, -173.5 ps at
+``u_walker.active_q``, runs from ``u_regs.cfg_band_base[0]`` through the
+band check to the next-state net of ``u_sequencer.state_q[2]``, which the
+halt logic reads, and reaches it with 168 ps of coupling loss on revision
+B's own wiring. The new wires add 103 ps, 73 ps of it on ``eco_b1_net_64``,
+133 um on M4 from the spare buffer by that net's driver to the walker's
+decode, with 59% of its capacitance coupled (record 015, section 4). Every
+victim is a data net. Hold with coupling is that of revision B. A chip
+sign-off that times crosstalk should time the block from its SPEF together
+with the chip's wires over it, and can expect revision B1's halt logic to
+need attention first.
 
 12. Spare cells
 ===============
@@ -664,21 +661,21 @@ alone (Sweep engine specification, section 7.7). Every input of a spare is
 tied low by a ``TIELOx1`` of its island, on nets named ``spare_ISLAND_low_N``,
 and the instances are named ``spare_ISLAND_N``. The gates are dont_touch.
 The spare flip-flops (``SDFHx1``) have their clock tied low and stand outside
-the scan chains and the clock tree. Revision B1 uses 70 of them. The spares
+the scan chains and the clock tree. Revision B1 uses 66 of them. The spares
 of each island, and those that revision B1 leaves free, are given in the
 following table.
 
 ===========  ===========================  ======  ===========  ==================
 Island       Place (um)                   Cells   Used by B1   Free after B1
 ===========  ===========================  ======  ===========  ==================
-registers    (43.7, 78.4), west edge      58      22           36
-sequencer    (129.6, 76.1)                114     26           88
-walker       (220.0, 54.1)                80      3            77
-datapath     (137.6, 80.8)                60      19           41
+registers    (43.7, 78.4), west edge      58      21           37
+sequencer    (129.6, 76.1)                114     28           86
+walker       (220.0, 54.1)                80      5            75
+datapath     (137.6, 80.8)                60      12           48
 east         (228.1, 85.9), east edge     60      0            60
 channel 0-7  centre of each bank-port     38      0            38 each
              channel, y = 23.2 and 142.1
-Total                                     676     70           606
+Total                                     676     66           610
 ===========  ===========================  ======  ===========  ==================
 
 A unit of 18 gates holds three OA21x2, two each of INVx1, NAND2x1, NOR2x1,

@@ -1362,49 +1362,69 @@ macros, pins, outline and the clock tree stay, apart from the one spare
 flip-flop that joins a clock leaf. The ECO stage makes the following changes.
 
 1. The changed logic of section 12.3 is written as one small module between
-   existing register pins and synthesized with only the cell types of the
-   islands allowed.
+   existing register pins (``eco/revb1_cones.sv``) and mapped by hand onto
+   the cell types of the islands (``eco/revb1_cones_mapped.v``), which a SAT
+   proof holds equal to it. No OA21 takes three different nets, because in
+   most OA21 spares the tie wiring leaves the ``A2`` and ``B`` pins one
+   free M2 track to share. The 24 quantity registers take NOT ``h`` from
+   three NAND2 gates, nine loads at most, and the walker's three registers
+   from a decode of their own.
 2. Each of its gates is assigned a free spare of its type in the
    centre-band islands, the gate that would lose most by going to its
-   second-best island first. A gate is placed at the mean of what it
-   connects to, the register that it drives counting most. The channel
-   islands stay for the bank ports. A net of the change logic with more
-   than 10 loads is split behind spare buffers of the islands nearest its
-   loads, and a late data net of revision B with several new loads hands
-   them to a spare buffer by its driver, so that no x1 gate drives the 28
-   gated data inputs alone.
+   second-best island first. Only spares whose pins have a free M2 track
+   above them past revision B's wiring are used. A gate is placed at the
+   mean of what it connects to, the register that it drives counting most;
+   the walker's decode stands by the walker's registers. The channel
+   islands stay for the bank ports. A late data net of revision B with
+   several new loads hands them to a spare buffer by its driver. An AND2
+   may take an OA21 whose ``A2`` stays on its low tie.
 3. ``CTRL.HALT`` takes the spare flip-flop nearest ``STP_RULE``, in the
    registers island. Its clock pin leaves the tie net and joins the nearest
-   leaf of the register clock tree. Its scan enable joins that of the
+   leaf of the ``clk`` register tree that no clock gate feeds
+   (``clknet_leaf_*_clk``), never a gated or an ``hclk`` leaf. Its scan enable joins that of the
    nearest flip-flop on the same leaf, and it enters that flip-flop's scan
    chain directly after it, as the flip-flops of revision B did (section
    10.5), so the new scan link stays within one leaf.
-4. The inputs of every used spare leave their tie net. The tie net keeps its
-   other loads. The data input of each changed register leaves its old net,
-   which now feeds the new gate.
-5. Only the changed nets are routed, on M2 to M4 with M1 for pin access, in
-   a session of their own in which the unchanged nets near them are fixed
-   special wiring. Their wiring is then spliced into the patched layout,
-   which is checked whole. That router does not apply the end-of-line rules
-   against fixed special wiring, so where a new wire ends too close to an
-   unchanged one, the router clears the violation with every net regular
-   and may move that neighbour. The nets it moves are listed with the run.
-   The new wires run on M1 to M4. Existing nets that the fix joins, such as
-   register outputs, the core reset and the clock leaf, are routed anew and
-   lose wiring that they had on M5 to M7, and the clearing pass routes with
-   the full range, so the fix changes M1 to M7. ``signoff/mfe_revb1.toml``
-   holds V7, M8, V8 and M9 unchanged, and the floorplan check holds the
-   reserved M7 tracks free.
+4. The inputs of every used spare leave their tie net. The data input of
+   each changed register leaves its old net, which now feeds the new gate.
+   A net that loses a pin loses that pin's stub alone, the wiring that
+   leads only to that pin, back to the first point that another pin of the
+   net still needs, and keeps every other wire.
+5. Only the new nets are routed, and each net of revision B that gains a pin
+   gets a branch from its nearest pin, routed as a scratch net of its own
+   and spliced into that net's wiring. They route on M2 to M4, with M1 for
+   pin access, in a session of their own in which every other wire, clock
+   nets included, is held as special wiring, and they keep one track free
+   beside clock wires on M2 and two above. Around the leaf that takes the
+   new flip-flop, every wire keeps two tracks free. The routed wiring is
+   spliced into the patched layout, which is checked whole. A fault
+   between a new wire and a held one becomes a blockage in front of the held
+   wire, and the new wires near it are routed again; a fault between held
+   wires stops the stage, and so does any change to the wiring of a net
+   that the fix does not change. The fix changes V1 to V4 and M1 to M5 (M5
+   and V4 only where removed stubs ran), and ``signoff/mfe_revb1.toml``
+   holds V5 to M9 unchanged and fails where more nets change than the
+   stage counts. The floorplan check holds the reserved M7 tracks free.
 
 The distance of each used spare from its loads, and the slack of the paths it
 joins, are recorded with the ECO's run. In revision B the state register's
 data inputs have +153 ps of setup slack at SS, the status registers +195 ps
-and the walker's registers +183 ps. Every path of ``h`` starts at the state
-register's data nets, so its budget is the +153 ps of those nets. It holds
-two gates to ``h``, a buffer where the fanout is split, and the gate at the
-register: four x1 stages of 20 to 25 ps and up to about 150 um of wire at
-0.25 ps/um, about 140 ps at most. The walker's three registers are the
-farthest loads, and the routed timing of the ECO decides them.
+and the walker's registers +183 ps, and the worst path of the block has
++62.8 ps. Every path of ``h`` starts at the state register's data nets, and
+revision B1 aims at setup within 15 ps of revision B's, so the fix may add
+at most about 105 ps to those nets' paths, the slowing of their drivers by
+the new loads included. A path holds the buffer by the driver, two gates to
+NOT ``h`` and the gate at the register, four stages of 20 to 25 ps, and the
+wire: the walker's registers lie about 80 um from the state register, and
+at 0.25 ps/um their path comes to about 100 to 120 ps. The routed timing of
+the ECO decides them.
+
+The new clock pin, about 0.46 fF, and its branch load one leaf of the
+register tree, whose sinks then arrive later; at the about 0.65 ps/fF of a
+``BUFx12f`` leaf at SS, the pin alone takes 0.3 ps of the 0.5 ps that the
+sinks of revision B may move. New wires beside clock wires would add more,
+so they keep their tracks free (step 5), and ``make clock-arrivals``
+compares every sink with revision B at SS and FF.
 
 12.5 Proof and sign-off
 -----------------------

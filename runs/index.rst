@@ -288,3 +288,63 @@ did not reach.
      - 0
      - 10,189.3
      - Record 014
+   * - 027
+     - 2dc2a7c (trial 7; trials 1 to 6 on the same branch before it)
+     - revision B1 confined to its nets, seven trials on 4 threads: trial 7 routed clean after three rounds, 149 nets changed, no unchanged net moved, clock arrivals against revision B within 0.441 ps (``clk``, SS); trials 2 and 4 stopped on faults between held and new wires
+     - +66.9 (router)
+     - -
+     - +6.9 (FF)
+     - -
+     - 0
+     - -
+     - Record 015
+   * - 028
+     - 34c9d97, own checks on 2dc2a7c
+     - revision B1 stage on main (``make eco-b1``, DEF equal to trial 7 of run 027); own checks: scan shift through 16 chains (13,237 flip-flops), no unknown control output after reset, SLVT 2.0%, clock arrivals pass (``clk`` +0.441 ps at SS, +0.306 ps at FF; ``hclk`` +0.160 and +0.077 ps), floorplan and scan check pass, ``make revb1-equiv`` equivalent; crosstalk estimate -173.5 ps setup (43), -31.4 ps hold (234)
+     - +66.9 (router)
+     - -
+     - +6.9 (FF)
+     - -
+     - 0
+     - 10,189.3
+     - Record 015
+   * - 029
+     - 34c9d97
+     - sign-off of revision B1 with ``--release`` from a clean checkout: SIGNOFF FAIL, 29 checks passed; the record check failed on setup slack, +58.4 ps against the +27.0 ps recorded for release 1.1
+     - +58.4
+     - -
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,189.3
+     - Record 015
+   * - 030
+     - 34c9d97
+     - hand-off views of revision B1 (``make handoff``, 19 minutes beside a sign-off run): corrected models against flat timing in the chip's view and models as written against the writer's view, all 4,376 arcs within 3.5 ps at SS and FF; clock latencies equal revision B's to 0.1 ps; chip-view sessions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 015
+   * - 031
+     - 34c9d97
+     - sign-off of revision B1 with ``--record`` from a clean checkout: SIGNOFF PASS, 29 checks, 32 minutes on 8 threads; nets_rerouted 149; figures written to ``runs/signoff.csv``
+     - +58.4
+     - -
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,189.3
+     - Record 015
+   * - 032
+     - e16536e
+     - sign-off of revision B1 with ``--release`` from a clean checkout: SIGNOFF PASS, 30 checks, 30 minutes on 8 threads; the record check holds the figures of run 031
+     - +58.4
+     - -
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,189.3
+     - Record 015

@@ -18,48 +18,47 @@ database.
 
 ## Status
 
-Release 1.2 is commit `4bcff9e` (release note `doc/release-1.2.rst`), and
-later commits change documents only. It makes the timing models of all
-three revisions hold against chip timing on every port arc, and keeps the databases of release 1.1 (commit `6139e25`,
-release note `doc/release-1.1.rst`): revision A on a base reopened once for
-spare-cell islands and crosstalk fixes, revision B made on it by the ECO
-stage of release 1.0, and revision B1, a trading halt made in spare cells
-and metal alone on revision B. The netlist is frozen at commit `d0edcf3`.
-Sign-off of run 017, from clean checkouts, gave **SIGNOFF PASS** for all
-three configurations (`signoff/mfe.toml`, `signoff/mfe_revb.toml`,
-`signoff/mfe_revb1.toml`) with `--record`. In release 1.2, `--release` gave
-**SIGNOFF PASS** for revisions B (run 024) and A (run 025) from a clean
-checkout of commit `980c81a`, and **SIGNOFF PASS** for revision B1 (run 026) from one
-of commit `8969b99`. The own checks of run 017 stand for the unchanged
-databases; the new clock-arrival check of revision B1 fails on it, a listed
-miss (run 023). A revision B1 confined to the nets that it changes was
-tried and is not reached (record 014, section 2).
-SRAM figures rest on typical-only abstract views and are estimates. Run
-numbers are those of the run table in `runs/index.rst`, which names the
-record of each run.
+Release 1.2 is commit `@RELEASE` (release note `doc/release-1.2.rst`),
+and later commits change documents only. It makes the timing models of all
+three revisions hold against chip timing on every port arc, and makes
+revision B1, a trading halt in spare cells and metal alone, again as a
+metal change confined to the nets that it changes (record 015). Revisions A
+and B are those of release 1.1 (commit `6139e25`, release note
+`doc/release-1.1.rst`): revision A on a base reopened once for spare-cell
+islands and crosstalk fixes, and revision B made on it by the ECO stage of
+release 1.0. The netlist is frozen at commit `d0edcf3`. Sign-off with
+`--release` gave **SIGNOFF PASS** for revisions B (run 024) and A (run 025)
+from a clean checkout of commit `980c81a`, and for revision B1 (run 032)
+from one of commit `e16536e`, after its figures were recorded (run
+031). The own checks pass on all three; that of
+revision B1, the clock-arrival check included, ran in run 028. SRAM figures
+rest on typical-only abstract views and are estimates. Run numbers are
+those of the run table in `runs/index.rst`, which names the record of each
+run.
 
-The targets and the figures of run 017 are given in the following table:
-revisions A and B from a clean checkout of commit `d0edcf3`, revision B1
-from one of commit `cc5860b`. The databases are the same in release 1.2, and
-its release runs gave the same figures.
+The targets and the measured figures are given in the following table:
+revisions A and B from run 017 (clean checkout of commit `d0edcf3`), whose
+databases release 1.2 keeps and whose figures its release runs repeated,
+and revision B1 from runs 028 and 031 (commit `34c9d97`).
 
 | Target | Limit | Revision A | Revision B | Revision B1 |
 |---|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps | +63.2 ps | +62.8 ps | +27.0 ps |
-| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,403 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +12.8 ps (SS) |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps | +63.2 ps | +62.8 ps | +58.4 ps |
+| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,405 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) |
 | Port budgets, skew at port registers | locked limits | pass | pass | pass |
 | First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Sweep rate | at least 15.2 fills per cycle | 16 | 16 | 16 |
 | Standard cells at synthesis | about 48,000, at most 96,000 | 54,702 | 54,870 (patched RTL) | 56,254 (RTL patched twice) |
 | SLVT share | at most 32% of cells | 2.0% of 70,881 | 2.0% of 71,047 | 2.0% of 71,047 |
 | Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2) | same | same |
-| Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline and clock tree frozen |
+| Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline, clock tree and V5 to M9 frozen |
 | Global route overflow, pin access at macros | none | 0, 0 | 0, 0 | 0, 0 |
 | Static IR drop | within 3% per rail | 1.71% (VDD), 1.63% (VSS) | 1.71%, 1.63% | 1.71%, 1.63% |
 | DRC, LVS | clean | 0, pass | 0, pass | 0, pass |
-| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 175 added, 9 removed, 0 moved | 0 added, 0 removed, 0 moved; 70 spares used |
+| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 175 added, 9 removed, 0 moved | 0 added, 0 removed, 0 moved; 66 spares used |
 | Testbench, mutants, coverage | pass | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% |
+| B1 confined to its nets | no unchanged net moved, clock arrivals within 0.5 ps of B | - | - | 149 nets changed, 0 moved; `clk` +0.441 ps, `hclk` +0.160 ps at SS |
 
 Against release 1.0, revision A has 1,945 more placed cells (70,881), 626
 um2 more cell area (10,173.7 um2), 934 more hold cells (4,589) and 0.03 mW
@@ -86,39 +85,27 @@ section 10.2, run 021); the own checks for scan shift, unknown control
 outputs after reset, the SLVT share and the floorplan with the spare
 islands, on each revision; the routed path budgets; the crosstalk estimate
 sorted by cause (record 010); equivalence of the revision B1 netlist with
-the RTL patched twice (`make revb1-equiv`).
+the RTL patched twice (`make revb1-equiv`); revision B1 confined to the
+nets that it changes, with no unchanged net moved, V5 to M9 unchanged and
+clock arrivals within 0.5 ps of revision B's at every sink, and setup at
+SS within 4.4 ps of revision B's (record 015, runs 027 to 032).
 
 Open, with their figures and causes:
 
 - Crosstalk is not signed off. The coupling estimate of revision A is
   -46.4 ps of setup at SS (13 endpoints) and -31.4 ps of hold at FF (239),
   of revision B -48.4 ps (9) and -31.4 ps (234), after the fixes of record
-  010 (release 1.0: -143.5 ps and -48.4 ps). Revision B1 reads -260.1 ps of
-  setup on 43 endpoints and -32.3 ps of hold (237): its halt logic runs on
-  nets between spares of different islands, up to 96 um long and beside
-  `clknet_0_clk` on M6, and the worst endpoints are the walker's and the
-  sequencer's registers that take it (integration notes, section 11).
-  No limit asks for crosstalk margin.
+  010 (release 1.0: -143.5 ps and -48.4 ps). Revision B1 reads -173.5 ps of
+  setup on 43 endpoints and -31.4 ps of hold (234), against the aim of
+  revision B's figures: its worst path loses 168 ps on revision B's own
+  wiring up to the next-state net that the halt logic must read, and 73 ps
+  on one new 133 um net from the sequencer to the walker (record 015,
+  section 4; integration notes, section 11). No limit asks for crosstalk
+  margin.
 - The fixes cost 730 cells against the few hundred aimed at, and the
   memory-input delay cells (2,481) exceed the hold plan's 2,400.
 - The slot-bit path exceeds its 700 ps budget by 44.8 ps at +94.0 ps of
   slack (specification, section 8.3).
-- Revision B1 is that of release 1.1. Its metal-only routing moved 15
-  unchanged nets, among them clock root and trunk nets, to clear end-of-line
-  rules at the splice, and it changes M1 to M7; sign-off holds V7, M8, V8 and
-  M9 (record 013). The own clock-arrival check (`make clock-arrivals`) fails
-  on it, a listed miss: `clk` arrives up to 11.4 ps later than in revision B at SS (mean 7.1 ps, all 13,215 sinks above the 0.5 ps limit) and up to 7.9 ps later at FF, while `hclk` differs by at most 0.07 ps (run 023). The chip must take the clock latencies of
-  the revision B1 views (integration notes, section 2).
-- A revision B1 confined to its nets was tried (record 014, section 2, run
-  022): its best trials routed clean with no unchanged net moved and V5 to
-  M9 as they were, but missed setup at SS by 129.5 ps at best (router's
-  timing), and their `clk` arrivals differed from revision B's by up to
-  0.78 ps at SS. Most OA21
-  spares leave their `A2` and `B` pins one free track to share, on which two
-  new wires end face to face. That stage is commit `7df0c08`, held in
-  main's history without its files.
-- Revision B1's setup slack at SS is +27.0 ps against +62.8 ps of revision
-  B; the halted take's paths through the spares set it (record 013).
 - The model correction is measured at the comparison's boundary conditions
   and moves every point of a table alike; transition tables are not
   corrected, and the TT models are corrected but not compared (integration
@@ -168,10 +155,10 @@ session of its own, and compares the early and late arrival of `clk` and
 any difference above 0.5 ps and on a sink found in one revision only, except
 the spare flip-flops that revision B1 clocks, because the chip balances its
 clock against revision B's views. The sign-off of revision B1 runs it among
-the own checks, and it fails on the revision B1 database of this release, a
-listed miss (record 014, section 3), so `make signoff` ends with a failure
-there. `ARRIVAL_REFERENCE`, `ARRIVAL_COMPARED`, `ARRIVAL_SPARES` and
-`ARRIVAL_OUT` select other folders.
+the own checks; it passes on revision B1 of this release (run 028) and
+failed on that of release 1.1 (run 023). `ARRIVAL_REFERENCE`,
+`ARRIVAL_COMPARED`, `ARRIVAL_SPARES` and `ARRIVAL_OUT` select other
+folders.
 
 ## Tools
 
