@@ -9,7 +9,7 @@ Release 1.2
 1. Content
 ==========
 
-Release 1.2 of the sweep engine ``mfe`` is commit @RELEASE. It makes
+Release 1.2 of the sweep engine ``mfe`` is commit 5a43be7. It makes
 the timing models of every revision hold against chip timing on every port
 arc, adds a chip-view run and a clock-arrival check to the hand-off, and
 makes revision B1 again as a metal change confined to the nets that it

@@ -18,7 +18,7 @@ database.
 
 ## Status
 
-Release 1.2 is commit `@RELEASE` (release note `doc/release-1.2.rst`),
+Release 1.2 is commit `5a43be7` (release note `doc/release-1.2.rst`),
 and later commits change documents only. It makes the timing models of all
 three revisions hold against chip timing on every port arc, and makes
 revision B1, a trading halt in spare cells and metal alone, again as a
