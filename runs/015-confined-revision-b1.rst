@@ -116,6 +116,11 @@ Coupled hold estimate, FF                       -32.3 ps, 237 endpoints      -31
 ``fill_credit`` setup rise, SS, model - flat    -7.59 ps, fail (written)     +0.02 ps, pass (corrected)
 ==============================================  ===========================  ===========================
 
+The 149 nets are 66 new nets (``eco_b1_net_*``) and 83 nets of revision B
+that gain or lose a pin, ``clknet_leaf_66_clk`` among them, listed in
+``build/eco_b1/nets_rerouted.txt``; record 013 lists the 15 nets that
+release 1.1 moved.
+
 Only the removal of stubs changes V4 and M5: those of ``_056041_`` (to the
 ``D`` pin of ``status_code_q[3]``) and ``_056068_`` (to that of
 ``state_q[2]``) ran up to M5, and both pins leave those nets for the new
@@ -145,7 +150,9 @@ from the spare buffer by that net's driver to the walker's decode and the
 sequencer's gates, which runs on M4 beside revision B's nets with 59% of
 its capacitance coupled. No island lies between the sequencer and the
 walker to break it. Double spacing of the new wires was not tried again:
-against the held wiring it left over a thousand faults in record 014.
+against the held wiring it left over a thousand faults in record 014. The
+spares are chosen by distance, and the coupled delay is not counted when
+they are chosen.
 Without coupling, that path has +97.4 ps, and the worst endpoint of the
 halted take +67.7 ps (``u_walker.active_q``).
 
