@@ -45,6 +45,7 @@ synth: $(SYN_DIR)/$(TOP).v
 # Revision B: patched sources, ECO stage and its checks, then the hand-off
 # views of both revisions
 include eco/eco.mk
+include flow/mfe_950.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -108,11 +109,13 @@ model:
 
 SIGNOFF_ARGS ?=
 
-# All three revisions, one sign-off run at a time: revision A, revision B on
-# its ECO database, then revision B1 on its metal-only ECO of revision B.
-# Every check runs even after a failure.
+# All three revisions and the 950 MHz grade, one sign-off run at a time:
+# revision A, revision B on its ECO database, revision B1 on its metal-only
+# ECO of revision B, then the grade on its own layout. Every check runs even
+# after a failure.
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(REVB_SYN)/$(TOP).v \
-         $(ECO_B1_DIR)/final.def $(ECO_B1_DIR)/final.gds $(REVB1_SYN)/$(TOP).v
+         $(ECO_B1_DIR)/final.def $(ECO_B1_DIR)/final.gds $(REVB1_SYN)/$(TOP).v \
+         $(G950_PNR)/final.def $(G950_PNR)/final.gds $(G950_SYN)/$(TOP).v
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(PNR_DIR)/final.v \
@@ -134,6 +137,10 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DI
 	  XCHECK_NETLISTS="$(REVB1_SYN)/$(TOP).v $(ECO_B1_DIR)/final.v" || status=1; \
 	python3 scripts/check_floorplan.py --def $(ECO_B1_DIR)/final.def --netlist $(REVB1_SYN)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory crosstalk XTALK_RESULTS=$(ECO_B1_DIR) XTALK_OUT=$(BUILD)/checks_revb1/crosstalk.rpt || status=1; \
+	signoff run signoff/$(TOP)_950.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in mfe-950-own-checks mfe-950-dropin mfe-950-path-budgets mfe-950-crosstalk mfe-950-bypass-proof; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: signoff

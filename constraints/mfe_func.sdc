@@ -7,7 +7,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1176 [get_ports clk]
+# The core period is 1,176 ps. A speed grade gives its own in CORE_PERIOD.
+set core_period 1176
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -127,7 +133,7 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 # the clock trees, and hold is not checked.
 
 # hclk to clk: bounded by one clk period
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # hclk to clk: no phase relation for a hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # clk to hclk: bounded by one hclk period

@@ -50,6 +50,9 @@ foreach memory $memories {
 # Clock trees
 # ----------------------------------------------------------------------------
 
+if {$clock_ndr ne ""} {
+  lappend tree_options -apply_ndr $clock_ndr
+}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
@@ -383,7 +386,7 @@ repair_design
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_option]
 
 # Delay cells are barred in placement and setup repair and are allowed for
 # hold alone. Each bank input needs about 20 ps at FF beyond its register,
@@ -394,7 +397,9 @@ set memory_clock_pins [get_pins [lmap memory $memories {
 }]]
 set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
 unset_dont_use $hold_cells
+hold_memory_join_nets 1
 repair_timing -hold -hold_margin $hold_margin
+hold_memory_join_nets 0
 set_dont_use $hold_cells
 unset_clock_uncertainty -hold $memory_clock_pins
 

@@ -156,9 +156,59 @@ tapcell \
 # Pins
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
-place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $core_margin
+proc copy_pins {block def_file} {
+  set tech  [[ord::get_db] getTech]
+  set input [open $def_file]
+  set inside 0
+  set entry ""
+  set count 0
+  while {[gets $input line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^PINS [0-9]+ ;} $line]
+      continue
+    }
+    if {[string match "END PINS*" $line]} break
+    append entry " " [string trim $line]
+    if {[string index $entry end] ne ";"} continue
+    if {![regexp {^ *- (\S+) \+ NET} $entry -> name]} {
+      error "pins: unread entry in $def_file: $entry"
+    }
+    if {[string match "*+ SPECIAL*" $entry]} {
+      set entry ""
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $name of $def_file is no port of the design" }
+    if {![regexp {\+ PLACED \( (-?[0-9]+) (-?[0-9]+) \) N ;} $entry -> x y]} {
+      error "pins: $name in $def_file is not placed with orientation N"
+    }
+    set shapes [regexp -all -inline {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $entry]
+    if {![llength $shapes]} { error "pins: $name in $def_file has no shape" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach {match layer x0 y0 x1 y1} $shapes {
+      odb::dbBox_create $bpin [$tech findLayer $layer] \
+        [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    }
+    $bpin setPlacementStatus PLACED
+    incr count
+    set entry ""
+  }
+  close $input
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "pins: [$bterm getName] is not in $def_file" }
+  }
+  puts "pins: $count taken from $def_file"
+}
+
+if {$pin_source ne ""} {
+  copy_pins $block $pin_source
+} else {
+  set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
+  set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+  place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $core_margin
+}
 
 # ----------------------------------------------------------------------------
 # Scan flip-flops

@@ -11,50 +11,56 @@ PNR_ENV      = NETLIST=$(PNR_NETLIST) SDC_FILES="$(PNR_SDC)" RESULTS=$(PNR_DIR)
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# Arguments: results folder, netlist, environment of the stage scripts, and
+# further inputs of every stage. The clock tree, routing and finishing stages
+# run on 4 threads.
 
-$(eval $(call content_stamp,$(PNR_DIR)/1_floorplan.sha256,$(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl))
-$(PNR_DIR)/1_floorplan.sha256: $(PNR_NETLIST)
+define layout_stages
+$$(eval $$(call content_stamp,$(1)/1_floorplan.sha256,$(2) $(4) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl))
+$(1)/1_floorplan.sha256: $(2)
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
-	$(PNR_ENV) $(call pnr_run,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
+$(1)/1_floorplan.odb: $(1)/1_floorplan.sha256
+	$(3) $$(call pnr_run,flow/floorplan.tcl,$(1)/1_floorplan.log)
 
-$(eval $(call content_stamp,$(PNR_DIR)/2_pdn.sha256,$(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl))
-$(PNR_DIR)/2_pdn.sha256: $(PNR_DIR)/1_floorplan.odb
+$$(eval $$(call content_stamp,$(1)/2_pdn.sha256,$(1)/1_floorplan.odb $(4) flow/settings.tcl flow/pdn.tcl))
+$(1)/2_pdn.sha256: $(1)/1_floorplan.odb
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha256
-	$(PNR_ENV) $(call pnr_run,flow/pdn.tcl,$(PNR_DIR)/2_pdn.log)
+$(1)/2_pdn.odb: $(1)/2_pdn.sha256
+	$(3) $$(call pnr_run,flow/pdn.tcl,$(1)/2_pdn.log)
 
-$(eval $(call content_stamp,$(PNR_DIR)/3_place.sha256,$(PNR_DIR)/2_pdn.odb $(PNR_SDC) flow/settings.tcl flow/place.tcl $(PNR_HOOKS)))
-$(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.odb
+$$(eval $$(call content_stamp,$(1)/3_place.sha256,$(1)/2_pdn.odb $(4) $(PNR_SDC) flow/settings.tcl flow/place.tcl $(PNR_HOOKS)))
+$(1)/3_place.sha256: $(1)/2_pdn.odb
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
-	$(PNR_ENV) $(call pnr_run,flow/place.tcl,$(PNR_DIR)/3_place.log)
+$(1)/3_place.odb: $(1)/3_place.sha256
+	$(3) $$(call pnr_run,flow/place.tcl,$(1)/3_place.log)
 
-$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+$(1)/3_place.def $(1)/3_place.v: $(1)/3_place.odb
 
-# The clock tree, routing and finishing stages run on 4 threads.
-$(eval $(call content_stamp,$(PNR_DIR)/4_cts.sha256,$(PNR_DIR)/3_place.odb $(PNR_SDC) flow/settings.tcl flow/cts.tcl flow/stage_procs.tcl $(PNR_HOOKS)))
-$(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.odb
+$$(eval $$(call content_stamp,$(1)/4_cts.sha256,$(1)/3_place.odb $(4) $(PNR_SDC) flow/settings.tcl flow/cts.tcl flow/stage_procs.tcl $(PNR_HOOKS)))
+$(1)/4_cts.sha256: $(1)/3_place.odb
 
-$(PNR_DIR)/4_cts.odb: private PNR_THREADS := 4
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
-	$(PNR_ENV) $(call pnr_run,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
+$(1)/4_cts.odb: private PNR_THREADS := 4
+$(1)/4_cts.odb: $(1)/4_cts.sha256
+	$(3) $$(call pnr_run,flow/cts.tcl,$(1)/4_cts.log)
 
-$(eval $(call content_stamp,$(PNR_DIR)/5_route.sha256,$(PNR_DIR)/4_cts.odb $(PNR_SDC) flow/settings.tcl flow/route.tcl flow/stage_procs.tcl $(PNR_HOOKS)))
-$(PNR_DIR)/5_route.sha256: $(PNR_DIR)/4_cts.odb
+$$(eval $$(call content_stamp,$(1)/5_route.sha256,$(1)/4_cts.odb $(4) $(PNR_SDC) flow/settings.tcl flow/route.tcl flow/stage_procs.tcl $(PNR_HOOKS)))
+$(1)/5_route.sha256: $(1)/4_cts.odb
 
-$(PNR_DIR)/5_route.odb: private PNR_THREADS := 4
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
-	$(PNR_ENV) $(call pnr_run,flow/route.tcl,$(PNR_DIR)/5_route.log)
+$(1)/5_route.odb: private PNR_THREADS := 4
+$(1)/5_route.odb: $(1)/5_route.sha256
+	$(3) $$(call pnr_run,flow/route.tcl,$(1)/5_route.log)
 
-$(eval $(call content_stamp,$(PNR_DIR)/6_final.sha256,$(PNR_DIR)/5_route.odb $(PNR_SDC) flow/settings.tcl flow/finish.tcl flow/stage_procs.tcl flow/gds_merge.py $(PNR_HOOKS)))
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.odb
+$$(eval $$(call content_stamp,$(1)/6_final.sha256,$(1)/5_route.odb $(4) $(PNR_SDC) flow/settings.tcl flow/finish.tcl flow/stage_procs.tcl flow/gds_merge.py $(PNR_HOOKS)))
+$(1)/6_final.sha256: $(1)/5_route.odb
 
-$(PNR_DIR)/6_final.odb: private PNR_THREADS := 4
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
-	$(PNR_ENV) $(call pnr_run,flow/finish.tcl,$(PNR_DIR)/6_final.log)
+$(1)/6_final.odb: private PNR_THREADS := 4
+$(1)/6_final.odb: $(1)/6_final.sha256
+	$(3) $$(call pnr_run,flow/finish.tcl,$(1)/6_final.log)
 
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds: $(PNR_DIR)/6_final.odb
+$(1)/final.def $(1)/final.v $(1)/final.gds: $(1)/6_final.odb
+endef
+
+$(eval $(call layout_stages,$(PNR_DIR),$(PNR_NETLIST),$(PNR_ENV)))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb

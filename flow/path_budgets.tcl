@@ -65,6 +65,7 @@ proc worst_delay {label budget from_pins to_pins} {
               $label $delay $budget [expr {$budget - $delay}] $slack $end]
   puts $line
   puts $channel $line
+  if {$slack < 0} { incr ::failed }
 }
 
 proc macro_pins {instance_pattern pin_pattern} {
@@ -73,21 +74,39 @@ proc macro_pins {instance_pattern pin_pattern} {
   return $pins
 }
 
+set failed 0
 file mkdir [file dirname $report_file]
 set channel [open $report_file w]
 puts $channel "# routed SS paths of [file tail $def_file] with [file tail $spef_file]"
 
 # ----------------------------------------------------------------------------
-# Budgets of the specification, section 8.3
+# Budgets of the specification, sections 8.3 and 13.3
 # ----------------------------------------------------------------------------
+
+# Each budget follows the core period of the constraints: 35 ps of setup
+# uncertainty, 70 ps from clock to output and 30 ps of setup at a register,
+# 240 ps from clock to output and 55 ps of setup at a memory (218 and 50 ps
+# with the derate of 1.1), and the slot bit keeps slot_bit_reserve for clock
+# skew between directories and banks and for OCV.
+set period      [get_property [get_clocks clk] period]
+set open_cycle  [expr {$period - 35}]
+set register_budget [expr {$open_cycle - 70 - 30}]
+set slot_bit_budget [expr {$open_cycle - 240 - 55 - $slot_bit_reserve}]
+set capture_budget  [expr {$open_cycle - 240 - 30}]
+puts $channel [format "# core period %.0f ps" $period]
 
 set directory_outputs [macro_pins {u_directory.u_*_sram.u_ram} {rd_out[*]}]
 set bank_outputs      [macro_pins {g_bank*.u_bank_port.u_sram.u_ram} {rd_out[*]}]
 set slot_bit_pins     [macro_pins {g_bank*.u_bank_port.u_sram.u_ram} {addr_in[0]}]
 set capture_pins      [get_pins {g_bank*.u_bank_port.capture_*/D}]
 
-worst_delay "slot bit (directory to bank)" 700 $directory_outputs $slot_bit_pins
-worst_delay "bank read to capture" 871 $bank_outputs $capture_pins
+set remain_outputs [get_pins -quiet {u_cut.remain_q*/QN u_cut.remain_q*/Q}]
+set remain_inputs  [get_pins -quiet {u_cut.remain_q*/D}]
+if {![llength $remain_outputs] || ![llength $remain_inputs]} { error "path budgets: no pins of u_cut.remain_q" }
+
+worst_delay "remaining-quantity loop" $register_budget $remain_outputs $remain_inputs
+worst_delay "slot bit (directory to bank)" $slot_bit_budget $directory_outputs $slot_bit_pins
+worst_delay "bank read to capture" $capture_budget $bank_outputs $capture_pins
 
 # ----------------------------------------------------------------------------
 # Path that revision B lengthens
@@ -100,6 +119,11 @@ for {set bit 40} {$bit <= 49} {incr bit} {
   lappend owner_outputs {*}[macro_pins {g_bank*.u_bank_port.u_sram.u_ram} "rd_out\[$bit\]"]
 }
 set mask_pins [get_pins {g_bank*.u_bank_port.capture_fillable*/D g_bank*.u_bank_port.capture_match*/D}]
-worst_delay "owner bits through the mask" 871 $owner_outputs $mask_pins
+worst_delay "owner bits through the mask" $capture_budget $owner_outputs $mask_pins
 
 close $channel
+
+# A path of the table that misses its slack fails the check.
+if {$failed} {
+  error "path budgets: $failed path(s) with negative slack, see $report_file"
+}

@@ -234,7 +234,9 @@ foreach {clock count} $scan_chains {
 # Pins and timing-driven placement
 # ----------------------------------------------------------------------------
 
-place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $core_margin
+if {$pin_source eq ""} {
+  place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $core_margin
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------

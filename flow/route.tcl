@@ -67,7 +67,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_option]
 
 # Slow edges on data nets
 sharpen_edges [$block getNets] $edge_slew_limit $edge_slack_limit
@@ -79,13 +79,16 @@ set memory_clock_pins [get_pins [lmap inst [$block getInsts] {
 }]]
 set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
 unset_dont_use $hold_cells
+hold_memory_join_nets 1
 repair_timing -hold -hold_margin $hold_margin
+hold_memory_join_nets 0
 set_dont_use $hold_cells
 unset_clock_uncertainty -hold $memory_clock_pins
 buffer_bare_ports $port_buffer
 detailed_placement
 check_placement
 global_route -end_incremental
+write_db $results_dir/5_2_repair.odb
 
 estimate_parasitics -global_routing
 set worst [report_stage "global route repair"]
@@ -102,6 +105,17 @@ detailed_route \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer    [lindex [split $signal_layers -] 1] \
   -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on detailed routes
+# ----------------------------------------------------------------------------
+
+# The repair routes again and writes the router's report anew.
+if {$routed_repair_rounds > 0} {
+  hold_memory_join_nets 1
+  repair_on_routes $routed_repair_rounds $results_dir/5_route_drc.rpt
+  hold_memory_join_nets 0
+}
 
 # Violations left by the router, and those at memory pins
 set violations [detailed_route_num_drvs]

@@ -105,6 +105,10 @@ set east_ports  {fill_valid* fill_data* fill_credit md_valid md_data* md_ready
                  scan_out*}
 set pin_layers  {M4 M6}
 
+# A speed grade that replaces a layout in place takes every signal pin from
+# that layout's routed DEF, with its layer and shape.
+set pin_source  [setting_from_env PIN_SOURCE ""]
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -245,6 +249,26 @@ set hold_cells          {HB4xp67_ASAP7_75t_L}
 # more cover the coupled early edges of the paths into the memories.
 set memory_hold_uncertainty 30
 
+# Hold repair may pad a memory input pin itself. Where this is 1, the net
+# into each memory input that a logic gate drives is held during hold repair,
+# so that the delay cells go on the gate's inputs that need them, ahead of the
+# point where a late path joins: the slot bit from the directories at the
+# bank address multiplexer, or the order and walker logic at the directory
+# address.
+set memory_hold_ahead   0
+
+# Setup slack that repair keeps in hand in the clock tree and routing
+# stages, for the coupling that the detailed routes will add; none.
+set repair_setup_margin 0
+
+# Setup repair on global routes may give long late nets a rule that keeps the
+# tracks beside them free, where this is 1.
+set wide_late_nets      0
+
+# Non-default rule of the clock nets beyond the tree builder's own, for
+# clock_tree_synthesis -apply_ndr: none added.
+set clock_ndr           ""
+
 # A repaired scan enable tree drives up to about 100 loads a net, a bare
 # port over 11,000.
 set scan_enable_fanout  256
@@ -252,6 +276,17 @@ set scan_enable_fanout  256
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+
+# Rounds of timing repair on the extracted, detailed routes, none by default,
+# and the setup slack that they aim to keep in hand for the gap between the
+# router's extraction and the crosstalk estimate's.
+set routed_repair_rounds 0
+set routed_setup_margin  5
+
+# The slot-bit path from the directories to the bank address pins keeps this
+# much of its cycle for clock skew between directories and banks and for OCV
+# (specification, section 8.3).
+set slot_bit_reserve    146
 
 # Detailed routing starts only when setup at SS misses by less than 5% of the
 # core period on global routes.
@@ -284,3 +319,14 @@ set cell_gds          [list \
                          $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set layout_tech       $platform_dir/KLayout/asap7.lyt
 set gds_allow_empty   {fakeram.*}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade changes some of the settings above in a file of its own, which
+# GRADE_SETTINGS names. Its period comes from CORE_PERIOD in the constraints.
+set grade_settings [setting_from_env GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -93,6 +93,42 @@ proc report_memory_hold {stage} {
           $stage [llength $pins] [tcl::mathfunc::min {*}$slacks] [dict size $chain_cells]]
 }
 
+# Options of setup repair for the slack that it keeps in hand, none where
+# repair_setup_margin is 0
+proc setup_margin_option {} {
+  global repair_setup_margin
+  if {$repair_setup_margin == 0} { return {} }
+  return [list -setup_margin $repair_setup_margin]
+}
+
+# Holds or frees, around hold repair where memory_hold_ahead asks for it,
+# every net into a memory input that a logic gate of two or more inputs
+# drives, so that the delay cells go on the inputs of that gate that need
+# them, ahead of the point where the late paths join the short ones.
+proc hold_memory_join_nets {held} {
+  global memory_hold_ahead memory_clock_pin
+  if {!$memory_hold_ahead} return
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $memory_clock_pin} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set gate ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set gate [$pin getInst] }
+      }
+      if {$gate eq "" || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
+      set inputs [llength [lmap pin [$gate getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]]
+      if {$inputs < 2} continue
+      $net setDoNotTouch $held
+      incr count
+    }
+  }
+  puts "memory hold: $count nets into memory inputs behind a logic gate [expr {$held ? {held} : {freed}}]"
+}
+
 # The larger cells of a cell's kind and threshold voltage that repair may
 # use, smallest first
 proc stronger_cells {master} {

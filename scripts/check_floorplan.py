@@ -687,6 +687,54 @@ def check_spine(report, design):
 
 
 # ----------------------------------------------------------------------------
+# Drop-in against a reference layout
+# ----------------------------------------------------------------------------
+
+def check_dropin(report, design, reference, lef):
+    report.check("drop-in: die and units as the reference",
+                 (design["die"], design["dbu"]) == (reference["die"], reference["dbu"]),
+                 f"{design['die']} against {reference['die']}")
+    report.check("drop-in: rows as the reference", design["rows"] == reference["rows"],
+                 f"{len(design['rows'])} rows against {len(reference['rows'])}")
+
+    def macros(layout):
+        return {name: (component["master"], component["place"][:3] if component["place"] else None)
+                for name, component in layout["components"].items()
+                if lef.get(component["master"], {}).get("class") == "BLOCK"}
+
+    ours, theirs = macros(design), macros(reference)
+    moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+    report.check(f"drop-in: {len(theirs)} macros in the reference's places and orientations",
+                 theirs and not moved, " ".join(moved[:4]))
+
+    def signal_pins(layout):
+        return {name: (pin["shapes"], pin["place"]) for name, pin in layout["pins"].items()
+                if pin["use"] not in ("POWER", "GROUND")}
+
+    ours, theirs = signal_pins(design), signal_pins(reference)
+    moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+    report.check(f"drop-in: {len(theirs)} signal pins with the reference's layers and shapes",
+                 theirs and not moved, " ".join(moved[:4]))
+
+    def supply(layout):
+        return {name: (sorted(map(repr, segments)), sorted(map(repr, vias)))
+                for name, (segments, vias) in layout["special"]}
+
+    ours, theirs = supply(design), supply(reference)
+    if not theirs:
+        report.check("drop-in: supply grid in the reference", False, "no special nets")
+    for name in sorted(set(ours) | set(theirs)):
+        segments = len(theirs.get(name, ([], []))[0])
+        report.check(f"drop-in: grid of {name} as the reference ({segments} wires)",
+                     name in ours and ours.get(name) == theirs.get(name))
+
+    ours = sorted(rect for layer, rect in design["blockages"] if layer == SPINE_LAYER)
+    theirs = sorted(rect for layer, rect in reference["blockages"] if layer == SPINE_LAYER)
+    report.check(f"drop-in: {len(theirs)} {SPINE_LAYER} obstructions of the reserved tracks as the reference",
+                 theirs and ours == theirs, f"{len(ours)} against {len(theirs)}")
+
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -1005,6 +1053,8 @@ def main():
                         help="placed design, by default 3_place.def of the settings' results")
     parser.add_argument("--netlist", default=None,
                         help="synthesized netlist, by default the settings' netlist")
+    parser.add_argument("--reference", default=None,
+                        help="routed DEF of the layout that this one replaces in place")
     args = parser.parse_args()
 
     report = Report()
@@ -1030,6 +1080,10 @@ def main():
         check_spare_settings(report, settings)
         spare_flops = check_spares(report, design, settings, lef, channels)
         check_chains(report, design, settings, lef, spare_flops)
+        if args.reference:
+            if not os.path.isfile(args.reference):
+                raise CheckError(f"missing {args.reference}")
+            check_dropin(report, design, read_def(args.reference), lef)
     except Exception as error:
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         return 2

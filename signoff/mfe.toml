@@ -2,7 +2,7 @@
 # mfe.toml : sign-off configuration, revision A
 # ============================================================================
 
-include = ["signoff/mfe.limits.toml", "signoff/mfe_common.toml"]
+include = ["signoff/mfe.limits.toml", "signoff/mfe_modes.toml", "signoff/mfe_common.toml"]
 design  = "design.json"
 
 [files]

@@ -1,16 +1,6 @@
 # ============================================================================
-# mfe_common.toml : modes, memories, scan and crossings of both revisions
+# mfe_common.toml : memories, scan and crossings of every layout
 # ============================================================================
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/mfe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mfe_shift.sdc"]
 
 # Memories
 

@@ -2,7 +2,7 @@
 # mfe_revb.toml : sign-off configuration, revision B
 # ============================================================================
 
-include = ["signoff/mfe.limits.toml", "signoff/mfe_common.toml"]
+include = ["signoff/mfe.limits.toml", "signoff/mfe_modes.toml", "signoff/mfe_common.toml"]
 design  = "build/revb/design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # mfe_revb1.toml : sign-off configuration, revision B1
 # ============================================================================
 
-include = ["signoff/mfe.limits.toml", "signoff/mfe_common.toml"]
+include = ["signoff/mfe.limits.toml", "signoff/mfe_modes.toml", "signoff/mfe_common.toml"]
 design  = "build/revb1/design.json"
 
 [files]

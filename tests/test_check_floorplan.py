@@ -11,10 +11,10 @@ CASES = ROOT / "tests" / "cases"
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 
 
-def run_check(settings, def_file, netlist):
+def run_check(settings, def_file, netlist, *extra):
     result = subprocess.run(
         [sys.executable, str(CHECK), "--settings", str(settings),
-         "--def", str(def_file), "--netlist", str(netlist)],
+         "--def", str(def_file), "--netlist", str(netlist), *extra],
         cwd=ROOT, capture_output=True, text=True, timeout=300)
     return result.returncode, result.stdout
 
@@ -58,3 +58,34 @@ def test_missing_placement_cannot_pass(tmp_path):
                              tmp_path / "missing.def", CASES / "bad_floorplan.v")
     assert code == 2, output
     assert "check could not run" in output
+
+
+def test_dropin_against_itself():
+    code, output = run_check(ROOT / "flow" / "settings.tcl", CASES / "bad_floorplan.def",
+                             CASES / "bad_floorplan.v", "--reference", CASES / "bad_floorplan.def")
+    assert code == 1, output
+    for line in ("PASS  drop-in: die and units as the reference",
+                 "PASS  drop-in: rows as the reference",
+                 "PASS  drop-in: 1 macros in the reference's places and orientations",
+                 "PASS  drop-in: 3 signal pins with the reference's layers and shapes",
+                 "FAIL  drop-in: supply grid in the reference  no special nets",
+                 "FAIL  drop-in: 0 M7 obstructions of the reserved tracks as the reference"):
+        assert line in output, output
+
+
+def test_moved_layout_fails_dropin(tmp_path):
+    layout = (CASES / "bad_floorplan.def").read_text()
+    for old, new in (("DIEAREA ( 0 0 ) ( 100000 100000 )", "DIEAREA ( 0 0 ) ( 100000 100080 )"),
+                     ("u_ram fakeram_256x64 + FIXED ( 10000 2160 ) FS", "u_ram fakeram_256x64 + FIXED ( 10000 2160 ) N"),
+                     ("+ PLACED ( 12 50004 ) N", "+ PLACED ( 12 50052 ) N")):
+        assert old in layout
+        layout = layout.replace(old, new)
+    reference = tmp_path / "reference.def"
+    reference.write_text(layout)
+    code, output = run_check(ROOT / "flow" / "settings.tcl", CASES / "bad_floorplan.def",
+                             CASES / "bad_floorplan.v", "--reference", reference)
+    assert code == 1, output
+    for line in ("FAIL  drop-in: die and units as the reference",
+                 "FAIL  drop-in: 1 macros in the reference's places and orientations  u_ram",
+                 "FAIL  drop-in: 3 signal pins with the reference's layers and shapes  clk"):
+        assert line in output, output

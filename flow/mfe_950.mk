@@ -1,0 +1,106 @@
+# ============================================================================
+# mfe_950.mk : 950 MHz grade of revision B1, synthesis to GDS
+# ============================================================================
+
+G950_DIR    := $(BUILD)/mfe_950
+G950_SYN    := $(G950_DIR)/syn
+G950_PNR    := $(G950_DIR)/pnr
+G950_LIMITS := signoff/mfe_950.limits.toml
+
+# Core period in ps, from the functional clk of the grade's limits. The
+# constraints and every stage take it from CORE_PERIOD.
+G950_PERIOD := $(shell python3 -c "import tomllib; \
+  clocks = tomllib.load(open('$(G950_LIMITS)', 'rb'))['timing']['clock']; \
+  print(round(1000 * next(c['period_ns'] for c in clocks if c['name'] == 'clk' and 'func' in c['modes'])))")
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Revision B1's RTL, the frozen RTL with both patches
+$(eval $(call content_stamp,$(G950_SYN)/inputs.sha256,$(RTL_FILES) eco/revb_rtl.patch eco/revb1_rtl.patch constraints/mfe_func.sdc tools/synth.tcl $(G950_LIMITS)))
+
+$(G950_SYN)/$(TOP).v: private export CORE_PERIOD := $(G950_PERIOD)
+$(G950_SYN)/$(TOP).v: private export SYNTH_KEEP_NETS := u_reset_sync.port_rst
+$(G950_SYN)/$(TOP).v: $(G950_SYN)/inputs.sha256 | $(REVB1_DESIGN)
+	$(call synth_run,$(G950_SYN),$(TOP),$(REVB1_FILES))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The grade replaces the 850 MHz layout in place: the floorplan scripts give
+# it the same outline, macro rows and grid, and its pins are copied from
+# revision A's routed DEF.
+# The grade's own settings are read last (flow/settings_950.tcl). The stages
+# leave out the grade's false path through the reset bypass, which sign-off,
+# the estimates and the hand-off constraints take: timed from rst_n, the
+# reset tree is kept as short as that path asks, and the real paths from the
+# synchronized reset to the clock-gate enables gain by it.
+G950_SDC := $(PNR_SDC) constraints/mfe_func_950.sdc
+G950_ENV  = NETLIST=$(G950_SYN)/$(TOP).v SDC_FILES="$(PNR_SDC)" RESULTS=$(G950_PNR) \
+           CORE_PERIOD=$(G950_PERIOD) PIN_SOURCE=$(PNR_DIR)/final.def GRADE_SETTINGS=flow/settings_950.tcl
+
+$(eval $(call layout_stages,$(G950_PNR),$(G950_SYN)/$(TOP).v,$(G950_ENV),$(G950_LIMITS) $(PNR_DIR)/final.def flow/settings_950.tcl))
+$(G950_PNR)/1_floorplan.sha256: $(PNR_DIR)/final.def
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The scripts that read the constraints or the layout settings take the
+# grade's period and settings from the environment.
+
+G950_CHECKS := $(BUILD)/checks_950
+G950_SPEF   := $(BUILD)/signoff/mfe_950/parasitics/SS.spef
+G950_STAGE  := CORE_PERIOD=$(G950_PERIOD) GRADE_SETTINGS=flow/settings_950.tcl SDC_FILES="$(G950_SDC)"
+
+# Trial: path classes on global routes, with and without coupling
+mfe-950-trial: $(G950_PNR)/5_route.odb
+	$(G950_STAGE) TRIAL_DB=$(G950_PNR)/5_2_repair.odb TRIAL_REPORT=$(G950_CHECKS)/trial_classes.rpt \
+	  $(call pnr_run,tools/trial_classes.tcl,$(G950_CHECKS)/trial_classes.log)
+
+# Floorplan and scan, and the drop-in against revision A's routed layout
+mfe-950-dropin: $(G950_PNR)/final.def $(PNR_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(G950_PNR)/final.def --netlist $(G950_SYN)/$(TOP).v \
+	  --reference $(PNR_DIR)/final.def
+
+mfe-950-path-budgets: $(G950_PNR)/final.def $(G950_SPEF)
+	$(G950_STAGE) $(MAKE) --no-print-directory path-budgets PATH_DEF=$(G950_PNR)/final.def \
+	  PATH_SPEF=$(G950_SPEF) PATH_REPORT=$(G950_CHECKS)/path_budgets.rpt
+
+# The grade closes with the coupling counted, so a coupled miss fails here.
+mfe-950-crosstalk: $(G950_PNR)/6_final.odb
+	$(G950_STAGE) XTALK_REQUIRED=1 $(MAKE) --no-print-directory crosstalk \
+	  XTALK_RESULTS=$(G950_PNR) XTALK_OUT=$(G950_CHECKS)/crosstalk.rpt
+
+# Routed netlist against revision B1's RTL
+mfe-950-equiv: $(G950_PNR)/final.v $(G950_SYN)/$(TOP).v | $(REVB1_DESIGN)
+	$(call equiv_run,$(G950_PNR)/final.v,$(G950_SYN),$(BUILD)/equiv_950,$(TOP),$(REVB1_FILES))
+
+# The reset bypass carries no functional path from rst_n (mfe_func_950.sdc)
+mfe-950-bypass-proof: $(G950_PNR)/final.v $(G950_SYN)/$(TOP).v
+	@status=0; \
+	for netlist in $(G950_SYN)/$(TOP).v $(G950_PNR)/final.v; do \
+	  python3 scripts/bypass_proof.py --netlist $$netlist --libraries $(G950_SYN)/libraries.txt \
+	    --net u_reset_sync.rst --net u_reset_sync.port_rst --free rst_n --constant test_mode=0 || status=1; \
+	done; \
+	exit $$status
+
+mfe-950-own-checks: $(G950_PNR)/final.v $(G950_SYN)/$(TOP).v | $(REVB1_DESIGN)
+	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(G950_CHECKS) SCAN_NETLIST=$(G950_PNR)/final.v \
+	  SLVT_NETLIST=$(G950_PNR)/final.v XCHECK_DESIGN=$(REVB1_DESIGN) \
+	  XCHECK_NETLISTS="$(G950_SYN)/$(TOP).v $(G950_PNR)/final.v"
+
+# Hand-off views (flow/handoff.mk), which must keep revision A's pins and
+# outline
+HANDOFF_FUNC_SDC_mfe_950 := $(BUILD)/handoff/constraints/mfe_950_func.sdc
+HANDOFF_STAGE_mfe_950    := $(G950_STAGE)
+
+mfe-950-synth: $(G950_SYN)/$(TOP).v
+mfe-950-place: $(G950_PNR)/3_place.odb
+mfe-950-route: $(G950_PNR)/5_route.odb
+mfe-950:       $(G950_PNR)/final.def $(G950_PNR)/final.gds
+
+.PHONY: mfe-950-synth mfe-950-place mfe-950-route mfe-950 mfe-950-trial mfe-950-dropin \
+        mfe-950-path-budgets mfe-950-crosstalk mfe-950-own-checks mfe-950-bypass-proof \
+        mfe-950-equiv
