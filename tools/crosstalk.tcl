@@ -12,6 +12,7 @@
 # the sort by cause (scripts/crosstalk_sort.py).
 
 source flow/settings.tcl
+source flow/path_classes.tcl
 
 set database    [setting_from_env XTALK_DB     $results_dir/6_final.odb]
 set report_file [setting_from_env XTALK_REPORT build/checks/crosstalk.rpt]
@@ -123,6 +124,11 @@ proc write_paths {model kind scene paths} {
 set_signoff_aim -share 0.94 -coupling 2
 extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
 set coupled_lines [figure_lines coupling]
+set coupled_worst [dict create]
+foreach {kind scene} $checks {
+  dict set coupled_worst $kind [lindex [endpoint_figures $kind $scene] 0]
+}
+lappend coupled_lines {*}[path_class_lines coupling]
 
 set failing [dict create]
 set channel [open $paths_dir/failing.tsv w]
@@ -163,6 +169,7 @@ close $channel
 set_signoff_aim -share 0.94 -coupling 1
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set plain_lines [figure_lines "no coupling"]
+lappend plain_lines {*}[path_class_lines "no coupling"]
 foreach {kind scene} $checks {
   write_paths plain $kind $scene [dict get $failing $kind]
 }
@@ -186,3 +193,16 @@ if {[file normalize [file dirname $database]] ne [file normalize $results_dir]} 
   lappend sort_args --base-def $results_dir/final.def
 }
 exec python3 scripts/crosstalk_sort.py {*}$sort_args >@ stdout 2>@ stderr
+
+# A grade that closes with the coupling counted fails here on a coupled miss
+# of setup at SS or hold at FF.
+if {[setting_from_env XTALK_REQUIRED 0]} {
+  foreach {kind scene} $checks {
+    if {[dict get $coupled_worst $kind] < 0} {
+      puts stderr [format "crosstalk: coupled %s at %s misses by %.1f ps" $kind $scene \
+                     [dict get $coupled_worst $kind]]
+      exit 1
+    }
+  }
+  puts "crosstalk: coupled setup at SS and hold at FF met"
+}

@@ -33,6 +33,11 @@ if {[info exists ::flow_stage]} {
   set_opt_config -keep_port_buffers 1
 }
 
+# Long late nets keep the tracks beside them free where the settings ask.
+if {[info exists ::flow_stage] && $::flow_stage eq "route" && $::wide_late_nets} {
+  set_opt_config -wide_late_nets 1
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -43,4 +48,25 @@ if {[info exists ::flow_stage]} {
 # setup gained. Port registers must also stay within 30 ps of the mean.
 if {[info exists ::flow_stage] && $::flow_stage eq "cts"} {
   lappend ::tree_options -max_skew 10
+}
+
+# ----------------------------------------------------------------------------
+# Repair on detailed routes
+# ----------------------------------------------------------------------------
+
+# Rounds of setup and hold repair on extracted wires, each routed and
+# extracted again, and taken back where it loses. They serve a grade that
+# closes with the coupling counted, so they take the crosstalk estimate's aim
+# (-coupling 2 at a late data share of 0.94; with coupling the share would
+# otherwise rise to 1.04 for the memories' slew marks), and the stage's own
+# aim is restored after. The router's last report of violations goes to
+# drc_report.
+proc repair_on_routes {rounds drc_report} {
+  set_signoff_aim -share 0.94 -coupling 2
+  repair_routed_timing -rounds $rounds -more_rounds -all_gains \
+    -extract_args [list -ext_model_file $::rcx_rules] \
+    -setup_margin $::routed_setup_margin \
+    -hold_margin $::hold_margin \
+    -route_args [list -output_drc $drc_report]
+  set_signoff_aim -coupling 1
 }

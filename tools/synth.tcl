@@ -78,6 +78,17 @@ if {[llength $clock_gates]} {
 # although test_mode = 0 in functional mode holds the bypass off.
 set_dont_touch [get_nets u_reset_sync.rst]
 
+# Nets that a build names in SYNTH_KEEP_NETS are kept apart in the same way.
+# The 950 MHz grade names the port reset's bypass: folded into the output
+# gates, it leaves rst_n timed through to md_valid and fill_valid, 1,110 ps of
+# port delay against a 1,052 ps period. The frozen netlists of the 850 MHz
+# layouts are synthesized without it, as they were.
+if {[info exists env(SYNTH_KEEP_NETS)]} {
+  foreach net $env(SYNTH_KEEP_NETS) {
+    set_dont_touch [get_nets $net]
+  }
+}
+
 read_sdc -read_dir /opt/signoff $root/constraints/mfe_func.sdc
 
 # ----------------------------------------------------------------------------
