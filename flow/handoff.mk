@@ -26,26 +26,20 @@ $(HANDOFF_DIR)/constraints/mfe_%.sdc: constraints/mfe_%.sdc
 
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/mfe_$(mode).sdc)
 
-# The 950 MHz grade's functional constraints add its own exception.
-$(HANDOFF_DIR)/constraints/mfe_950_func.sdc: $(HANDOFF_DIR)/constraints/mfe_func.sdc constraints/mfe_func_950.sdc
-	cat $^ > $@
-
 # ----------------------------------------------------------------------------
 # Views of one revision
 # ----------------------------------------------------------------------------
 # Arguments: revision, routed database folder, revision whose pins and
-# outline this one must keep (may be empty). A revision may name its own
-# functional constraints in HANDOFF_FUNC_SDC_<revision> and the environment
-# of its sessions in HANDOFF_STAGE_<revision>.
+# outline this one must keep (may be empty). A revision may give the
+# environment of its sessions in HANDOFF_STAGE_<revision>.
 
 define handoff_revision
 HANDOFF_VIEWS_$(1)   := $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
 HANDOFF_WRITTEN_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/written/mfe_$(corner).lib)
 HANDOFF_ENV_$(1)     := RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(HANDOFF_STAGE_$(1))
-HANDOFF_FUNC_$(1)    := $(or $(HANDOFF_FUNC_SDC_$(1)),$(HANDOFF_DIR)/constraints/mfe_func.sdc)
 
-$(call content_stamp,$(HANDOFF_DIR)/$(1)/inputs.sha256,$(2)/6_final.odb $(HANDOFF_CONSTRAINTS) $(HANDOFF_FUNC_SDC_$(1)) $(HANDOFF_SCRIPTS))
-$(HANDOFF_DIR)/$(1)/inputs.sha256: $(2)/6_final.odb $(HANDOFF_CONSTRAINTS) $(HANDOFF_FUNC_SDC_$(1))
+$(call content_stamp,$(HANDOFF_DIR)/$(1)/inputs.sha256,$(2)/6_final.odb $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPTS))
+$(HANDOFF_DIR)/$(1)/inputs.sha256: $(2)/6_final.odb $(HANDOFF_CONSTRAINTS)
 
 $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_WRITTEN_$(1)) handoff-$(1): private PNR_THREADS := 4
 
@@ -53,7 +47,7 @@ $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_WRITTEN_$(1)) handoff-$(1): private PNR_THREAD
 # register lies near the mean arrival at every corner. The functional
 # session also extracts the parasitics that every later session reads.
 $(HANDOFF_DIR)/$(1)/mfe_func.sdc $(HANDOFF_DIR)/$(1)/clock_latency.txt $(addprefix $(HANDOFF_DIR)/$(1)/mfe_,$(addsuffix .spef,$(HANDOFF_CORNERS))) &: $(HANDOFF_DIR)/$(1)/inputs.sha256
-	HANDOFF_MODE=func HANDOFF_SDC=$$(HANDOFF_FUNC_$(1)) $$(HANDOFF_ENV_$(1)) \
+	HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/constraints/mfe_func.sdc $$(HANDOFF_ENV_$(1)) \
 	  $$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/handoff_func.log)
 
 $(HANDOFF_DIR)/$(1)/mfe_shift.sdc: $(HANDOFF_DIR)/$(1)/mfe_func.sdc

@@ -32,16 +32,11 @@ $(G950_SYN)/$(TOP).v: $(G950_SYN)/inputs.sha256 | $(REVB1_DESIGN)
 # The grade replaces the 850 MHz layout in place: the floorplan scripts give
 # it the same outline, macro rows and grid, and its pins are copied from
 # revision A's routed DEF.
-# The grade's own settings are read last (flow/settings_950.tcl). The stages
-# leave out the grade's false path through the reset bypass, which sign-off,
-# the estimates and the hand-off constraints take: timed from rst_n, the
-# reset tree is kept as short as that path asks, and the real paths from the
-# synchronized reset to the clock-gate enables gain by it.
-G950_SDC := $(PNR_SDC) constraints/mfe_func_950.sdc
-G950_ENV  = NETLIST=$(G950_SYN)/$(TOP).v SDC_FILES="$(PNR_SDC)" RESULTS=$(G950_PNR) \
+# The grade's own settings are read last (flow/settings_950.tcl).
+G950_ENV = NETLIST=$(G950_SYN)/$(TOP).v SDC_FILES="$(PNR_SDC)" RESULTS=$(G950_PNR) \
            CORE_PERIOD=$(G950_PERIOD) PIN_SOURCE=$(PNR_DIR)/final.def GRADE_SETTINGS=flow/settings_950.tcl
 
-$(eval $(call layout_stages,$(G950_PNR),$(G950_SYN)/$(TOP).v,$(G950_ENV),$(G950_LIMITS) $(PNR_DIR)/final.def flow/settings_950.tcl))
+$(eval $(call layout_stages,$(G950_PNR),$(G950_SYN)/$(TOP).v,$(G950_ENV),$(G950_LIMITS) $(PNR_DIR)/final.def flow/settings_950.tcl flow/mfe_950.mk))
 $(G950_PNR)/1_floorplan.sha256: $(PNR_DIR)/final.def
 
 # ----------------------------------------------------------------------------
@@ -52,7 +47,7 @@ $(G950_PNR)/1_floorplan.sha256: $(PNR_DIR)/final.def
 
 G950_CHECKS := $(BUILD)/checks_950
 G950_SPEF   := $(BUILD)/signoff/mfe_950/parasitics/SS.spef
-G950_STAGE  := CORE_PERIOD=$(G950_PERIOD) GRADE_SETTINGS=flow/settings_950.tcl SDC_FILES="$(G950_SDC)"
+G950_STAGE  := CORE_PERIOD=$(G950_PERIOD) GRADE_SETTINGS=flow/settings_950.tcl
 
 # Trial: path classes on global routes, with and without coupling
 mfe-950-trial: $(G950_PNR)/5_route.odb
@@ -77,15 +72,6 @@ mfe-950-crosstalk: $(G950_PNR)/6_final.odb
 mfe-950-equiv: $(G950_PNR)/final.v $(G950_SYN)/$(TOP).v | $(REVB1_DESIGN)
 	$(call equiv_run,$(G950_PNR)/final.v,$(G950_SYN),$(BUILD)/equiv_950,$(TOP),$(REVB1_FILES))
 
-# The reset bypass carries no functional path from rst_n (mfe_func_950.sdc)
-mfe-950-bypass-proof: $(G950_PNR)/final.v $(G950_SYN)/$(TOP).v
-	@status=0; \
-	for netlist in $(G950_SYN)/$(TOP).v $(G950_PNR)/final.v; do \
-	  python3 scripts/bypass_proof.py --netlist $$netlist --libraries $(G950_SYN)/libraries.txt \
-	    --net u_reset_sync.rst --net u_reset_sync.port_rst --free rst_n --constant test_mode=0 || status=1; \
-	done; \
-	exit $$status
-
 mfe-950-own-checks: $(G950_PNR)/final.v $(G950_SYN)/$(TOP).v | $(REVB1_DESIGN)
 	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(G950_CHECKS) SCAN_NETLIST=$(G950_PNR)/final.v \
 	  SLVT_NETLIST=$(G950_PNR)/final.v XCHECK_DESIGN=$(REVB1_DESIGN) \
@@ -93,7 +79,6 @@ mfe-950-own-checks: $(G950_PNR)/final.v $(G950_SYN)/$(TOP).v | $(REVB1_DESIGN)
 
 # Hand-off views (flow/handoff.mk), which must keep revision A's pins and
 # outline
-HANDOFF_FUNC_SDC_mfe_950 := $(BUILD)/handoff/constraints/mfe_950_func.sdc
 HANDOFF_STAGE_mfe_950    := $(G950_STAGE)
 
 mfe-950-synth: $(G950_SYN)/$(TOP).v
@@ -102,5 +87,5 @@ mfe-950-route: $(G950_PNR)/5_route.odb
 mfe-950:       $(G950_PNR)/final.def $(G950_PNR)/final.gds
 
 .PHONY: mfe-950-synth mfe-950-place mfe-950-route mfe-950 mfe-950-trial mfe-950-dropin \
-        mfe-950-path-budgets mfe-950-crosstalk mfe-950-own-checks mfe-950-bypass-proof \
+        mfe-950-path-budgets mfe-950-crosstalk mfe-950-own-checks \
         mfe-950-equiv

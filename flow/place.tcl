@@ -138,7 +138,15 @@ puts "bank ports: $members cells kept in $index channels"
 # First placement
 # ----------------------------------------------------------------------------
 
-global_placement -skip_io -density $place_density
+# With the pins of a replaced layout in place, the first placement sees them,
+# so that the units settle by their ports as in that layout. Without them
+# the placement may come out mirrored, which the timed placement does not
+# undo.
+if {$pin_source eq ""} {
+  global_placement -skip_io -density $place_density
+} else {
+  global_placement -density $place_density
+}
 
 # ----------------------------------------------------------------------------
 # Scan stitching

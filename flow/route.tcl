@@ -110,11 +110,20 @@ detailed_route \
 # Repair on detailed routes
 # ----------------------------------------------------------------------------
 
-# The repair routes again and writes the router's report anew.
+# The repair routes again and writes the router's report anew. Outputs that
+# leave by a bus of parallel wires may keep more hold in hand during the
+# repair, by a stricter minimum output delay, because coupling hastens their
+# early edges most. The constraints are read again after it.
 if {$routed_repair_rounds > 0} {
+  if {$routed_port_hold_margin > 0} {
+    set_output_delay {*}[at_mean_arrival clk] -min -$routed_port_hold_margin \
+      [get_ports $routed_port_hold_ports]
+  }
   hold_memory_join_nets 1
   repair_on_routes $routed_repair_rounds $results_dir/5_route_drc.rpt
   hold_memory_join_nets 0
+  foreach sdc $sdc_files { read_sdc $sdc }
+  set_propagated_clock [all_clocks]
 }
 
 # Violations left by the router, and those at memory pins

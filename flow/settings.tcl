@@ -278,10 +278,14 @@ set scan_enable_fanout  256
 # ----------------------------------------------------------------------------
 
 # Rounds of timing repair on the extracted, detailed routes, none by default,
-# and the setup slack that they aim to keep in hand for the gap between the
-# router's extraction and the crosstalk estimate's.
+# the setup and hold slack that they aim to keep in hand for the gap between
+# the router's quick extraction and the crosstalk estimate's full one, and
+# the hold that the outputs named keep in hand beyond that.
 set routed_repair_rounds 0
 set routed_setup_margin  5
+set routed_hold_margin   10
+set routed_port_hold_margin 0
+set routed_port_hold_ports  {}
 
 # The slot-bit path from the directories to the bank address pins keeps this
 # much of its cycle for clock skew between directories and banks and for OCV

@@ -17,6 +17,11 @@ set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7_75t_L HB*_ASAP7*}
 # Crosstalk
 # Every level of the clock trees above the register leaves keeps double
 # spacing, and the last violations with the coupling counted are repaired on
-# the detailed routes.
+# the detailed routes. The fill and level-update outputs keep 25 ps more hold
+# in hand during that repair: their buses run in parallel to the east pins,
+# coupling hastened their early edges by about 38 ps at FF, and the repair's
+# quick extraction read their hold about 10 ps above the full one.
 set clock_ndr               full
 set routed_repair_rounds    6
+set routed_port_hold_margin 25
+set routed_port_hold_ports  {fill_valid* fill_data* md_valid md_data*}

@@ -12,12 +12,11 @@ gds   = "build/mfe_950/pnr/final.gds"
 
 # Modes
 # The constraints take the core period from CORE_PERIOD, which must equal
-# the grade's limit of 1.052 ns. The grade's netlist adds one proven false
-# path through the reset bypass (constraints/mfe_func_950.sdc).
+# the grade's limit of 1.052 ns.
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/mfe_func.sdc", "constraints/mfe_func_950.sdc"]
+sdc  = ["constraints/mfe_func.sdc"]
 vars = { CORE_PERIOD = "1052" }
 
 [[mode]]
