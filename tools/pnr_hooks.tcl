@@ -66,7 +66,7 @@ proc repair_on_routes {rounds drc_report} {
   repair_routed_timing -rounds $rounds -more_rounds -all_gains \
     -extract_args [list -ext_model_file $::rcx_rules] \
     -setup_margin $::routed_setup_margin \
-    -hold_margin $::hold_margin \
+    -hold_margin $::routed_hold_margin \
     -route_args [list -output_drc $drc_report]
   set_signoff_aim -coupling 1
 }
