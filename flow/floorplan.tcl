@@ -19,6 +19,89 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Reset bypass
+# ----------------------------------------------------------------------------
+
+# Synthesis may build the scan bypass of the reset synchronizer, and copies
+# of it, as gates of three pairs, one of them the redundant (consensus) pair
+# of the other two: (t, a) (t', b) (a, b), with t' the inverse of t. rst_n
+# passes such a gate through the redundant pair although case analysis holds
+# test_mode. Where bypass_port names the port, every such gate with the port
+# or its inverse in its redundant pair is replaced by the gate of the other
+# two pairs, the same function.
+proc inverse_of {net other} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^INV} [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq $other} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc complementary {first second} {
+  expr {[inverse_of $first $second] || [inverse_of $second $first]}
+}
+
+proc drop_consensus_pairs {block port} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_nets [list $port_net]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^INV} [[$inst getMaster] getName]]} { lappend port_nets [[$inst findITerm Y] getNet] }
+  }
+  set db [ord::get_db]
+  set count 0
+  foreach gate [$block getInsts] {
+    set master [[$gate getMaster] getName]
+    if {![regexp {^(AO|OA|AOI|OAI)222(x[0-9p]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive flavour]} continue
+    set pairs [lmap pair {A B C} {
+      list [[$gate findITerm ${pair}1] getNet] [[$gate findITerm ${pair}2] getNet]
+    }]
+    set redundant -1
+    foreach index {0 1 2} {
+      set pair [lindex $pairs $index]
+      set others [lreplace $pairs $index $index]
+      lassign $others first second
+      if {[lsearch -exact $port_nets [lindex $pair 0]] < 0 && [lsearch -exact $port_nets [lindex $pair 1]] < 0} continue
+      foreach {a b} [list [lindex $pair 0] [lindex $pair 1] [lindex $pair 1] [lindex $pair 0]] {
+        set at_first [lsearch -exact $first $a]
+        set at_second [lsearch -exact $second $b]
+        if {$at_first < 0 || $at_second < 0} continue
+        if {[complementary [lindex $first [expr {1 - $at_first}]] [lindex $second [expr {1 - $at_second}]]]} {
+          set redundant $index
+        }
+      }
+    }
+    if {$redundant < 0} continue
+    set new_master "NULL"
+    foreach size [list $drive x1 x2 xp5 xp33] {
+      set new_master [$db findMaster ${kind}22${size}_$flavour]
+      if {$new_master ne "NULL"} break
+    }
+    if {$new_master eq "NULL"} { error "reset bypass: no ${kind}22 cell of $flavour" }
+    set name   [$gate getName]
+    set output [[$gate findITerm Y] getNet]
+    set kept   [lreplace $pairs $redundant $redundant]
+    odb::dbInst_destroy $gate
+    set replacement [odb::dbInst_create $block $new_master ${name}_bypass]
+    [$replacement findITerm Y] connect $output
+    foreach pair $kept pins {{A1 A2} {B1 B2}} {
+      [$replacement findITerm [lindex $pins 0]] connect [lindex $pair 0]
+      [$replacement findITerm [lindex $pins 1]] connect [lindex $pair 1]
+    }
+    puts "reset bypass: $master $name became [$new_master getName] ${name}_bypass"
+    incr count
+  }
+  puts "reset bypass: $count gates lost a redundant pair of $port"
+}
+
+if {$bypass_port ne ""} {
+  drop_consensus_pairs $block $bypass_port
+}
+
+# ----------------------------------------------------------------------------
 # Die size from the synthesized area
 # ----------------------------------------------------------------------------
 

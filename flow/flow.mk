@@ -95,4 +95,11 @@ doc/figures/congestion.png: $(PNR_DIR)/5_route.odb flow/picture.tcl
 
 picture: doc/figures/placement.png doc/figures/routed.png doc/figures/congestion.png
 
+# The 950 MHz grade's placement and routed layout, once its folder is known
+define grade_pictures
+doc/figures/$(1)_%.png: $(2)/final.def flow/picture.tcl
+	@mkdir -p $$(@D)
+	FIGURE=$$* FIGURE_FILE=$$@ RESULTS=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+endef
+
 .PHONY: floorplan pdn place cts route finish gds ci-flow check-floorplan picture

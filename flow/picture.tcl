@@ -7,7 +7,8 @@ source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 
-set figure [setting_from_env FIGURE placement]
+set figure      [setting_from_env FIGURE placement]
+set figure_file [setting_from_env FIGURE_FILE doc/figures/$figure.png]
 
 # Supply straps and the reserved-track obstructions would hide the cells.
 set hidden {
@@ -26,14 +27,14 @@ switch $figure {
     read_def $results_dir/3_place.def
     save_image -width 480 {*}$options \
       -display_option {{Misc/Detailed view} true} \
-      doc/figures/placement.png
+      $figure_file
   }
   routed {
     read_def $results_dir/final.def
     save_image -width 480 {*}$options \
       -display_option {{Misc/Detailed view} true} \
       -display_option {{Instances/Physical/Fill cell} false} \
-      doc/figures/routed.png
+      $figure_file
   }
   congestion {
     # The map is the routing demand estimated from the placement that global
@@ -45,7 +46,7 @@ switch $figure {
       -display_option {Nets/Signal false} \
       -display_option {Nets/Clock false} \
       -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-      doc/figures/congestion.png
+      $figure_file
   }
   default {
     error "unknown figure $figure"

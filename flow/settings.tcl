@@ -105,6 +105,10 @@ set east_ports  {fill_valid* fill_data* fill_credit md_valid md_data* md_ready
                  scan_out*}
 set pin_layers  {M4 M6}
 
+# Port whose redundant pairs in the reset synchronizer's scan bypass are
+# dropped at the floorplan (floorplan.tcl); none.
+set bypass_port {}
+
 # A speed grade that replaces a layout in place takes every signal pin from
 # that layout's routed DEF, with its layer and shape.
 set pin_source  [setting_from_env PIN_SOURCE ""]

@@ -2,6 +2,13 @@
 # settings_950.tcl : layout settings of the 950 MHz grade
 # ============================================================================
 
+# Reset bypass
+# Synthesis builds the scan bypass of the reset synchronizer, and a copy of
+# it for the configuration registers, with a redundant pair through which
+# rst_n reaches every reset load and clock gate in functional mode. The pair
+# is dropped at the floorplan.
+set bypass_port             rst_n
+
 # Hold at the memories
 # Memory inputs are repaired to the memories' own hold need of 63 ps at FF,
 # and the delay cells go ahead of the gate where a late path joins a short

@@ -23,6 +23,12 @@ vars = { CORE_PERIOD = "1052" }
 name = "shift"
 sdc  = ["constraints/mfe_shift.sdc"]
 
+# Power
+# The workload runs the core clock at the grade's period.
+
+[power]
+workload = "test=workload +period_ns=1.052"
+
 # Drop-in for the 850 MHz layout
 # The grade takes the place of revision A's layout in the chip, so its pins
 # and outline must equal those of revision A's routed database. Macro
