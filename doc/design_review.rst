@@ -594,3 +594,87 @@ the spares that the islands hold for the logic.
        also compares the wiring of every unchanged net with revision B's
        and fails on any difference.
      - ``nets_rerouted`` goal and ``nets_moved.txt`` of run 028.
+
+950 MHz grade
+=============
+
+The plan of the 950 MHz grade (section 13 of the specification) was reviewed
+the same way, with the requirements, the plan, the locked limits of the
+grade and the 850 MHz routed figures as input. The faults found are listed
+in the following table. Cases that held included the outline and pins of
+the drop-in, the memory power at 950 MHz, the fill rate per nanosecond
+(16 / 1.052 = 15.2 fills per ns against 14.4), the first-fill latency, which
+the grade does not change, and the SLVT ceiling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - The register-to-register deficit was counted from uncoupled slack.
+       The grade must close with the coupled estimate non-negative, and the
+       850 MHz bases reach -46 ps coupled, so such a path stands at
+       -46 - 124 = -170 ps at 1.052 ns, not the -61 ps of the uncoupled
+       worst path. SLVT gains at most about 16% of cell delay.
+     - High
+     - The deficit is counted from coupled slack (section 13.3). The
+       coupled endpoints gain on drivers, repeaters, spacing and repair on
+       the detailed routes with the coupling counted (section 13.6), SLVT
+       serves deep logic, and a trial at 1.052 ns through global route and
+       the coupled estimate came before detailed closure.
+     - Trial of run 034 with its paths by class; ``make mfe-950-crosstalk``
+       on the delivered grade (run 041: -2.5 ps of setup at SS on two
+       level-update endpoints, open, and +9.5 ps of hold at FF).
+   * - G-2
+     - Port budgets taken as shares of the period were looser than the
+       requirements' figures. A neighbour that keeps its 590 ps makes the
+       fill path 590 + 489 + 35 = 1,114 ps against 1,052 ps, and the orders
+       and level updates miss by 49 and 67 ps alike. Much of those budgets
+       is wire between blocks, which a faster clock does not shorten.
+     - High
+     - The grade's locked limits keep the 850 MHz external delays in
+       absolute terms (470, 590 and 640 ps), which leaves 547, 427 and
+       377 ps inside (section 13.3).
+     - Sign-off's port budget and SDC checks on the grade (runs 042 and
+       043).
+   * - G-3
+     - The slot-bit path must lose up to 125 ps, more than SLVT can give:
+       722 ps less a 100 ps reserve for skew and OCV leaves 620 ps, the path
+       took 744.8 ps, and all-SLVT gives 744.8 x 0.84 = 626 ps. The hold
+       delay cells at the bank address pins sit on this path although its
+       earliest arrival (the directory's 218 ps) needs none.
+     - High
+     - The delay cells go on the register-launched inputs of the address
+       multiplexer, ahead of the point where the slot bit joins them, sized
+       to the bank's own need of 63 ps at FF (section 13.4). The slot-bit
+       cone takes SLVT where repair picks it, and the reserve for skew and
+       OCV is set from the grade's own tree. The slot bit is not registered.
+     - ``make mfe-950-path-budgets`` with the parasitics of run 042, and
+       sign-off's setup and hold at the bank address pins (runs 042 and
+       043).
+   * - G-4
+     - The register-to-register budget carried no skew term while the
+       slot-bit budget did.
+     - Low
+     - Both are taken with the grade's own tree: the path budgets report
+       the slack of each path with the tree's arrivals.
+     - ``make mfe-950-path-budgets`` with the parasitics of run 042.
+   * - G-5
+     - The ceiling of 96,000 synthesized cells does not bind in the fixed
+       outline.
+     - Low
+     - The plan names the outline and the bank-channel density of about 60%
+       as the limits that bind.
+     - Global route without overflow (run 041) and the cell count of the
+       first synthesis (54,671, run 034).
+   * - G-6
+     - Not a fault: ``fill_credit`` and ``md_ready`` fall under the
+       ``fill_*`` and ``md_*`` budgets, not under the catch-all.
+     - None
+     - None needed.
+     - Sign-off's port budget check (runs 042 and 043).

@@ -687,3 +687,111 @@ flip-flops. The free spare flip-flops are the only registers of the
 hand-off netlist without a clock, which a chip's timing checks should
 expect. The hand-off read-back check allows an unclocked register only where
 a tie cell holds its clock pin.
+
+13. 950 MHz grade
+=================
+
+The 950 MHz grade ``mfe_950`` replaces the 850 MHz layout in place for a
+chip whose fabric runs at 950 MHz (Sweep engine specification, section 13).
+It has revision B1's function and is a new layout, so its views come from
+``make handoff`` in ``build/handoff/mfe_950``, with the same files as the
+other revisions (section 10.1).
+
+13.1 What stays
+---------------
+
+The following are those of revision A, and the hand-off read-back check
+holds the grade's abstract to revision A's outline and pins:
+
+* outline (247.86 x 165.24 um), pins with their layers and shapes, and the
+  blockages of the reserved M7 tracks
+* macro places and orientations, and the power grid with its M8 and M9 pins
+* the function, registers, resets and scan chains of revision B1
+  (sections 3, 8 and 9), and the fill rate of 16 fills per cycle, 15.2 fills
+  per ns at 1.052 ns
+* the external delays of the ports, in absolute terms (section 13.3)
+* the spare-cell islands of section 12, placed by the same rules
+
+13.2 What differs
+-----------------
+
+The core clock is 1.052 ns; ``hclk`` and scan shift are unchanged. The grade
+has its own clock tree, so its clock latencies differ from the 850 MHz
+layout's and the chip balances its tree to them. They are given in the
+following table, in ps, from ``clock_latency.txt`` of the grade's views
+(run 044).
+
+=======  ========  ======  ======  ========  ======
+Layout   Clock     Corner  Mean    Earliest  Latest
+=======  ========  ======  ======  ========  ======
+Grade    ``clk``   SS      251.7   224.9     286.4
+Grade    ``clk``   TT      190.9   169.8     219.2
+Grade    ``clk``   FF      157.3   139.0     181.3
+Grade    ``hclk``  SS      63.8    57.2      70.1
+Grade    ``hclk``  TT      48.9    43.7      53.9
+Grade    ``hclk``  FF      40.5    36.1      44.8
+A        ``clk``   SS      265.9   235.2     318.1
+A        ``hclk``  SS      79.0    71.0      86.0
+=======  ========  ======  ======  ========  ======
+
+The grade's ``clk`` tree arrives 14.2 ps earlier on average at SS than
+revision A's, and its spread is narrower (61.5 ps against 82.9 ps).
+
+Every cell placement, the wiring and the parasitics are new, and the timing
+models and the SPEF must be those of the grade. Power is given in section
+13.4.
+
+13.3 Port timing
+----------------
+
+The grade keeps the external delays of the 850 MHz grade, so that more of
+each port's period is used inside the block. What the block holds is given
+in the following table, from the specification's limits of the grade.
+
+=============  ==================================  ========  ========  ================
+Interface      Ports                               Clock     External  Left in block
+=============  ==================================  ========  ========  ================
+Orders         ``ord_valid``, ``ord_data``,        ``clk``   470 ps    547 ps
+               ``ord_ready``
+Fills          ``fill_valid``, ``fill_data``,      ``clk``   590 ps    427 ps
+               ``fill_credit``
+Level updates  ``md_valid``, ``md_data``,          ``clk``   640 ps    377 ps
+               ``md_ready``
+AHB-Lite       ``hsel`` to ``hresp``, ``hresetn``  ``hclk``  1,125 ps  1,300 ps
+Other          ``rst_n``, ``test_mode``,           ``clk``   470 ps    547 ps
+               ``scan_en``, ``scan_*``
+=============  ==================================  ========  ========  ================
+
+In functional mode ``rst_n`` reaches only the first stage of the reset
+synchronizer, as in the 850 MHz layouts (specification, section 13.8).
+
+13.4 Power and crosstalk
+------------------------
+
+The grade's power on the testbench workload at 950 MHz, from its sign-off
+(run 042, typical corner), is given against revision A's at 850 MHz (run
+017) in the following table, in mW. Macro power rests on the abstract SRAM
+models and the specification's memory power (1.68 mW per bank and 0.45 mW
+per directory at 950 MHz) and is an estimate.
+
+=====================  ==========  ===========
+Item                   Revision A  Grade
+=====================  ==========  ===========
+Total                  77.14       85.67
+Macros                 68.37       76.21
+Clock network          3.45        3.28
+Leakage                2.44        2.53
+SLVT share of cells    2.0%        15.9%
+=====================  ==========  ===========
+
+The static drop on the unchanged grid is 1.89% on VDD (13.2 mV) and 1.79%
+on VSS (12.5 mV), against 1.71% and 1.63% at 850 MHz, so the chip grid
+keeps about 1.1% of the 3% per rail (section 7.2).
+
+The router's coupled estimate of the grade (``make mfe-950-crosstalk``,
+run 041) reads -2.5 ps of setup at SS on ``md_valid`` and -1.8 ps on the
+enable of the level-update head clock gate from ``md_ready``, and +9.5 ps
+of hold at FF; the grade's specification asks for both at zero or above, so
+its setup stays open. A chip that times crosstalk with its own wires over
+the block should look at the level-update ports first. Every other class
+of path keeps at least 11 ps with coupling.

@@ -867,6 +867,12 @@ in ``tools/`` stay as they are, so that make rebuilds exactly that database.
 Revision B is made from it by the ECO of section 10.5, and revision B1 from
 revision B by the metal-only fix of section 12.
 
+Release 1.3 gave the constraints and the layout scripts the settings of the
+950 MHz grade (section 13). With the defaults that they keep for revision A,
+a rebuild from synthesis to GDS, and of the ECOs of revisions B and B1,
+gives DEF files and netlists that are byte for byte those of release 1.2
+(record 016, section 5).
+
 10. Revision B
 ==============
 
@@ -1191,7 +1197,13 @@ Script                            Check                                         
                                   11.2 change no output
 ================================  ================================================  ==========================
 
-``make own-checks`` runs the first three. ``tests/`` also holds the tests of
+``make own-checks`` runs the first three. For the 950 MHz grade,
+``make mfe-950-own-checks`` runs them on its netlists, and
+``make mfe-950-dropin`` runs ``scripts/check_floorplan.py`` with
+``--reference``, which also compares the die, rows, macro places and
+orientations, signal pins, supply grid and reserved M7 obstructions with
+revision A's routed DEF; its test shows it failing on a moved macro, pin and
+die. ``tests/`` also holds the tests of
 the reference model against the interface specification
 (``tests/test_model.py``), run with ``make pytest``, and a register access
 unit test of ``mfe_ahb`` and ``mfe_regs`` (``tests/run_ahb_regs.sh``), run
@@ -1201,19 +1213,21 @@ to the patched copy, run with ``make revb-pytest``.
 Three more scripts report figures that the documents cite. They fail when a
 path, a report line or an input is missing, but hold no limit of their own.
 ``flow/path_budgets.tcl`` (``make path-budgets``) gives the routed paths of
-section 8.3 against their budgets. ``scripts/hold_cells.py`` counts the hold
+section 8.3 against their budgets, which it takes from the core period of the
+constraints, and fails on a path of negative slack. ``scripts/hold_cells.py`` counts the hold
 cells of a netlist by what they feed. The router's crosstalk estimate
 (``make crosstalk``) times the final database with and without its coupling
-model.
+model; for the grade (``make mfe-950-crosstalk``) it fails on a coupled miss
+of setup at SS or hold at FF.
 
 11.5 Sign-off
 -------------
 
 The design is signed off when ``make signoff``, from a clean checkout, builds
-revisions A, B and B1 to GDS and the sign-off command passes all three
-configurations, ``signoff/mfe.toml``, ``signoff/mfe_revb.toml`` and
-``signoff/mfe_revb1.toml``, together with the project checks of section 11.4
-on each revision. The checks of revisions B and B1 run on their ECO
+revisions A, B and B1 and the 950 MHz grade to GDS and the sign-off command
+passes all four configurations, ``signoff/mfe.toml``, ``signoff/mfe_revb.toml``,
+``signoff/mfe_revb1.toml`` and ``signoff/mfe_950.toml``, together with the
+project checks of section 11.4 on each layout. The checks of revisions B and B1 run on their ECO
 databases, synthesized netlists and patched RTL. Misses stand in
 ``signoff/pending`` with their figures.
 
@@ -1461,3 +1475,189 @@ Cells                             764 (676 + 88)    about 1.1%
 Cell area                         76.6 um2          about 0.8%
 Leakage at TT                     0.45 uW           under 1%
 ================================  ================  =====================
+
+13. 950 MHz grade
+=================
+
+13.1 Grade
+----------
+
+The chip's next version runs its matching fabric at 950 MHz, and the engine
+gets a second grade for it, ``mfe_950``. The grade has the function of
+revision B1: the frozen RTL with the patches of revisions B and B1, which
+``make revb1-equiv`` proves the B1 database against. It is laid out afresh
+for a core period of 1.052 ns and replaces the 850 MHz layout in place, so
+the outline (247.86 x 165.24 um), the pins with their layers and shapes, the
+macro places and orientations, the power grid, the reserved M7 tracks and
+the spare-cell islands of section 7.7 are those of revision A. No RTL, test
+or cycle count changes for the grade. A path that the layout cannot close is
+recorded with its cause and is not pipelined again. Revisions A, B and B1 at
+850 MHz keep their databases and records.
+
+The grade is built by ``make mfe-950`` in ``build/mfe_950`` and signed off
+with ``signoff/mfe_950.toml``, which includes the locked limits of the grade
+(``signoff/mfe_950.limits.toml``) and the bench of revision B1. The
+constraints and every layout stage are those of revision A. They take the
+core period from ``CORE_PERIOD``, which make sets from the ``clk`` period of
+the grade's limits, and the stages read the grade's own settings
+(``flow/settings_950.tcl``) after their own. With neither set, the scripts
+give revision A's database unchanged (section 9.2).
+
+13.2 Clocks
+-----------
+
+The clocks of the grade are given in the following table. ``hclk`` and the
+scan shift mode are those of section 6.1.
+
+=========  ==============  ===========  =====================  ================
+Clock      Functional      Scan shift   Setup uncertainty      Hold uncertainty
+=========  ==============  ===========  =====================  ================
+``clk``    1.052 ns        10 ns        35 ps                  8 ps
+``hclk``   2.5 ns          10 ns        75 ps                  8 ps
+=========  ==============  ===========  =====================  ================
+
+13.3 Timing budgets
+-------------------
+
+The budgets of section 8 are taken again at 1,052 ps in the following table.
+The register and memory figures are those of sections 8.2 and 8.3: 70 ps
+from clock to output and 30 ps of setup at a register, and 240 ps and 55 ps
+at a memory with its derate of 1.1.
+
+==========================  =========  ================================================
+Path                        Budget     Derivation
+==========================  =========  ================================================
+Register to register        917 ps     1,052 - 35 - 70 - 30, about 873 ps after the
+                                       5% derate, with the grade's own clock skew
+Remaining-quantity loop     917 ps     Same register, one cycle per step
+Slot bit                    722 ps     1,052 - 35 - 240 - 55, for logic, wire, clock
+                                       skew between directories and banks, and OCV
+Bank read to capture        747 ps     1,052 - 35 - 240 - 30
+==========================  =========  ================================================
+
+The grade closes on the coupled estimate, so its deficit is counted from the
+850 MHz coupled figures. A path with less than 124 ps of coupled slack at
+1,176 ps must gain the difference, and the worst coupled endpoints of
+revision A (-46 ps) about 170 ps. They lost their slack on long nets with
+weak drivers and slow slews, so their gain comes from drivers, repeaters and
+spacing (section 13.6). SLVT, at most about 16% of a cell's delay, serves
+paths that are deep in logic.
+
+The slot-bit path took 744.8 ps at 850 MHz (section 8.3). At 950 MHz its
+target is signed-off slack of at least zero with the grade's own clock tree,
+and ``make mfe-950-path-budgets`` reports it against the 722 ps less the
+reserve that the tree needs. The path needs no delay cell for hold, since its
+earliest arrival is the directory's 218 ps from clock to output.
+
+The ports keep the external delays of the 850 MHz grade in absolute terms,
+because much of them is wire to farther neighbours, which a faster clock
+does not shorten. What is left inside the block is given in the following
+table.
+
+=============  ==================================  ========  ========  ================
+Interface      Ports                               Clock     External  Left in block
+=============  ==================================  ========  ========  ================
+Orders         ``ord_valid``, ``ord_data``,        ``clk``   470 ps    547 ps
+               ``ord_ready``
+Fills          ``fill_valid``, ``fill_data``,      ``clk``   590 ps    427 ps
+               ``fill_credit``
+Level updates  ``md_valid``, ``md_data``,          ``clk``   640 ps    377 ps
+               ``md_ready``
+AHB-Lite       ``hsel`` to ``hresp``, ``hresetn``  ``hclk``  1,125 ps  1,300 ps
+Other          ``rst_n``, ``test_mode``,           ``clk``   470 ps    547 ps
+               ``scan_en``, ``scan_*``
+Scan shift     every port                          both      4.0 ns    about 5.9 ns
+=============  ==================================  ========  ========  ================
+
+The fill and level-update outputs leave registers by the east edge, so the
+377 ps holds the clock to output, an output buffer and the wire to the pin.
+
+Hold is checked with 8 ps of uncertainty at SS and FF. Each of the 1,184
+bank input pins needs 50 x 1.1 + 8 = 63 ps at FF.
+
+13.4 Hold at the memories
+-------------------------
+
+In the 850 MHz grade the bank inputs were repaired with a hold uncertainty
+of 30 ps, and the delay cells stood at the memory pins, so that the slot bit
+passed through those of the bank address pin ``addr_in[0]``. In the grade
+the memory inputs are repaired to their own need of 63 ps at FF, and during
+hold repair every net into a memory input that a logic gate drives is held.
+The delay cells then go on those inputs of the gate that need them, ahead of
+the point where a late path joins: at the bank address multiplexer on the
+write address and write enable registers, never on the slot bit from the
+directories, and at the directory address on the short register paths beside
+the order and walker logic.
+
+13.5 Threshold voltage
+----------------------
+
+SLVT may make up at most 32% of the standard cells. It is chosen path by
+path, by synthesis and by repair, never by a blanket swap. SLVT is about
+16% faster than LVT at SS (``INVx2``) and leaks far more, so the grade's
+leakage is reported against the 850 MHz grade's 2.44 mW. In the grade, repair
+may also swap the weak cells that synthesis chose to their SLVT twins or to
+larger sizes, while the weak LVT cells and the delay cells stay barred
+outside hold repair.
+
+13.6 Crosstalk design rules
+---------------------------
+
+The grade must meet the router's coupled estimate (``make crosstalk``) for
+setup at SS and hold at FF, so the coupling is designed in:
+
+* every level of the clock trees above the register leaves has a
+  double-spacing rule, and no clock net is a victim of the estimate
+* the driver of a net that is late and long is sized so that the net's slew
+  stays under 80 ps (record 010, section 3), and repair buffers long nets
+* after detailed routing, rounds of repair on the extracted wires count the
+  coupling as the estimate does (a late data share of 0.94), route again and
+  keep each round only where it gains, and the rounds aim at 5 ps of setup
+  in hand
+
+13.7 Power and IR drop
+----------------------
+
+Memory power scales with the clock: 1.68 mW per bank and 0.45 mW per
+directory (1.5 and 0.4 mW at 850 MHz, times 950/850), 27.8 mW for the 18
+macros. With the same workload the block's dynamic power was planned to
+grow by about 12%, to about 86 mW from 77 mW, and the static drop from 1.71%
+to about 1.9% on the unchanged grid, within the 3% limit. The measured
+figures are in record 016.
+
+13.8 Synthesis and the reset bypass
+-----------------------------------
+
+The grade is synthesized from revision B1's RTL at 1.052 ns. Its synthesis
+keeps the port reset's bypass output (``u_reset_sync.port_rst``) as a net of
+its own, as the core reset's already is (section 6.2). Folded into the
+output gates, it left ``rst_n`` timed through to ``md_valid`` and
+``fill_valid``, 470 + 640 ps of port delay against the 1,052 ps period.
+
+Synthesis still builds the core reset's bypass multiplexer, and a copy of
+it for the configuration registers, with a redundant pair, as in record 002:
+(``test_mode``, NOT ``rst_n``), (NOT ``test_mode``, the synchronized reset)
+and (NOT ``rst_n``, the synchronized reset) in one ``OAI222``. Through the
+redundant pair ``rst_n`` reaches every reset load and clock gate although
+``test_mode`` is held at 0, which sign-off's crossing check fails and timing
+counts as a path of 470 ps outside. The floorplan stage of the grade
+therefore replaces each gate of three pairs that holds such a redundant
+pair of ``rst_n`` by the gate of the other two (``OAI22``), the same
+function (``bypass_port`` in the grade's settings), and ``rst_n`` then
+reaches only the first stage of its synchronizer in functional mode.
+Equivalence with the RTL and the synthesized netlist is proved by sign-off
+and ``make mfe-950-equiv``.
+
+13.9 Floorplan and placement
+----------------------------
+
+The floorplan scripts of revision A give the grade its outline, rows, macro
+places, taps and power grid from the same settings, and the pins are
+copied, shape by shape, from revision A's routed DEF. Revision A places its
+first, untimed pass without the pins and then places the pins to fit it.
+With the pins already fixed, the grade's first pass sees them: without
+them, the pass came out mirrored in the trials, with the level-update unit
+by the west edge 170 um from its pins, and the timed placement did not undo
+it (record 016). ``make mfe-950-dropin`` compares the outline, rows, macros,
+pins, supply grid and reserved M7 tracks with revision A's routed DEF, and
+sign-off's ``[frozen]`` check holds the pins and outline.

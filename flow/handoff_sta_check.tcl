@@ -79,7 +79,13 @@ if {$mode ne ""} {
   if {[regexp -line {^\s*set_driving_cell} $sdc_text]} { fail "$sdc_file has set_driving_cell" }
 
   # The timing models leave these out, so the SDC must carry each of them.
-  set expected [exceptions [read_text constraints/${top_module}_$mode.sdc]]
+  # The project's file takes the core period from a variable, which the
+  # handed file resolves.
+  set project_text [read_text constraints/${top_module}_$mode.sdc]
+  if {[regexp {create_clock\s+-name\s+clk\s+-period\s+([0-9.]+)} $sdc_text -> core_period]} {
+    set project_text [string map [list {$core_period} $core_period] $project_text]
+  }
+  set expected [exceptions $project_text]
   set handed   [exceptions $sdc_text]
   if {$handed ne $expected} {
     fail "$sdc_file has exceptions {$handed}, the project {$expected}"

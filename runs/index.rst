@@ -348,3 +348,123 @@ did not reach.
      - 0
      - 10,189.3
      - Record 015
+   * - 033
+     - 589095c + working changes
+     - first synthesis of revision B1's RTL at 1.052 ns (54,127 cells) and layout through the clock tree with the 850 MHz settings: ``rst_n`` timed to ``md_valid`` through the folded port-reset bypass
+     - -312.8
+     - -
+     - +10.0 (FF)
+     - -
+     - -
+     - -
+     - Record 016, section 1
+   * - 034
+     - 589095c + working changes
+     - trial of the 950 MHz grade: synthesis keeping the port-reset bypass (54,671 cells), revision A's pins, the 850 MHz settings, global route and its repair, paths by class with and without coupling; then detailed route for reference: coupled -231.6 ps (1,163 endpoints), hold at FF -27.5 ps (348)
+     - +22.3 (global route), -276.6 coupled
+     - -
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 70,915 cells
+     - Record 016, section 2
+   * - 035
+     - 3513096 to f087d76 with working changes
+     - closing trials 1 to 14 of the 950 MHz grade, from the clock tree or the routing stage to the final database and the coupled estimate; try 14 meets it (+13.0 ps setup at SS, +10.0 ps hold at FF)
+     - +64.1
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 84,765 cells
+     - Record 016, section 3
+   * - 036
+     - f087d76
+     - 950 MHz grade from a clean checkout to GDS (``make mfe-950``, 17 minutes), DEF equal to try 14 of run 035; own checks, drop-in, crosstalk (+13.0 and +10.0 ps coupled), equivalence and trial classes passed; revision A rebuilt equal to release 1.2
+     - +64.1
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 84,765 cells
+     - Record 016, section 6
+   * - 037
+     - f21d652
+     - sign-off of revision A with ``--release`` from a clean checkout, after rebuilding revisions A, B and B1 with the grade's scripts (DEF files and netlists equal to release 1.2): SIGNOFF PASS, 29 checks, 44 minutes on 6 threads
+     - +63.2
+     - -
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 10,173.7
+     - Record 016, section 5
+   * - 038
+     - f21d652
+     - sign-off of revision B with ``--release`` from the same checkout: SIGNOFF PASS, 30 checks, 43 minutes on 6 threads
+     - +62.8
+     - -
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 10,189.3
+     - Record 016, section 5
+   * - 039
+     - f21d652
+     - sign-off of revision B1 with ``--release`` from the same checkout: SIGNOFF PASS, 30 checks, 56 minutes on 6 threads beside the grade's runs
+     - +58.4
+     - -
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,189.3
+     - Record 016, section 5
+   * - 040
+     - f087d76
+     - sign-off of the 950 MHz grade with ``--record`` from a clean checkout: SIGNOFF FAIL; ``crossings`` failed (``rst_n`` reached 1,500 clock-gate enables and reset loads through the redundant pair of the reset bypass) and ``power`` failed (workload at the bench's default period), so ``ir`` could not run; stopped before ``drc``; the other checks passed
+     - +58.7
+     - -
+     - +13.7 (FF)
+     - 0
+     - -
+     - -
+     - Record 016, section 1
+   * - 041
+     - fc5cccc
+     - 950 MHz grade with the redundant pairs dropped, synthesis to GDS (``make mfe-950``, 17.5 minutes); drop-in, own checks, equivalence, trial classes passed; crosstalk failed at -2.5 ps of coupled setup on 2 endpoints, hold +9.5 ps at FF
+     - +51.3
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 80,743 cells
+     - Record 016, section 6
+   * - 042
+     - fc5cccc
+     - sign-off of the 950 MHz grade with ``--record`` from a clean checkout, which rebuilt nothing: SIGNOFF PASS, 29 checks, 56 minutes on 6 threads beside the hand-off; figures written to ``runs/signoff.csv``
+     - +45.3
+     - -
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 11,078.2
+     - Record 016, section 6
+   * - 043
+     - 0a51bf6
+     - sign-off of the 950 MHz grade with ``--release`` from a clean checkout: RELEASE_VERDICT
+     - +45.3
+     - -
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 11,078.2
+     - Record 016, section 6
+   * - 044
+     - fc5cccc
+     - hand-off views of the 950 MHz grade (``make handoff-mfe_950``, ``handoff-compare-mfe_950``, ``handoff-chip-view-mfe_950``): views written one corner a session, read back (outline and pins equal to revision A's); corrected models against flat timing in the chip's view and models as written against the writer's view, all 4,376 arcs within 3.5 ps at SS (largest +2.92 ps) and FF (+1.96 ps); chip-view sessions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 016, section 6

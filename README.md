@@ -8,7 +8,9 @@ parallel on a credit-based bus. The block is implemented in ASAP7 for a
 1.176 ns core clock (850 MHz), with a 400 MHz AHB-Lite port for configuration
 and counters. Revision B changes the self-trade rule and is made as an ECO on
 revision A's routed database. Revision B1 adds a trading halt to revision B
-in spare cells and metal alone.
+in spare cells and metal alone. The 950 MHz grade `mfe_950` is revision B1's
+function laid out afresh for a 1.052 ns core clock, as a drop-in for the
+850 MHz layout in the same outline, pins, macros and power grid.
 
 <img src="doc/figures/placement.png" width="360" alt="Placed layout">
 
@@ -18,54 +20,61 @@ database.
 
 ## Status
 
-Release 1.2 is commit `5a43be7` (release note `doc/release-1.2.rst`),
-and later commits change documents only. It makes the timing models of all
-three revisions hold against chip timing on every port arc, and makes
-revision B1, a trading halt in spare cells and metal alone, again as a
-metal change confined to the nets that it changes (record 015). Revisions A
-and B are those of release 1.1 (commit `6139e25`, release note
-`doc/release-1.1.rst`): revision A on a base reopened once for spare-cell
-islands and crosstalk fixes, and revision B made on it by the ECO stage of
-release 1.0. The netlist is frozen at commit `d0edcf3`. Sign-off with
-`--release` gave **SIGNOFF PASS** for revisions B (run 024) and A (run 025)
-from a clean checkout of commit `980c81a`, and for revision B1 (run 032)
-from one of commit `e16536e`, after its figures were recorded (run
-031). The own checks pass on all three; that of
-revision B1, the clock-arrival check included, ran in run 028. SRAM figures
-rest on typical-only abstract views and are estimates. Run numbers are
-those of the run table in `runs/index.rst`, which names the record of each
-run.
+Release 1.3 is commit `RELEASE_COMMIT` (release note `doc/release-1.3.rst`),
+and later commits change documents only. It adds the 950 MHz grade
+(specification, section 13; record 016). Revisions A, B and B1 keep the
+databases of release 1.2 (commit `5a43be7`, release note
+`doc/release-1.2.rst`); the netlist of revision A is frozen at commit
+`d0edcf3`. Sign-off with `--release` gave **SIGNOFF PASS** for revisions A,
+B and B1 (runs 037 to 039, clean checkout of commit `f21d652`) and for the
+grade (run 043, clean checkout of commit `RECORD_COMMIT`), after its figures
+were recorded (run 042). The own checks pass on all four layouts; those of
+the grade ran in run 041. The grade misses one target of its own, the
+router's coupled setup estimate, by 2.5 ps on two endpoints (see below). SRAM figures rest on typical-only abstract views
+and are estimates. Run numbers are those of the run table in
+`runs/index.rst`, which names the record of each run.
+
+<img src="doc/figures/mfe_950_placement.png" width="360" alt="Placed layout of the 950 MHz grade">
+
+Placed layout of the 950 MHz grade from run 041 (commit `fc5cccc`), drawn by
+`make mfe-950-picture`; `doc/figures/mfe_950_routed.png` shows its routed
+layout, and `doc/figures/placement.png` and `routed.png` revision A's.
 
 The targets and the measured figures are given in the following table:
 revisions A and B from run 017 (clean checkout of commit `d0edcf3`), whose
-databases release 1.2 keeps and whose figures its release runs repeated,
-and revision B1 from runs 028 and 031 (commit `34c9d97`).
+databases the later releases keep and whose figures their release runs
+repeated, revision B1 from runs 028 and 031 (commit `34c9d97`), and the
+grade from runs 041 and 042 (commit `fc5cccc`). The grade's limits are those
+of the 850 MHz grade but for the core clock, the memory power at 950 MHz and
+the fill rate in fills per ns.
 
-| Target | Limit | Revision A | Revision B | Revision B1 |
-|---|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps | +63.2 ps | +62.8 ps | +58.4 ps |
-| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,405 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) |
-| Port budgets, skew at port registers | locked limits | pass | pass | pass |
-| First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Sweep rate | at least 15.2 fills per cycle | 16 | 16 | 16 |
-| Standard cells at synthesis | about 48,000, at most 96,000 | 54,702 | 54,870 (patched RTL) | 56,254 (RTL patched twice) |
-| SLVT share | at most 32% of cells | 2.0% of 70,881 | 2.0% of 71,047 | 2.0% of 71,047 |
-| Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2) | same | same |
-| Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline, clock tree and V5 to M9 frozen |
-| Global route overflow, pin access at macros | none | 0, 0 | 0, 0 | 0, 0 |
-| Static IR drop | within 3% per rail | 1.71% (VDD), 1.63% (VSS) | 1.71%, 1.63% | 1.71%, 1.63% |
-| DRC, LVS | clean | 0, pass | 0, pass | 0, pass |
-| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 175 added, 9 removed, 0 moved | 0 added, 0 removed, 0 moved; 66 spares used |
-| Testbench, mutants, coverage | pass | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% |
-| B1 confined to its nets | no unchanged net moved, clock arrivals within 0.5 ps of B | - | - | 149 nets changed, 0 moved; `clk` +0.441 ps, `hclk` +0.160 ps at SS |
+| Target | Limit | Revision A | Revision B | Revision B1 | 950 MHz grade |
+|---|---|---|---|---|---|
+| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps; grade 1,052 ps | +63.2 ps | +62.8 ps | +58.4 ps | +45.3 ps |
+| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,405 ps | met, +1,547 ps in shift |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) | +13.9 ps (FF), +38.2 ps (SS) |
+| Coupled estimate of the router (`make crosstalk`), setup at SS and hold at FF | grade: both >= 0 | -46.4 ps, -31.4 ps | -48.4 ps, -31.4 ps | -173.5 ps, -31.4 ps | **-2.5 ps (2 endpoints, open)**, +9.5 ps |
+| Slot-bit path, directory to bank address | grade: slack >= 0 with its own tree | +94.0 ps | - | - | +149.0 ps (551.0 ps of delay) |
+| Port budgets, skew at port registers | locked limits | pass | pass | pass | pass |
+| First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Sweep rate | at least 15.2 fills per cycle; grade also 14.4 fills per ns | 16 | 16 | 16 | 16, 15.2 per ns |
+| Standard cells at synthesis | about 48,000, at most 96,000 | 54,702 | 54,870 (patched RTL) | 56,254 (RTL patched twice) | 54,671 |
+| SLVT share | at most 32% of cells | 2.0% of 70,881 | 2.0% of 71,047 | 2.0% of 71,047 | 15.9% of 80,743 |
+| Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2) | same | same | same (drop-in) |
+| Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline, clock tree and V5 to M9 frozen | pass, outline, pins, macros, grid and M7 tracks equal revision A's |
+| Global route overflow, pin access at macros | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Static IR drop | within 3% per rail | 1.71% (VDD), 1.63% (VSS) | 1.71%, 1.63% | 1.71%, 1.63% | 1.89% (VDD), 1.79% (VSS) |
+| DRC, LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass |
+| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 175 added, 9 removed, 0 moved | 0 added, 0 removed, 0 moved; 66 spares used | - |
+| Testbench, mutants, coverage | pass | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, B1's bench), 30/30 and 18/20, 99.8% and 99.7% |
+| B1 confined to its nets | no unchanged net moved, clock arrivals within 0.5 ps of B | - | - | 149 nets changed, 0 moved; `clk` +0.441 ps, `hclk` +0.160 ps at SS | - |
 
-Against release 1.0, revision A has 1,945 more placed cells (70,881), 626
-um2 more cell area (10,173.7 um2), 934 more hold cells (4,589) and 0.03 mW
-more leakage (2.44 mW), for 676 spare cells and the crosstalk fixes (records
-010 and 011). The coupled setup estimate of revision A went from -143.5 ps on
-697 endpoints to -46.4 ps on 13, and the coupled hold estimate from -48.4 ps
-on 1,461 to -31.4 ps on 239.
+The grade's power at 950 MHz on the workload (sign-off, run 042, typical
+corner) is 85.7 mW against revision A's 77.1 mW at 850 MHz: 76.2 mW in the
+macros (68.4 mW), 3.3 mW in the clock network (3.5 mW) and 2.53 mW of
+leakage (2.44 mW), with 15.9% of the cells in SLVT against 2.0%. Macro power
+rests on the abstract SRAM models and the locked memory power and is an
+estimate.
 
 ## Closed and open
 
@@ -88,9 +97,40 @@ sorted by cause (record 010); equivalence of the revision B1 netlist with
 the RTL patched twice (`make revb1-equiv`); revision B1 confined to the
 nets that it changes, with no unchanged net moved, V5 to M9 unchanged and
 clock arrivals within 0.5 ps of revision B's at every sink, and setup at
-SS within 4.4 ps of revision B's (record 015, runs 027 to 032).
+SS within 4.4 ps of revision B's (record 015, runs 027 to 032); and, in
+release 1.3, the 950 MHz grade (specification, section 13; record 016):
+the plan and its design review (rows G-1 to G-6), the trial at 1.052 ns
+with its paths by class (run 034), the layout with the reset bypass mended
+at the floorplan (run 041), the drop-in
+against revision A's outline, pins, macros, grid and reserved M7 tracks,
+sign-off with `--record` and `--release` (runs 042 and 043), the own checks
+and the hand-off views, and revisions A, B and B1 signed off again with
+`--release` on the changed scripts (runs 037 to 039).
 
 Open, with their figures and causes:
+
+- The 950 MHz grade misses its coupled setup target by 2.5 ps: the router's
+  estimate reads -2.5 ps on `md_valid` and -1.8 ps on the enable of the
+  level-update head clock gate from `md_ready`, both inside the 377 ps that
+  the level updates leave in the block, the enable before a gate clocked
+  about 100 ps ahead of the registers. Hold with coupling (+9.5 ps at FF)
+  is met. Fourteen trials and the delivered run are in record 016, section
+  3; try 14 met both (+13.0 and +10.0 ps) on a netlist whose reset bypass
+  then failed sign-off's crossing check, and the same flow on the mended
+  netlist gave -2.5 ps. The miss stands in `signoff/pending`.
+- The 950 MHz grade carries 15,364 hold cells against revision A's 4,589
+  and 80,743 placed cells against 70,881: with the coupling counted at FF,
+  the repair on the detailed routes pads register and scan paths whose
+  early edges coupling hastens (2,362 cells on scan inputs, 5,433 on
+  register inputs).
+- The grade's synthesis builds the reset synchronizer's scan bypass with a
+  redundant pair, as in record 002, and the floorplan stage drops that pair
+  (specification, section 13.8). A synthesis that kept the multiplexer's
+  shape would need no such step; none was found among its settings.
+- The grade's closing trials varied by up to 60 ps of coupled setup from
+  one placement to the next (record 016, section 3). The committed flow
+  rebuilds the signed-off layout exactly, but a change to its inputs can
+  move the coupled figures by that much.
 
 - Crosstalk is not signed off. The coupling estimate of revision A is
   -46.4 ps of setup at SS (13 endpoints) and -31.4 ps of hold at FF (239),
@@ -135,13 +175,26 @@ sign-off runs, and 17 minutes on commit `eb2eb80` of release 1.2 with the
 machine otherwise idle.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
-it and the metal-only ECO of revision B1 on revision B, and runs the
-sign-off command with all three configurations (`signoff/mfe.toml`,
-`signoff/mfe_revb.toml`, `signoff/mfe_revb1.toml`) and the project's own
-checks on each. It runs outside CI. Each sign-off run took 21 to 39 minutes
-on 7 to 14 threads of a 15-core machine with 48 GB in runs 017 and 018, with
-other runs sharing the machine, so the three sign-off runs take about 65 to
-120 minutes, and the layout stages come on top where they are rebuilt.
+it and the metal-only ECO of revision B1 on revision B, builds the 950 MHz
+grade, and runs the sign-off command with all four configurations
+(`signoff/mfe.toml`, `signoff/mfe_revb.toml`, `signoff/mfe_revb1.toml`,
+`signoff/mfe_950.toml`) and the project's own checks on each. It runs
+outside CI, and so does the grade's layout, which CI never builds. Each
+sign-off run took 43 to 52 minutes on 6 to 8 threads of a 15-core machine
+with 48 GB in runs 024 to 041, with other runs sharing the machine, so the
+four sign-off runs take about three hours, and the layout stages come on top
+where they are rebuilt: 10 minutes for revisions A, B and B1 and 17 for the
+grade.
+
+The 950 MHz grade has its own targets: `make mfe-950` (synthesis to GDS in
+`build/mfe_950`), `mfe-950-trial` (paths by class on global routes, with and
+without coupling), `mfe-950-dropin`, `mfe-950-own-checks`,
+`mfe-950-crosstalk` (fails on a coupled miss), `mfe-950-path-budgets` (after
+its sign-off run, which gives the parasitics), `mfe-950-equiv`,
+`mfe-950-picture`, and `make handoff-mfe_950 handoff-compare-mfe_950
+handoff-chip-view-mfe_950` for its views. Make takes the grade's period from
+its locked limits and passes it to the shared constraints as
+`CORE_PERIOD`.
 
 Other targets: `make synth`, `make place`, `make gds`, `make eco`,
 `make eco-b1`, `make revb-equiv`, `make revb1-equiv`, `make handoff` (views
