@@ -9,7 +9,7 @@ Release 1.3
 1. Content
 ==========
 
-Release 1.3 of the sweep engine ``mfe`` is commit RELEASE_COMMIT. It adds
+Release 1.3 of the sweep engine ``mfe`` is commit 39fbfc3. It adds
 the 950 MHz grade ``mfe_950``: revision B1's function laid out afresh for a
 core period of 1.052 ns, as a drop-in for the 850 MHz layout in the same
 outline, pins, macro places, power grid and reserved M7 tracks (Sweep engine

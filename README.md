@@ -20,14 +20,14 @@ database.
 
 ## Status
 
-Release 1.3 is commit `RELEASE_COMMIT` (release note `doc/release-1.3.rst`),
+Release 1.3 is commit `39fbfc3` (release note `doc/release-1.3.rst`),
 and later commits change documents only. It adds the 950 MHz grade
 (specification, section 13; record 016). Revisions A, B and B1 keep the
 databases of release 1.2 (commit `5a43be7`, release note
 `doc/release-1.2.rst`); the netlist of revision A is frozen at commit
 `d0edcf3`. Sign-off with `--release` gave **SIGNOFF PASS** for revisions A,
 B and B1 (runs 037 to 039, clean checkout of commit `f21d652`) and for the
-grade (run 043, clean checkout of commit `RECORD_COMMIT`), after its figures
+grade (run 043, clean checkout of commit `0a51bf6`), after its figures
 were recorded (run 042). The own checks pass on all four layouts; those of
 the grade ran in run 041. The grade misses one target of its own, the
 router's coupled setup estimate, by 2.5 ps on two endpoints (see below). SRAM figures rest on typical-only abstract views
