@@ -199,6 +199,11 @@ Coupled setup at SS                 -46.4 ps (13)        +13.0 ps (0)        -2.
 Coupled hold at FF                  -31.4 ps (239)       +10.0 ps (0)        +9.5 ps (0)
 ==================================  ===================  ==================  ==================
 
+The grade's placed and routed layouts are drawn in
+``doc/figures/mfe_950_placement.png`` and ``doc/figures/mfe_950_routed.png``
+(``make mfe-950-picture``): the level-update and fill units sit by their
+east pins and the order intake by the west edge, as in revision A.
+
 On global routes the grade read +30.4 ps without coupling and -201.3 ps
 with it (``make mfe-950-trial``); the rounds on the detailed routes took the
 coupled figure from -150.9 to -0.8 ps in their own extraction, after which

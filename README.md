@@ -30,15 +30,13 @@ B and B1 (runs 037 to 039, clean checkout of commit `f21d652`) and for the
 grade (run 043, clean checkout of commit `0a51bf6`), after its figures
 were recorded (run 042). The own checks pass on all four layouts; those of
 the grade ran in run 041. The grade misses one target of its own, the
-router's coupled setup estimate, by 2.5 ps on two endpoints (see below). SRAM figures rest on typical-only abstract views
-and are estimates. Run numbers are those of the run table in
+router's coupled setup estimate, by 2.5 ps on two endpoints (see below).
+SRAM figures rest on typical-only abstract views and are estimates. Run numbers are those of the run table in
 `runs/index.rst`, which names the record of each run.
 
-<img src="doc/figures/mfe_950_placement.png" width="360" alt="Placed layout of the 950 MHz grade">
-
-Placed layout of the 950 MHz grade from run 041 (commit `fc5cccc`), drawn by
-`make mfe-950-picture`; `doc/figures/mfe_950_routed.png` shows its routed
-layout, and `doc/figures/placement.png` and `routed.png` revision A's.
+The placed and routed layouts of the 950 MHz grade from run 041 (commit
+`fc5cccc`) are `doc/figures/mfe_950_placement.png` and
+`doc/figures/mfe_950_routed.png`, drawn by `make mfe-950-picture`.
 
 The targets and the measured figures are given in the following table:
 revisions A and B from run 017 (clean checkout of commit `d0edcf3`), whose
