@@ -450,7 +450,7 @@ did not reach.
      - Record 016, section 6
    * - 043
      - 0a51bf6
-     - sign-off of the 950 MHz grade with ``--release`` from a clean checkout: RELEASE_VERDICT
+     - sign-off of the 950 MHz grade with ``--release`` from a clean checkout: SIGNOFF PASS, 30 checks, 50 minutes on 6 threads; the record check holds the figures of run 042
      - +45.3
      - -
      - +13.9 (FF)
