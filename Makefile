@@ -48,7 +48,7 @@ include eco/eco.mk
 include flow/mfe_950.mk
 include flow/handoff.mk
 
-$(eval $(call grade_pictures,mfe_950,$(G950_PNR)))
+$(eval $(call grade_pictures,mfe_950,$(G950_OUT)))
 mfe-950-picture: doc/figures/mfe_950_placement.png doc/figures/mfe_950_routed.png
 .PHONY: mfe-950-picture
 
@@ -115,11 +115,11 @@ SIGNOFF_ARGS ?=
 
 # All three revisions and the 950 MHz grade, one sign-off run at a time:
 # revision A, revision B on its ECO database, revision B1 on its metal-only
-# ECO of revision B, then the grade on its own layout. Every check runs even
+# ECO of revision B, then the grade on its recovered layout. Every check runs even
 # after a failure.
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(REVB_SYN)/$(TOP).v \
          $(ECO_B1_DIR)/final.def $(ECO_B1_DIR)/final.gds $(REVB1_SYN)/$(TOP).v \
-         $(G950_PNR)/final.def $(G950_PNR)/final.gds $(G950_SYN)/$(TOP).v
+         $(G950_OUT)/final.def $(G950_OUT)/final.gds $(G950_SYN)/$(TOP).v
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(PNR_DIR)/final.v \
@@ -142,7 +142,8 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DI
 	python3 scripts/check_floorplan.py --def $(ECO_B1_DIR)/final.def --netlist $(REVB1_SYN)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory crosstalk XTALK_RESULTS=$(ECO_B1_DIR) XTALK_OUT=$(BUILD)/checks_revb1/crosstalk.rpt || status=1; \
 	signoff run signoff/$(TOP)_950.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in mfe-950-own-checks mfe-950-dropin mfe-950-path-budgets mfe-950-crosstalk; do \
+	for check in mfe-950-own-checks mfe-950-dropin mfe-950-path-budgets mfe-950-crosstalk \
+	             mfe-950-recover-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

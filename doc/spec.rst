@@ -1661,3 +1661,95 @@ by the west edge 170 um from its pins, and the timed placement did not undo
 it (record 016). ``make mfe-950-dropin`` compares the outline, rows, macros,
 pins, supply grid and reserved M7 tracks with revision A's routed DEF, and
 sign-off's ``[frozen]`` check holds the pins and outline.
+
+14. Recovery of the 950 MHz grade
+=================================
+
+Release 1.4 lays out the grade of section 13 again with the same function,
+limits, outline, pins, macro places and grid, and ends its flow with a
+recovery stage on the routed database. Release 1.3 closed the grade with
+15,364 hold cells and 15.9% SLVT, and its router's coupled setup estimate
+stayed 2.5 ps short.
+
+14.1 Hold-cell ceiling
+----------------------
+
+The grade may hold at most 7,000 hold cells. The uncoupled need is taken as
+the 850 MHz grade's 4,589 cells (2,481 of them at the memory inputs) and 309
+more at the grade's memory inputs, repaired to their own 63 ps need, about
+4,900 in all, because hold does not depend on the period. About 2,100 more
+serve coupled victims that spacing cannot mend, about 700 endpoints at three
+delay cells of about 10 ps at FF. The audit of release 1.3 by class (record
+017, section 1) found 4,267 cells on endpoints that miss hold without the
+coupling, which is below 4,900, so the ceiling stands.
+
+14.2 Hold repair
+----------------
+
+The audit found 8,682 of release 1.3's hold cells on endpoints that meet
+hold at FF and SS, with and without the coupling, once their class's cells
+are taken out: the repair on the detailed routes kept 10 ps in hand on top
+of a coupled aim, and the repair on global routes padded endpoints that the
+detailed routes then made slower. The quick extraction of the repair and
+the full one differ by at most 1.9 ps of coupled hold at FF. In release 1.4:
+
+* the clock-tree stage repairs hold with no margin of its own, and the
+  global-route stage repairs none
+* the repair on the detailed routes counts the coupling and keeps 2 ps in
+  hand, and the fill and level-update outputs keep 15 ps, because their
+  buses run in parallel to the east pins
+* the sixteen banks hang one level higher on the register tree than the
+  register leaves' branches. At the register mean they were clocked about
+  30 ps after their address and data registers at FF, which cost most bank
+  inputs two delay cells. The bank pins keep 27 ps or more of coupled setup,
+  and the slot bit is timed from directory to bank with both clocks on the
+  register tree.
+
+Scan inputs needed no spacing of their Q-to-SI nets: 2,363 of release 1.3's
+2,393 cells there were placed for the margin alone.
+
+14.3 Recovery stage
+-------------------
+
+The recovery stage is a scripted ECO on the routed database. It times both
+modes (functional and scan shift) with the coupling counted on the full
+extraction, setup at SS and hold at FF and SS, and keeps every endpoint at
+10 ps of slack or, where an endpoint was under 10 ps already, no more than
+2 ps worse than at the start of the stage. The 2 ps is the coupled timing's own spread: an
+unchanged netlist read again after a set of swaps and their undo moved an
+endpoint by up to 1.6 ps. Bank input pins at 10 ps of slack keep
+50.3 + 8 + 10 = 68 ps against their need of 63 ps.
+
+* Setup victims: the data nets of paths under 10 ps only with the coupling
+  are given twice the layer's spacing and routed again; the spacing stays
+  only if the worst coupled setup gains and no endpoint is lost.
+* SLVT cells outside the clock network become their LVT twins: those with
+  35 ps at their pins and the pins that drive them at once, the others one
+  at a time where their pins keep 10 ps. The whole design is then timed.
+  Where endpoints are lost, the swaps on their 20 worst paths, and on the
+  cells that load those paths' nets, are taken back; where none is, the
+  swaps whose nets run beside the worst path are. Clock-network cells keep
+  their threshold voltage.
+* Hold cells whose delay can be set to zero with 10 ps kept at their pins
+  are removed in a batch, their nets routed again and extracted, and the
+  batch is kept only if no endpoint is lost; otherwise the cells behind the
+  lost endpoints are refused and the rest tried again.
+* The swaps refused on the way that still pass at their own pins are tried
+  again one at a time, each judged by the whole design, at most 2,000 of
+  them.
+
+The recovery check (``make mfe-950-recover-check``) reads a database in the
+same way. An SLVT cell is a candidate if its LVT twin keeps 10 ps at its
+pins and at the pins that drive it, and a hold cell if its pins keep 10 ps
+with its delay at zero. Each candidate is then changed alone and the whole
+design timed, a hold cell removed and its net routed again. The check fails
+if any candidate keeps every endpoint, and fails untried if there are more
+than 2,000 candidates.
+
+14.4 Robustness
+---------------
+
+Two builds with the same settings and thread counts must give the same
+routed database. The grade is also built with the placer seeds 2 and 3,
+settings otherwise unchanged, and each build's coupled figures are recorded
+against those of the delivered build.

@@ -92,6 +92,8 @@ set register_mean [mean_clock_arrival clk slow]
 # of its own, placed at the pin and driven from a branch one level above the
 # register leaves. The branch is the nearest ungated one whose leaves arrive
 # close to the register mean, so the memory arrives with its port registers.
+# The memories named by memory_clock_raised_cells hang one level higher, on
+# the net that drives that branch, and arrive one buffer earlier.
 set branches [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
@@ -131,6 +133,9 @@ foreach memory $memories {
     }
   }
   if {$nearest eq ""} { error "no branch of the register tree for [$memory getName]" }
+  if {[string match $memory_clock_raised_cells [$memory getName]]} {
+    set branch_net [[[[net_driver $branch_net] getInst] findITerm A] getNet]
+  }
 
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $halo - [$branch_master getWidth]}]

@@ -150,7 +150,7 @@ endef
 HANDOFF_REVISIONS ?= revA:$(PNR_DIR) \
                      revB:$(ECO_DIR):revA \
                      revB1:$(ECO_B1_DIR):revA \
-                     mfe_950:$(G950_PNR):revA
+                     mfe_950:$(G950_OUT):revA
 
 handoff_words = $(call handoff_revision,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
 

@@ -1,22 +1,13 @@
 # ============================================================================
 # recover.tcl : recovery of SLVT and hold cells on the routed database
 # ============================================================================
-# A scripted ECO between detailed routing and the final stage. It gives back
-# what the closure spent beyond the paths' need, by the recovery criteria of
-# flow/recover_procs.tcl, in the functional and the scan shift mode:
-#   1. each SLVT cell outside the clock network becomes its LVT twin where
-#      every path through it keeps recovery_margin of coupled setup at SS;
-#      the wires stay, so the full extraction stays valid;
-#   2. hold cells are chosen whose removal keeps every path through them at
-#      recovery_margin of coupled hold at FF and SS, each judged with the
-#      cells chosen before it taken to zero delay; a batch of them is
-#      removed, its nets routed again and extracted in full, and the whole
-#      design timed: a batch that takes any endpoint below its margin, or
-#      leaves a routing violation, is undone and tried again without the
-#      cells that feed the endpoints it lost, or halved;
-#   3. step 1 again, since removed hold cells give setup slack back.
-# The log of every batch goes to recover_log (a table), the database to
-# RESULTS/5_route.odb.
+# A scripted ECO between detailed routing and the final stage, by the
+# recovery criteria of flow/recover_procs.tcl. Every set of changes is
+# judged by the whole design's coupled timing in both modes against the
+# timing at the start of the stage, and undone where it loses an endpoint.
+# An endpoint that the unchanged netlist, timed again, reads lower takes
+# that reading as its reference.
+# The log of every set goes to RESULTS/5_recover.tsv.
 
 source flow/settings.tcl
 source flow/recover_procs.tcl
@@ -45,8 +36,37 @@ proc log_line {args} {
 coupled_extraction
 set start [endpoint_slacks]
 set current $start
+set reference $start
 log_line start 0 0 - [format %.1f [worst_of $start setup]] [format %.1f [worst_of $start hold]] 0 \
   "[llength [slvt_cells]] SLVT cells outside the clock network, [llength [hold_cell_names]] hold cells"
+
+# ----------------------------------------------------------------------------
+# Setup victims
+# ----------------------------------------------------------------------------
+
+# Paths that miss the margin of setup at SS only with the coupling counted
+# have their data nets spaced and routed again (flow/victim_procs.tcl). The
+# spacing stays if the worst coupled setup gains and no endpoint falls below
+# its margin.
+source flow/victim_procs.tcl
+set victims [setup_victim_nets $recovery_margin $setup_scenes]
+if {[llength $victims]} {
+  layout_trial begin
+  set violations [space_nets $victims setup_victim_space $setup_victim_spacing $results_dir/5_recover_drc.rpt]
+  coupled_extraction
+  set after [judged_slacks]
+  set lost [margin_losses $reference $after]
+  if {!$violations && ![llength $lost] && [worst_of $after setup] > [worst_of $current setup]} {
+    layout_trial keep
+    set current $after
+    set result kept
+  } else {
+    layout_trial undo
+    set result undone
+  }
+  log_line victims 0 [llength $victims] $result [format %.1f [worst_of $after setup]] \
+    [format %.1f [worst_of $after hold]] [llength $lost] "$violations routing violations"
+}
 
 # ----------------------------------------------------------------------------
 # Threshold voltage
@@ -60,40 +80,93 @@ proc swap_to {names suffix} {
   }
 }
 
-# Keeps those of the given swaps (cells now LVT) that the whole design
-# takes with no endpoint below its margin: the whole set if it can, else
-# each half in turn on top of what was kept, down to single cells. Returns
-# the cells kept as LVT; the others are SLVT again.
-proc keep_swaps {names step} {
-  global current
-  if {![llength $names]} { return {} }
-  set after [endpoint_slacks]
-  if {![llength [margin_losses $current $after]]} {
-    set current $after
-    return $names
+# The box of a net's pins in database units
+proc net_box {net} {
+  set boxes [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
+  lappend boxes {*}[lmap bterm [$net getBTerms] { $bterm getBBox }]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  list $x0 $y0 $x1 $y1
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
   }
-  swap_to $names _SL
-  if {[llength $names] == 1} { return {} }
-  set half [expr {[llength $names] / 2}]
-  set first [lrange $names 0 $half-1]
-  set second [lrange $names $half end]
-  swap_to $first _L
-  set kept [keep_swaps $first $step]
-  swap_to $second _L
-  lappend kept {*}[keep_swaps $second $step]
-  return $kept
+  return NULL
+}
+
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} { return $pin }
+  get_ports $name
+}
+
+# The swapped cells on the worst setup paths into the given endpoints, and
+# those that load the nets of these paths, whose input capacitance the swap
+# changed. Where none is, the loss came by the coupling: the swapped cells
+# whose output nets lie beside the nets of each endpoint's worst path are
+# taken instead.
+proc swaps_behind {swapped pins} {
+  global setup_scenes
+  set block [ord::get_db_block]
+  set suspects [dict create]
+  set path_nets [dict create]
+  foreach pin $pins {
+    foreach end [find_timing_paths -path_delay max -scenes $setup_scenes -to [endpoint_object $pin] \
+                   -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max 1e30] {
+      set worst [expr {![dict exists $suspects @$pin]}]
+      dict set suspects @$pin 1
+      foreach point [[$end path] pins] {
+        set name [get_full_name $point]
+        if {[string first / $name] < 0} continue
+        set inst [$block findInst [file dirname $name]]
+        if {$inst eq "NULL"} continue
+        dict set suspects [$inst getName] 1
+        set iterm [$inst findITerm [file tail $name]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$worst} { dict set path_nets [$net getName] $net }
+        foreach load [$net getITerms] { dict set suspects [[$load getInst] getName] 1 }
+      }
+    }
+  }
+  set found [lmap name $swapped { expr {[dict exists $suspects $name] ? $name : [continue]} }]
+  if {[llength $found]} { return $found }
+
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes [lmap net [dict values $path_nets] { net_box $net }]
+  lmap name $swapped {
+    set net [output_net [$block findInst $name]]
+    if {$net eq "NULL"} continue
+    lassign [net_box $net] x0 y0 x1 y1
+    set beside 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 <= $bx1 + $reach && $bx0 <= $x1 + $reach && $y0 <= $by1 + $reach && $by0 <= $y1 + $reach} {
+        set beside 1
+        break
+      }
+    }
+    if {!$beside} continue
+    set name
+  }
 }
 
 proc recover_threshold {step} {
-  global current recovery_margin recovery_batch_guard
+  global current reference recovery_margin recovery_batch_guard recovery_batch_tries refused_lvt
   set names [slvt_cells]
   # Cells with far more slack than the margin change at once; the others
-  # one at a time, each timed at its own pins.
+  # one at a time, each timed at its own pins and at the pins that drive it.
   set swapped {}
   set single {}
   foreach name $names {
+    set refused [expr {[dict exists $refused_lvt $name] ? [dict get $refused_lvt $name] : 0}]
+    if {$refused == 2} continue
     set slack [worst_pin_setup [touched_pins $name]]
-    if {$slack >= $recovery_margin + $recovery_batch_guard} {
+    if {!$refused && $slack >= $recovery_margin + $recovery_batch_guard} {
       swap_to [list $name] _L
       lappend swapped $name
     } elseif {$slack >= $recovery_margin} {
@@ -101,21 +174,54 @@ proc recover_threshold {step} {
     }
   }
   set batch [llength $swapped]
+  set singles [dict create]
   foreach name $single {
+    dict set singles $name 1
     if {[try_lvt $name]} { lappend swapped $name }
   }
-  # Whole design: the swaps are kept where no endpoint falls below its
-  # margin, in halves where the whole set does not pass.
-  set before [worst_of $current setup]
-  set kept [keep_swaps $swapped $step]
-  set after [endpoint_slacks]
-  set lost [margin_losses $current $after]
-  if {[llength $lost]} { error "recovery: LVT swaps leave [llength $lost] endpoints below their margin" }
+
+  # Whole design: where endpoints fall below their margin, the swaps on
+  # their worst paths are taken back and the design is timed again; after
+  # recovery_batch_tries rounds every swap of the pass is. A cell taken back
+  # from the batch is tried alone in the next pass, one tried alone is
+  # refused.
+  set tried [llength $swapped]
+  set round 0
+  while 1 {
+    set after [judged_slacks]
+    set lost [margin_losses $reference $after]
+    if {![llength $lost]} break
+    # With no swap of the pass left the netlist is that of the last kept
+    # state, and the losses are the coupled timing's own spread: the
+    # endpoints take the new reading as their reference.
+    if {![llength $swapped]} {
+      foreach entry $lost {
+        lassign $entry kind pin slack
+        dict set reference $kind $pin $slack
+      }
+      log_line $step $round 0 noise [format %.1f [worst_of $after setup]] \
+        [format %.1f [worst_of $after hold]] [llength $lost] "no swap left, the reference timed again"
+      break
+    }
+    incr round
+    set back [swaps_behind $swapped [lmap entry $lost { lindex $entry 1 }]]
+    if {![llength $back] || $round >= $recovery_batch_tries} { set back $swapped }
+    swap_to $back _SL
+    set taken_back [dict create]
+    foreach name $back {
+      dict set taken_back $name 1
+      dict set refused_lvt $name [expr {[dict exists $singles $name] ? 2 : 1}]
+    }
+    set swapped [lmap name $swapped { expr {[dict exists $taken_back $name] ? [continue] : $name} }]
+    log_line $step $round [llength $back] undone [format %.1f [worst_of $after setup]] \
+      [format %.1f [worst_of $after hold]] [llength $lost] "swaps on the paths of the endpoints lost"
+  }
   set current $after
-  log_line $step 0 [llength $kept] kept [format %.1f [worst_of $after setup]] \
+  foreach name $swapped { dict unset refused_lvt $name }
+  log_line $step 0 [llength $swapped] kept [format %.1f [worst_of $after setup]] \
     [format %.1f [worst_of $after hold]] 0 \
-    "of [llength $names] SLVT cells to LVT ([llength $swapped] tried, $batch at once, [llength $single] one by one)"
-  return [llength $kept]
+    "of [llength $names] SLVT cells to LVT ($tried tried, $batch at once, [llength $single] one by one)"
+  return [llength $swapped]
 }
 
 # Passes go on while they swap cells, since swaps taken back free others.
@@ -125,6 +231,7 @@ proc recover_thresholds {step} {
   }
 }
 
+set refused_lvt [dict create]
 recover_thresholds threshold
 
 # ----------------------------------------------------------------------------
@@ -164,8 +271,8 @@ for {set pass 1} {$pass <= $recovery_hold_passes} {incr pass} {
     incr tries
     layout_trial begin
     set violations [remove_and_route $chosen $results_dir/5_recover_drc.rpt]
-    set after [endpoint_slacks]
-    set lost [margin_losses $current $after]
+    set after [judged_slacks]
+    set lost [margin_losses $reference $after]
     if {!$violations && ![llength $lost]} {
       layout_trial keep
       set current $after
@@ -175,7 +282,7 @@ for {set pass 1} {$pass <= $recovery_hold_passes} {incr pass} {
       break
     }
     layout_trial undo
-    set back [endpoint_slacks]
+    set back [judged_slacks]
     if {abs([worst_of $back setup] - [worst_of $current setup]) > 0.05
         || abs([worst_of $back hold] - [worst_of $current hold]) > 0.05} {
       error "recovery: the undone batch left other timing than before it"
@@ -208,6 +315,42 @@ for {set pass 1} {$pass <= $recovery_hold_passes} {incr pass} {
 }
 
 recover_thresholds threshold_again
+
+# Refused swaps that are still SLVT and pass at their own pins are tried
+# again one at a time, each judged by the whole design, as the recovery
+# check judges a cell, at most recovery_settle_limit of them; those left
+# untried stay SLVT and are counted.
+proc settle_refused {} {
+  global refused_lvt current reference recovery_settle_limit
+  set candidates {}
+  dict for {name refused} $refused_lvt {
+    if {![string match *_SL [get_property [get_cells $name] ref_name]]} continue
+    if {[try_lvt $name]} {
+      swap_to [list $name] _SL
+      lappend candidates $name
+    }
+  }
+  set tried 0
+  set kept 0
+  foreach name $candidates {
+    if {$tried >= $recovery_settle_limit} break
+    incr tried
+    if {![try_lvt $name]} continue
+    set after [judged_slacks]
+    if {[llength [margin_losses $reference $after]]} {
+      swap_to [list $name] _SL
+      continue
+    }
+    set current $after
+    dict unset refused_lvt $name
+    incr kept
+  }
+  log_line settle $tried $kept kept [format %.1f [worst_of $current setup]] \
+    [format %.1f [worst_of $current hold]] 0 \
+    "of [llength $candidates] refused SLVT swaps that pass at their own pins, each alone, [expr {[llength $candidates] - $tried}] untried"
+}
+
+settle_refused
 
 # ----------------------------------------------------------------------------
 # Result

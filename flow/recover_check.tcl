@@ -4,9 +4,11 @@
 # Reads a routed database in the functional and the scan shift mode, with
 # the coupling counted on the full extraction, and applies the recovery
 # criteria of flow/recover_procs.tcl:
-#   - an SLVT cell outside the clock network is recoverable if its LVT twin
+#   - an SLVT cell outside the clock network is a candidate if its LVT twin
 #     keeps every path through it and through the nets that drive it at the
-#     margin of coupled setup at SS;
+#     margin of coupled setup at SS; each candidate is then swapped alone
+#     and the whole design timed: it is recoverable if no endpoint falls
+#     below its margin;
 #   - a hold cell is a candidate if, at zero delay, it keeps every path
 #     through it at the margin of coupled hold at FF and SS (and of setup);
 #     the candidates are then removed for real, their nets routed again and
@@ -14,7 +16,7 @@
 #     endpoint below its margin is recoverable; a set that does is split in
 #     halves, down to single cells.
 # The check fails if any cell is recoverable, and if more than
-# check_hold_limit hold cells are candidates (their removal is then not
+# recovery_settle_limit SLVT or hold cells are candidates (their removal is then not
 # tried one by one). The report goes to CHECK_REPORT.
 
 source flow/settings.tcl
@@ -23,7 +25,7 @@ set flow_stage recover
 
 set database    [setting_from_env CHECK_DB     $results_dir/6_final.odb]
 set report_file [setting_from_env CHECK_REPORT build/checks_950/recover_check.rpt]
-set check_hold_limit 64
+set check_limit $recovery_settle_limit
 file mkdir [file dirname $report_file]
 
 load_recovery_session $database
@@ -41,20 +43,33 @@ lappend lines "# [file tail $database]: coupled timing on the full extraction, f
 lappend lines [format "worst coupled setup at SS %+.1f ps, worst coupled hold at FF and SS %+.1f ps" \
                  [worst_of $base setup] [worst_of $base hold]]
 
-# SLVT cells
+# SLVT cells: candidates at their own pins, then each alone by the whole
+# design
 set slvt [slvt_cells]
-set recoverable_slvt {}
+set slvt_candidates {}
 foreach name $slvt {
   set master [get_property [get_cells $name] ref_name]
   if {[try_lvt $name]} {
-    lappend recoverable_slvt $name
+    lappend slvt_candidates $name
     replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
   }
 }
-set cells [llength [lmap inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue; set inst }]]
-lappend lines [format "SLVT cells outside the clock network: %d; recoverable: %d" \
-                 [llength $slvt] [llength $recoverable_slvt]]
+lappend lines [format "SLVT cells outside the clock network: %d; candidates at their own pins: %d" \
+                 [llength $slvt] [llength $slvt_candidates]]
+set recoverable_slvt {}
+if {[llength $slvt_candidates] > $check_limit} {
+  lappend lines "SLVT candidates over the limit of $check_limit: their swaps were not tried one by one"
+  set recoverable_slvt $slvt_candidates
+} else {
+  foreach name $slvt_candidates {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    replace_cell $cell [lindex [get_lib_cells */[lvt_twin $master]] 0]
+    if {![llength [margin_losses $base [judged_slacks]]]} { lappend recoverable_slvt $name }
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+  lappend lines [format "SLVT cells whose LVT twin keeps every margin: %d" [llength $recoverable_slvt]]
+}
 foreach name [lrange $recoverable_slvt 0 19] { lappend lines "  recoverable SLVT cell $name" }
 
 # Hold cells: candidates at zero delay, then removal on the layout
@@ -73,7 +88,7 @@ proc removal_keeps_margins {names} {
   incr tried
   layout_trial begin
   set violations [remove_and_route $names $results_dir/recover_check_drc.rpt]
-  set lost [margin_losses $base [endpoint_slacks]]
+  set lost [margin_losses $base [judged_slacks]]
   layout_trial undo
   expr {!$violations && ![llength $lost]}
 }
@@ -89,8 +104,8 @@ proc find_recoverable {names} {
   find_recoverable [lrange $names 0 $half-1]
   find_recoverable [lrange $names $half end]
 }
-if {[llength $candidates] > $check_hold_limit} {
-  lappend lines "hold candidates over the limit of $check_hold_limit: their removal was not tried"
+if {[llength $candidates] > $check_limit} {
+  lappend lines "hold candidates over the limit of $check_limit: their removal was not tried"
   set recoverable_hold $candidates
 } else {
   find_recoverable $candidates

@@ -40,13 +40,20 @@ proc coupled_extraction {} {
   extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
 }
 
-# Worst slack of each endpoint in ps, as a dictionary {setup|hold} -> pin
-proc endpoint_slacks {} {
+# Worst slack of each endpoint in ps, as a dictionary {setup|hold} -> pin.
+# With a limit, only the endpoints under it are read, and of a kind with
+# none the worst endpoint alone: enough for margin_losses against a full
+# reading, and far quicker.
+proc endpoint_slacks {{limit 1e30}} {
   global setup_scenes hold_scenes
   set result [dict create setup {} hold {}]
   foreach {kind path scenes} [list setup max $setup_scenes hold min $hold_scenes] {
     set ends [find_timing_paths -path_delay $path -scenes $scenes -group_path_count 100000000 \
-                -endpoint_path_count 1 -slack_max 1e30]
+                -endpoint_path_count 1 -slack_max $limit]
+    if {![llength $ends]} {
+      set ends [find_timing_paths -path_delay $path -scenes $scenes -group_path_count 1 \
+                  -endpoint_path_count 1 -slack_max 1e30]
+    }
     if {![llength $ends]} { error "recovery: no $kind path" }
     foreach end $ends {
       set pin [get_full_name [$end pin]]
@@ -57,6 +64,11 @@ proc endpoint_slacks {} {
     }
   }
   return $result
+}
+
+# A reading of the endpoints that margin_losses can judge
+proc judged_slacks {} {
+  endpoint_slacks $::recovery_margin
 }
 
 # Endpoints that a change took below the margin: under it after, and worse

@@ -72,18 +72,21 @@ repair_timing -setup {*}[setup_margin_option]
 # Slow edges on data nets
 sharpen_edges [$block getNets] $edge_slew_limit $edge_slack_limit
 
-# Bank inputs keep more hold in hand
-set memory_clock_pins [get_pins [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  string cat [$inst getName] / $memory_clock_pin
-}]]
-set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
-unset_dont_use $hold_cells
-hold_memory_join_nets 1
-repair_timing -hold -hold_margin $hold_margin
-hold_memory_join_nets 0
-set_dont_use $hold_cells
-unset_clock_uncertainty -hold $memory_clock_pins
+# Bank inputs keep more hold in hand. Where the settings leave hold to the
+# repair on detailed routes, none is repaired here.
+if {$global_route_hold_repair} {
+  set memory_clock_pins [get_pins [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    string cat [$inst getName] / $memory_clock_pin
+  }]]
+  set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
+  unset_dont_use $hold_cells
+  hold_memory_join_nets 1
+  repair_timing -hold -hold_margin $hold_margin
+  hold_memory_join_nets 0
+  set_dont_use $hold_cells
+  unset_clock_uncertainty -hold $memory_clock_pins
+}
 buffer_bare_ports $port_buffer
 detailed_placement
 check_placement

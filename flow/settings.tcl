@@ -235,9 +235,10 @@ set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set port_buffer         BUFx4_ASAP7_75t_L
 
 # A memory is driven from a branch whose leaves arrive within this many ps
-# of the register mean at SS.
+# of the register mean at SS; the memories named hang one level higher.
 set memory_clock_pin    clk
 set memory_clock_window 10
+set memory_clock_raised_cells {}
 
 # Hold is repaired to 10 ps above the 8 ps uncertainty, which leaves room for
 # the gap between the router's extraction and sign-off at FF.
@@ -281,11 +282,13 @@ set scan_enable_fanout  256
 # Route
 # ----------------------------------------------------------------------------
 
-# Rounds of timing repair on the extracted, detailed routes, none by default,
+# Hold repair on global routes, rounds of timing repair on the extracted,
+# detailed routes, none by default,
 # the setup and hold slack that they aim to keep in hand for the gap between
 # the router's quick extraction and the crosstalk estimate's full one, and
 # the hold that the outputs named keep in hand beyond that.
 set routed_repair_rounds 0
+set global_route_hold_repair 1
 set routed_setup_margin  5
 set routed_hold_margin   10
 set routed_port_hold_margin 0

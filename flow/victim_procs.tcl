@@ -1,5 +1,5 @@
 # ============================================================================
-# victim_procs.tcl : early-edge victims spaced on the detailed routes
+# victim_procs.tcl : coupling victims spaced on the detailed routes
 # ============================================================================
 # Coupling hastens the early edge of a net by its share of coupled
 # capacitance. Where the crosstalk estimate (full extraction, coupling
@@ -71,4 +71,49 @@ proc space_nets {nets rule spacing drc_report} {
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -verbose 0
   detailed_route_num_drvs
+}
+
+# Data nets of the worst late path of each endpoint under the margin at SS
+# with the coupling counted, where the same endpoint meets the margin
+# without it. The session times with the coupling on return.
+proc setup_victim_nets {margin scenes} {
+  global rcx_rules
+  crosstalk_aim 1
+  extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
+  set coupled [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes $scenes -group_path_count 100000000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    set nets {}
+    foreach pin [[$end path] pins] {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} continue
+      set inst [[ord::get_db_block] findInst [file dirname $name]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $name]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lappend nets [[$iterm getNet] getName]
+    }
+    dict set coupled [get_full_name [$end pin]] $nets
+  }
+  crosstalk_aim 0
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  set victims [dict create]
+  set ends 0
+  set block [ord::get_db_block]
+  dict for {endpoint nets} $coupled {
+    set pin [get_pins -quiet $endpoint]
+    if {![llength $pin]} { set pin [get_ports $endpoint] }
+    set plain [find_timing_paths -path_delay max -scenes $scenes -to $pin -group_path_count 1]
+    if {![llength $plain] || [tcl::mathfunc::min {*}[lmap end $plain { expr {[$end slack] * 1e12} }]] < $margin} continue
+    incr ends
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      dict set victims $name 1
+    }
+  }
+  crosstalk_aim 1
+  extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
+  puts "setup victims: $ends endpoints under $margin ps at SS with coupling alone, [dict size $victims] data nets"
+  return [dict keys $victims]
 }

@@ -7,8 +7,8 @@ design  = "build/revb1/design.json"
 
 [files]
 synth = "build/mfe_950/syn/mfe.v"
-def   = "build/mfe_950/pnr/final.def"
-gds   = "build/mfe_950/pnr/final.gds"
+def   = "build/mfe_950/recovered/final.def"
+gds   = "build/mfe_950/recovered/final.gds"
 
 # Modes
 # The constraints take the core period from CORE_PERIOD, which must equal
