@@ -1734,9 +1734,11 @@ endpoint by up to 1.6 ps. Bank input pins at 10 ps of slack keep
   are removed in a batch, their nets routed again and extracted, and the
   batch is kept only if no endpoint is lost; otherwise the cells behind the
   lost endpoints are refused and the rest tried again.
-* The swaps refused on the way that still pass at their own pins are tried
-  again one at a time, each judged by the whole design, at most 2,000 of
-  them.
+* Last, as the recovery check judges: every SLVT cell that passes at its
+  own pins is tried alone against a full reading of the design as it
+  stands, and kept if no endpoint is lost, in up to three passes.
+
+No change may take an endpoint from zero or more to below zero.
 
 The recovery check (``make mfe-950-recover-check``) reads a database in the
 same way. An SLVT cell is a candidate if its LVT twin keeps 10 ps at its

@@ -316,15 +316,16 @@ for {set pass 1} {$pass <= $recovery_hold_passes} {incr pass} {
 
 recover_thresholds threshold_again
 
-# Refused swaps that are still SLVT and pass at their own pins are tried
-# again one at a time, each judged by the whole design, as the recovery
-# check judges a cell, at most recovery_settle_limit of them; those left
-# untried stay SLVT and are counted.
-proc settle_refused {} {
-  global refused_lvt current reference recovery_settle_limit
+# Last, as the recovery check judges the final database: every SLVT cell
+# that passes at its own pins is tried alone against a full reading of the
+# design as it stands, and kept where no endpoint is lost. Passes go on
+# while they keep a cell, at most recovery_settle_passes, and each tries at
+# most recovery_settle_limit cells.
+proc settle_pass {pass} {
+  global current reference recovery_settle_limit
+  set reference [endpoint_slacks]
   set candidates {}
-  dict for {name refused} $refused_lvt {
-    if {![string match *_SL [get_property [get_cells $name] ref_name]]} continue
+  foreach name [slvt_cells] {
     if {[try_lvt $name]} {
       swap_to [list $name] _SL
       lappend candidates $name
@@ -342,15 +343,18 @@ proc settle_refused {} {
       continue
     }
     set current $after
-    dict unset refused_lvt $name
     incr kept
   }
-  log_line settle $tried $kept kept [format %.1f [worst_of $current setup]] \
+  log_line settle $pass $kept kept [format %.1f [worst_of $current setup]] \
     [format %.1f [worst_of $current hold]] 0 \
-    "of [llength $candidates] refused SLVT swaps that pass at their own pins, each alone, [expr {[llength $candidates] - $tried}] untried"
+    "of [llength $candidates] SLVT cells that pass at their own pins, each alone, [expr {[llength $candidates] - $tried}] untried"
+  return $kept
 }
 
-settle_refused
+for {set pass 1} {$pass <= $recovery_settle_passes} {incr pass} {
+  if {![settle_pass $pass]} break
+}
+
 
 # ----------------------------------------------------------------------------
 # Result

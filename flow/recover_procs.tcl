@@ -72,7 +72,8 @@ proc judged_slacks {} {
 }
 
 # Endpoints that a change took below the margin: under it after, and worse
-# than before by more than the extraction's noise of recovery_noise ps
+# than before by more than the timing's noise of recovery_noise ps, or below
+# zero from zero or more
 proc margin_losses {before after} {
   global recovery_margin recovery_noise
   set lost {}
@@ -84,7 +85,9 @@ proc margin_losses {before after} {
         continue
       }
       set old [dict get $before $kind $pin]
-      if {$slack < $old - $recovery_noise} { lappend lost [list $kind $pin $slack $old] }
+      if {$slack < $old - $recovery_noise || ($slack < 0 && $old >= 0)} {
+        lappend lost [list $kind $pin $slack $old]
+      }
     }
   }
   return $lost

@@ -54,10 +54,12 @@ set routed_repair_rounds    6
 # no more than recovery_noise counts as noise: the coupled timing of an unchanged netlist, read again
 # after a set of swaps and their undo, moved the worst endpoint by up to
 # 1.6 ps, because the coupling follows the neighbours' switching windows.
-# Refused SLVT swaps that pass at their own
-# pins at the end are tried again one at a time, each judged by the whole
-# design, at most recovery_settle_limit of them. The recovery check tries at
-# most that many candidates one at a time, and fails with more.
+# The stage ends as the recovery check judges:
+# each SLVT cell that passes at its own pins is tried alone against a full
+# reading of the design as it stands, in at most recovery_settle_passes
+# passes of at most recovery_settle_limit cells. The check tries at most
+# that many candidates, and fails with more. No change may take an endpoint
+# below zero.
 set shift_sdc_files         [setting_from_env SHIFT_SDC_FILES constraints/mfe_shift.sdc]
 set recovery_margin         10
 set recovery_noise          2
@@ -65,6 +67,7 @@ set recovery_hold_passes    2
 set recovery_batch_tries    6
 set recovery_batch_guard    25
 set recovery_settle_limit   2000
+set recovery_settle_passes  3
 
 # Early-edge victims
 # Spacing the data nets of paths that miss hold at FF only with the
