@@ -16,20 +16,20 @@ mfe,timed_endpoints,56994
 mfe,wire_length_um,873644
 mfe_950,bench_first_fill_cycles,7
 mfe_950,bench_sweep_fills_per_cycle,16
-mfe_950,cell_area_um2,11078.2
+mfe_950,cell_area_um2,10406.3
 mfe_950,core_area_um2,39190.5
 mfe_950,die_area_um2,40956.4
 mfe_950,excepted_endpoints,464
 mfe_950,exceptions,12
-mfe_950,hold_slack_ns,0.013929
+mfe_950,hold_slack_ns,0.008293
 mfe_950,max_delays_ns,13.552
 mfe_950,period_ns,1.052
-mfe_950,power_mw,85.6673
-mfe_950,setup_slack_ns,0.045308
+mfe_950,power_mw,85.4708
+mfe_950,setup_slack_ns,0.042907
 mfe_950,sweep_fills_per_ns,15.2091
 mfe_950,synth_cells,54671
 mfe_950,timed_endpoints,57010
-mfe_950,wire_length_um,875760
+mfe_950,wire_length_um,869992
 mfe_revb,bench_first_fill_cycles,7
 mfe_revb,bench_sweep_fills_per_cycle,16
 mfe_revb,cell_area_um2,10189.3
