@@ -48,7 +48,7 @@ include eco/eco.mk
 include flow/mfe_950.mk
 include flow/handoff.mk
 
-$(eval $(call grade_pictures,mfe_950,$(G950_OUT)))
+$(eval $(call grade_pictures,mfe_950,$(G950_PNR),$(G950_OUT)))
 mfe-950-picture: doc/figures/mfe_950_placement.png doc/figures/mfe_950_routed.png
 .PHONY: mfe-950-picture
 

@@ -678,3 +678,75 @@ the grade does not change, and the SLVT ceiling.
      - None
      - None needed.
      - Sign-off's port budget check (runs 042 and 043).
+
+Recovery of the 950 MHz grade
+=============================
+
+The plan of release 1.4 (section 14 of the specification) was reviewed
+against the budgets of the grade and the figures of release 1.3. The faults
+found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RC-1
+     - A register input at FF reads +12 ps of coupled hold on the repair's
+       quick extraction. Removing its one delay cell (about 10.5 ps) leaves
+       +2 ps, which the removal rule allowed, and the full extraction can
+       read -8 ps. At a bank pin, 0 ps against the Liberty's 50 ps and the
+       8 ps uncertainty is 58 ps, not the 63 ps need.
+     - High
+     - A hold cell goes only if every endpoint keeps 10 ps of coupled hold
+       at FF and SS on the full extraction after the incremental route,
+       which keeps a bank pin at 68 ps against its 63 ps need.
+     - The recovery check on the final database (run 060) and sign-off's
+       hold at FF and SS (run 060).
+   * - RC-2
+     - Both rules looked only at the paths through the changed cell.
+       Removing a hold cell loads its driver's other sinks and hastens the
+       rejoined net beside its neighbours; an SLVT clock buffer swapped to
+       LVT delays every leaf below it (all 74 pins of one bank's branch).
+     - Medium
+     - Every set of changes is judged by the whole design's coupled timing
+       after the incremental route (setup at SS, hold at SS and FF, both
+       modes) and undone if any endpoint falls below its margin;
+       clock-network cells keep their threshold voltage.
+     - The recovery stage's log of kept and undone sets (record 017,
+       section 3) and ``make mfe-950-crosstalk`` on the final database
+       (run 055).
+   * - RC-3
+     - In functional mode ``scan_en`` is held at 0, so a delay cell on a
+       Q-to-SI net lies on no timed path, and the rule would remove all
+       2,362 scan-input cells; shift hold at FF then fails.
+     - Medium
+     - Both rules time the functional and the scan shift modes, and a cell
+       that either mode needs stays.
+     - Sign-off's hold in shift mode (run 060) and the scan shift
+       simulation through every chain (run 055).
+   * - RC-4
+     - 15,364 - 2,790 - 2,362 - 5,433 leaves 4,779 cells that the
+       derivation of the 7,000 ceiling did not place, and the east buses
+       are 849 bits with their valid bits, not 768.
+     - Medium
+     - The ceiling is the uncoupled need (4,589 + 309, about 4,900) plus
+       about 2,100 for coupled victims; the audit by class found an
+       uncoupled need of 4,267 cells, so the ceiling stays 7,000
+       (specification, section 14.1).
+     - The audit by class (record 017, section 1, run 045) and the final
+       hold-cell count (run 055).
+   * - RC-5
+     - If the thread count does not change the placement, a second build
+       repeats the first and never touches the spread; one more sample of
+       a 60 ps spread shows nothing about its cause.
+     - Low
+     - Two builds with identical settings are shown identical, and the
+       delivered flow is built with two further placer seeds; each build's
+       coupled figures are listed against the delivered build's.
+     - Runs 054 and 056 (identical builds), 057 and 058 (seeds 2 and 3),
+       record 017, section 5.

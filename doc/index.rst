@@ -26,4 +26,5 @@ Document               Content
 ``release-1.2.rst``    Release 1.2: timing models that hold, revision
                        B1 confined to its nets
 ``release-1.3.rst``    Release 1.3: the 950 MHz grade of revision B1
+``release-1.4.rst``    Release 1.4: recovery of the 950 MHz grade
 =====================  ================================================

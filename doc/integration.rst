@@ -718,24 +718,29 @@ holds the grade's abstract to revision A's outline and pins:
 The core clock is 1.052 ns; ``hclk`` and scan shift are unchanged. The grade
 has its own clock tree, so its clock latencies differ from the 850 MHz
 layout's and the chip balances its tree to them. They are given in the
-following table, in ps, from ``clock_latency.txt`` of the grade's views
-(run 044).
+following table, in ps, from ``clock_latency.txt`` of the grade's views,
+written from the recovered database of release 1.4 (run 055).
 
 =======  ========  ======  ======  ========  ======
 Layout   Clock     Corner  Mean    Earliest  Latest
 =======  ========  ======  ======  ========  ======
-Grade    ``clk``   SS      251.7   224.9     286.4
-Grade    ``clk``   TT      190.9   169.8     219.2
-Grade    ``clk``   FF      157.3   139.0     181.3
+Grade    ``clk``   SS      251.4   208.7     287.3
+Grade    ``clk``   TT      190.7   156.7     222.1
+Grade    ``clk``   FF      157.1   127.6     185.9
 Grade    ``hclk``  SS      63.8    57.2      70.1
-Grade    ``hclk``  TT      48.9    43.7      53.9
-Grade    ``hclk``  FF      40.5    36.1      44.8
+Grade    ``hclk``  TT      48.9    43.7      53.8
+Grade    ``hclk``  FF      40.5    36.1      44.7
 A        ``clk``   SS      265.9   235.2     318.1
 A        ``hclk``  SS      79.0    71.0      86.0
 =======  ========  ======  ======  ========  ======
 
-The grade's ``clk`` tree arrives 14.2 ps earlier on average at SS than
-revision A's, and its spread is narrower (61.5 ps against 82.9 ps).
+The grade's ``clk`` tree arrives 14.5 ps earlier on average at SS than
+revision A's. Its earliest sinks are the sixteen banks, which hang one
+level higher on the register tree (specification, section 14.2), so its
+spread (78.6 ps) is wider than release 1.3's (61.5 ps) and a little
+narrower than revision A's (82.9 ps). The timing models hold chip timing
+within 3.5 ps on all 4,376 port arcs at SS (largest +3.26 ps) and FF
+(+2.40 ps).
 
 Every cell placement, the wiring and the parasitics are new, and the timing
 models and the SPEF must be those of the grade. Power is given in section
@@ -769,29 +774,34 @@ synchronizer, as in the 850 MHz layouts (specification, section 13.8).
 ------------------------
 
 The grade's power on the testbench workload at 950 MHz, from its sign-off
-(run 042, typical corner), is given against revision A's at 850 MHz (run
-017) in the following table, in mW. Macro power rests on the abstract SRAM
-models and the specification's memory power (1.68 mW per bank and 0.45 mW
-per directory at 950 MHz) and is an estimate.
+(run 060, typical corner), is given against release 1.3's (run 059) and
+revision A's at 850 MHz (run 017) in the following table, in mW. Macro
+power rests on the abstract SRAM models and the specification's memory
+power (1.68 mW per bank and 0.45 mW per directory at 950 MHz) and is an
+estimate.
 
-=====================  ==========  ===========
-Item                   Revision A  Grade
-=====================  ==========  ===========
-Total                  77.14       85.67
-Macros                 68.37       76.21
-Clock network          3.45        3.28
-Leakage                2.44        2.53
-SLVT share of cells    2.0%        15.9%
-=====================  ==========  ===========
+=======================  ==========  ===========  ===========
+Item                     Revision A  Grade, 1.3   Grade, 1.4
+=======================  ==========  ===========  ===========
+Total                    77.14       85.67        85.47
+Macros                   68.37       76.21        76.21
+Clock network            3.45        3.28         3.28
+Registers                -           3.99         3.99
+Combinational cells      -           2.00         1.90
+Hold cells               -           0.20         0.10
+Leakage                  2.44        2.53         2.44
+Standard-cell leakage    0.12        0.205        0.116
+SLVT share of cells      2.0%        15.9%        1.7%
+=======================  ==========  ===========  ===========
 
 The static drop on the unchanged grid is 1.89% on VDD (13.2 mV) and 1.79%
 on VSS (12.5 mV), against 1.71% and 1.63% at 850 MHz, so the chip grid
 keeps about 1.1% of the 3% per rail (section 7.2).
 
 The router's coupled estimate of the grade (``make mfe-950-crosstalk``,
-run 041) reads -2.5 ps of setup at SS on ``md_valid`` and -1.8 ps on the
-enable of the level-update head clock gate from ``md_ready``, and +9.5 ps
-of hold at FF; the grade's specification asks for both at zero or above, so
-its setup stays open. A chip that times crosstalk with its own wires over
-the block should look at the level-update ports first. Every other class
-of path keeps at least 11 ps with coupling.
+run 055) reads +2.9 ps of setup at SS and +2.2 ps of hold at FF. The
+level-update ports stay the closest: ``md_valid`` keeps +4.6 ps and the
+enable of the level-update head clock gate from ``md_ready`` +10.8 ps, and
+a build with another placer seed missed by 11.7 ps there (record 017,
+section 5), so a chip that times crosstalk with its own wires over the
+block should look at those ports first.

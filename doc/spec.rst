@@ -1701,9 +1701,10 @@ the full one differ by at most 1.9 ps of coupled hold at FF. In release 1.4:
 * the sixteen banks hang one level higher on the register tree than the
   register leaves' branches. At the register mean they were clocked about
   30 ps after their address and data registers at FF, which cost most bank
-  inputs two delay cells. The bank pins keep 27 ps or more of coupled setup,
-  and the slot bit is timed from directory to bank with both clocks on the
-  register tree.
+  inputs two delay cells. The bank pins had 27 ps or more of coupled setup
+  to give. The directories stay on branches at the mean, since their
+  address pins had only 8.6 ps, so the slot bit, launched at a directory,
+  loses what the banks gain.
 
 Scan inputs needed no spacing of their Q-to-SI nets: 2,363 of release 1.3's
 2,393 cells there were placed for the margin alone.

@@ -102,11 +102,15 @@ doc/figures/congestion.png: $(PNR_DIR)/5_route.odb flow/picture.tcl
 
 picture: doc/figures/placement.png doc/figures/routed.png doc/figures/congestion.png
 
-# The 950 MHz grade's placement and routed layout, once its folder is known
+# The 950 MHz grade's placement from its layout folder, and its routed layout
+# from the folder it is delivered from
 define grade_pictures
-doc/figures/$(1)_%.png: $(2)/final.def flow/picture.tcl
+doc/figures/$(1)_placement.png: $(2)/final.def flow/picture.tcl
 	@mkdir -p $$(@D)
-	FIGURE=$$* FIGURE_FILE=$$@ RESULTS=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+	FIGURE=placement FIGURE_FILE=$$@ RESULTS=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+doc/figures/$(1)_routed.png: $(3)/final.def flow/picture.tcl
+	@mkdir -p $$(@D)
+	FIGURE=routed FIGURE_FILE=$$@ RESULTS=$(3) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 endef
 
 .PHONY: floorplan pdn place cts route finish gds ci-flow check-floorplan picture

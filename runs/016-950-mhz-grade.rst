@@ -227,7 +227,12 @@ Sign-off and the own checks gave the following:
   synthesized and the routed netlist, SLVT 15.9% of 80,743 cells, the
   floorplan and drop-in check, and equivalence of the routed netlist with
   revision B1's RTL passed; the crosstalk estimate failed at -2.5 ps.
-* Hand-off (run 044): views written one corner a session, read back (outline and pins equal to revision A's); corrected models against flat timing in the chip's view and models as written against the writer's view, all 4,376 arcs within 3.5 ps at SS (largest +2.92 ps) and FF (+1.96 ps); chip-view sessions
+* Hand-off (run 044): views written one corner a session, read back
+  (outline and pins equal to revision A's); corrected models against flat
+  timing in the chip's view and models as written against the writer's
+  view, all 4,376 arcs within 3.5 ps at SS (largest +2.92 ps) and FF
+  (+1.96 ps); chip-view sessions ran, but their reports were not read for release 1.3, and release 1.4
+  replaced the grade's views (record 017, section 4).
 
 The routed path budgets at SS with sign-off's parasitics
 (``make mfe-950-path-budgets``) are given in the following table.

@@ -498,3 +498,143 @@ did not reach.
      - 0
      - -
      - Record 017, section 2
+   * - 048
+     - 92e69b3 working tree, trial settings
+     - grade routed with hold margins 0 (clock tree), 2 (detailed routes), 10 (east outputs); crosstalk -8.1 ps setup (head gate enable), -1.4 ps hold at FF on 3 endpoints; 7,963 hold cells
+     - +47.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - -
+     - Record 017, section 2
+   * - 049
+     - 92e69b3 working tree, trial settings
+     - run 048 with 15 ps at the east outputs; crosstalk -9.1 ps setup, +2.1 ps hold; 8,090 hold cells; audit by class; recovery-stage trials
+     - +46.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - -
+     - Record 017, sections 2 and 3
+   * - 050
+     - 92e69b3 working tree, trial settings
+     - run 048 with 5 ps in the clock-tree and global-route repairs; 8,940 hold cells
+     - +61.4 (route)
+     - -
+     - +8.6 (FF)
+     - 0
+     - 0
+     - -
+     - Record 017, section 2
+   * - 051
+     - 92e69b3 working tree, trial settings
+     - run 049 without hold repair on global routes; crosstalk -23.8 ps setup (head gate enable), +2.1 ps hold; 7,343 hold cells
+     - +32.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - -
+     - Record 017, section 2
+   * - 052
+     - 92e69b3 working tree, delivered settings
+     - run 051 with the banks one level higher on the register tree; crosstalk +5.5 ps setup, +2.2 ps hold at FF; 6,899 hold cells
+     - +67.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - -
+     - Record 017, section 2
+   * - 053
+     - 92e69b3 working tree, trial settings
+     - run 052 with the DC clock gates barred; placement changed; 9,342 hold cells; stopped after routing
+     - +65.4 (route)
+     - -
+     - +9.4 (FF)
+     - 0
+     - 0
+     - -
+     - Record 017, section 2
+   * - 054
+     - 92e69b3 working tree, trial settings
+     - run 053 again with the same settings and threads: routed DEF byte for byte equal to run 053's
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - Record 017, section 5
+   * - 055
+     - c91596c, clean checkout
+     - recovered grade, synthesis to GDS (``make mfe-950``, 14.4 minutes): 6,899 hold cells, 1,197 SLVT cells outside the clock network; crosstalk +2.9 ps setup, +2.2 ps hold at FF; drop-in passed; recovery check failed (50 SLVT cells)
+     - +54.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 72,744 cells
+     - Record 017, sections 3 and 4
+   * - 056
+     - c91596c working tree
+     - run 055's layout built again in another tree: routed and recovered DEF and the recovery log equal to run 055's
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - Record 017, section 5
+   * - 057
+     - c91596c working tree, placer seed 2
+     - delivered flow with ``PLACEMENT_SEED=2``: crosstalk +1.5 ps setup, +2.8 ps hold at FF; 8,609 hold cells
+     - +65.6
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - Record 017, section 5
+   * - 058
+     - c91596c working tree, placer seed 3
+     - delivered flow with ``PLACEMENT_SEED=3``: crosstalk -11.7 ps setup (head gate enable, 7 endpoints), -5.7 ps hold at FF (``md_data[9]``); 8,786 hold cells
+     - +50.4
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - Record 017, section 5
+   * - 059
+     - b0bc7c3, clean checkout
+     - release 1.3's grade: sign-off power alone (``--only power``), split by kind of cell: 85.7 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 017, section 4
+   * - 060
+     - c91596c, clean checkout
+     - sign-off of the recovered grade with ``--record``: SIGNOFF PASS
+     - +42.9
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 10,406
+     - Record 017, section 4
+   * - 061
+     - 9413e98, clean checkout
+     - sign-off of the recovered grade with ``--release``: SIGNOFF PASS
+     - +42.9
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 10,406
+     - Record 017, section 4

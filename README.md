@@ -20,44 +20,50 @@ database.
 
 ## Status
 
-Release 1.3 is commit `39fbfc3` (release note `doc/release-1.3.rst`),
-and later commits change documents only. It adds the 950 MHz grade
-(specification, section 13; record 016). Revisions A, B and B1 keep the
-databases of release 1.2 (commit `5a43be7`, release note
-`doc/release-1.2.rst`); the netlist of revision A is frozen at commit
-`d0edcf3`. Sign-off with `--release` gave **SIGNOFF PASS** for revisions A,
-B and B1 (runs 037 to 039, clean checkout of commit `f21d652`) and for the
-grade (run 043, clean checkout of commit `0a51bf6`), after its figures
-were recorded (run 042). The own checks pass on all four layouts; those of
-the grade ran in run 041. The grade misses one target of its own, the
-router's coupled setup estimate, by 2.5 ps on two endpoints (see below).
-SRAM figures rest on typical-only abstract views and are estimates. Run numbers are those of the run table in
-`runs/index.rst`, which names the record of each run.
+Release 1.4 is commit `RELEASE_COMMIT` (release note `doc/release-1.4.rst`).
+It recovers the 950 MHz grade (specification, section 14; record 017): the
+grade's layout was built again with hold repaired to the paths' need and the
+banks clocked one level higher on the register tree, and a recovery stage on
+the routed database turns SLVT cells back to LVT where the whole design keeps
+its margins. Sign-off gave **SIGNOFF PASS** for the recovered grade with
+`--record` (run 060, clean checkout of commit `c91596c`) and with
+`--release` (run 061, clean checkout of commit `9413e98`). Revisions A, B
+and B1 keep the databases of release 1.2 (commit `5a43be7`), and their
+`--release` runs 037 to 039 (clean checkout of commit `f21d652`) stand:
+this release changed scripts that revision A's layout reads, but revision
+A's placed and routed DEF and its netlist rebuilt from commit `c91596c`
+are byte for byte those of release 1.3, and the ECOs of revisions B and B1
+read only that database and scripts that did not change. The own checks
+pass on all four layouts but for the grade's recovery check, which is open
+(see below). SRAM figures rest on typical-only abstract views and are
+estimates. Run numbers are those of the run table in `runs/index.rst`,
+which names the record of each run.
 
-The placed and routed layouts of the 950 MHz grade from run 041 (commit
-`fc5cccc`) are `doc/figures/mfe_950_placement.png` and
+The placed and recovered routed layouts of the 950 MHz grade from run 055
+(commit `c91596c`) are `doc/figures/mfe_950_placement.png` and
 `doc/figures/mfe_950_routed.png`, drawn by `make mfe-950-picture`.
 
 The targets and the measured figures are given in the following table:
 revisions A and B from run 017 (clean checkout of commit `d0edcf3`), whose
 databases the later releases keep and whose figures their release runs
 repeated, revision B1 from runs 028 and 031 (commit `34c9d97`), and the
-grade from runs 041 and 042 (commit `fc5cccc`). The grade's limits are those
+grade from runs 055 and 060 (commit `c91596c`). The grade's limits are those
 of the 850 MHz grade but for the core clock, the memory power at 950 MHz and
 the fill rate in fills per ns.
 
 | Target | Limit | Revision A | Revision B | Revision B1 | 950 MHz grade |
 |---|---|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps; grade 1,052 ps | +63.2 ps | +62.8 ps | +58.4 ps | +45.3 ps |
-| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,405 ps | met, +1,547 ps in shift |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) | +13.9 ps (FF), +38.2 ps (SS) |
-| Coupled estimate of the router (`make crosstalk`), setup at SS and hold at FF | grade: both >= 0 | -46.4 ps, -31.4 ps | -48.4 ps, -31.4 ps | -173.5 ps, -31.4 ps | **-2.5 ps (2 endpoints, open)**, +9.5 ps |
-| Slot-bit path, directory to bank address | grade: slack >= 0 with its own tree | +94.0 ps | - | - | +149.0 ps (551.0 ps of delay) |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps; grade 1,052 ps | +63.2 ps | +62.8 ps | +58.4 ps | +42.9 ps |
+| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,405 ps | met, +5,209 ps in shift |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) | +8.3 ps (FF), +22.8 ps (SS) |
+| Coupled estimate of the router (`make crosstalk`), setup at SS and hold at FF | grade: both >= 0 | -46.4 ps, -31.4 ps | -48.4 ps, -31.4 ps | -173.5 ps, -31.4 ps | +2.9 ps, +2.2 ps |
+| Slot-bit path, directory to bank address | grade: slack >= 0 with its own tree | +94.0 ps | - | - | +101.1 ps (577.6 ps of delay) |
 | Port budgets, skew at port registers | locked limits | pass | pass | pass | pass |
 | First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Sweep rate | at least 15.2 fills per cycle; grade also 14.4 fills per ns | 16 | 16 | 16 | 16, 15.2 per ns |
 | Standard cells at synthesis | about 48,000, at most 96,000 | 54,702 | 54,870 (patched RTL) | 56,254 (RTL patched twice) | 54,671 |
-| SLVT share | at most 32% of cells | 2.0% of 70,881 | 2.0% of 71,047 | 2.0% of 71,047 | 15.9% of 80,743 |
+| Hold cells | grade: at most 7,000 | 4,589 | - | - | 6,899 |
+| SLVT share | at most 32% of cells | 2.0% of 70,881 | 2.0% of 71,047 | 2.0% of 71,047 | 1.7% of 72,744 |
 | Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2) | same | same | same (drop-in) |
 | Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline, clock tree and V5 to M9 frozen | pass, outline, pins, macros, grid and M7 tracks equal revision A's |
 | Global route overflow, pin access at macros | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
@@ -67,12 +73,14 @@ the fill rate in fills per ns.
 | Testbench, mutants, coverage | pass | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, B1's bench), 30/30 and 18/20, 99.8% and 99.7% |
 | B1 confined to its nets | no unchanged net moved, clock arrivals within 0.5 ps of B | - | - | 149 nets changed, 0 moved; `clk` +0.441 ps, `hclk` +0.160 ps at SS | - |
 
-The grade's power at 950 MHz on the workload (sign-off, run 042, typical
-corner) is 85.7 mW against revision A's 77.1 mW at 850 MHz: 76.2 mW in the
-macros (68.4 mW), 3.3 mW in the clock network (3.5 mW) and 2.53 mW of
-leakage (2.44 mW), with 15.9% of the cells in SLVT against 2.0%. Macro power
-rests on the abstract SRAM models and the locked memory power and is an
-estimate.
+The grade's power at 950 MHz on the workload (sign-off, run 060, typical
+corner) is 85.5 mW against release 1.3's 85.7 mW and revision A's 77.1 mW
+at 850 MHz: 76.2 mW in the macros, 3.3 mW in the clock network, 4.0 mW in
+the registers, 1.9 mW in combinational cells and 0.10 mW in the 6,899 hold
+cells (release 1.3: 0.20 mW in 15,364). Standard-cell leakage fell from
+0.205 mW to 0.116 mW, of which 0.019 mW in SLVT cells (0.107 mW), by
+`make mfe-950-power` (record 017, section 4). Macro power rests on the
+abstract SRAM models and the locked memory power and is an estimate.
 
 ## Closed and open
 
@@ -103,40 +111,40 @@ at the floorplan (run 041), the drop-in
 against revision A's outline, pins, macros, grid and reserved M7 tracks,
 sign-off with `--record` and `--release` (runs 042 and 043), the own checks
 and the hand-off views, and revisions A, B and B1 signed off again with
-`--release` on the changed scripts (runs 037 to 039).
+`--release` on the changed scripts (runs 037 to 039); and, in release 1.4,
+the recovery of the grade (specification, section 14; record 017): the
+audit of release 1.3's hold and SLVT cells by class (run 045), hold repair
+to the paths' need and the banks one level higher on the register tree
+(runs 048 to 052), the recovery stage (run 055), 6,899 hold cells and
+1.7% SLVT, the router's coupled estimate met (+2.9 ps setup at SS, +2.2 ps
+hold at FF), sign-off with `--record` and `--release` (runs 060 and 061),
+identical builds shown identical (runs 054 and 056), the power split by
+kind of cell (runs 059 and 060), and the design review rows RC-1 to RC-5.
 
 Open, with their figures and causes:
 
-- Recovery of the 950 MHz grade (release 1.4) is in progress and not
-  delivered: the grade is still release 1.3's layout. Record 017 gives the
-  audit of its 15,364 hold cells by class (8,682 placed for the margin
-  alone, 4,267 for the uncoupled need) and of its 12,761 SLVT cells (run
-  045), and two attempts (runs 046 and 047) that did not reach a recovered,
-  signed-off layout. The recovery stage and its check (`make mfe-950-recovered`,
-  `make mfe-950-recover-check`) have not completed on any database.
-- The 950 MHz grade misses its coupled setup target by 2.5 ps: the router's
-  estimate reads -2.5 ps on `md_valid` and -1.8 ps on the enable of the
-  level-update head clock gate from `md_ready`, both inside the 377 ps that
-  the level updates leave in the block, the enable before a gate clocked
-  about 100 ps ahead of the registers. Hold with coupling (+9.5 ps at FF)
-  is met. Fourteen trials and the delivered run are in record 016, section
-  3; try 14 met both (+13.0 and +10.0 ps) on a netlist whose reset bypass
-  then failed sign-off's crossing check, and the same flow on the mended
-  netlist gave -2.5 ps. The miss stands in `signoff/pending`.
-- The 950 MHz grade carries 15,364 hold cells against revision A's 4,589
-  and 80,743 placed cells against 70,881: with the coupling counted at FF,
-  the repair on the detailed routes pads register and scan paths whose
-  early edges coupling hastens (2,362 cells on scan inputs, 5,433 on
-  register inputs).
+- The grade's recovery check (`make mfe-950-recover-check`) fails: on the
+  recovered database it finds 50 SLVT cells whose LVT twin, changed alone,
+  keeps every endpoint. The recovery stage's last pass had refused all 59
+  candidates against its own timing, which differs from the database read
+  afresh by more than the 2 ps it allows on endpoints under the margin
+  (record 017, section 3). It stands in `signoff/pending`.
+- Robustness: of two further placer seeds, seed 3 misses the coupled
+  targets (-11.7 ps of setup on the level-update head gate's enable, -5.7 ps
+  of hold at FF on `md_data[9]`, run 058) against the delivered build's
+  +2.9 and +2.2 ps, and both seeds exceed 7,000 hold cells (8,609 and
+  8,786, runs 057 and 058). The enable's path runs from `md_ready` at the
+  east edge to logic in the middle of the block and back to the gate, and
+  the coupling costs it 55 to 72 ps in every build, while its uncoupled
+  slack moves by up to 48 ps with the repair and the placement (record
+  017, section 5).
+- The recovery stage's own timing of both modes reads -22.1 ps of hold in
+  shift mode from `rst_n` to the configuration registers, which sign-off
+  does not (+8.3 ps at FF); the difference was not traced.
 - The grade's synthesis builds the reset synchronizer's scan bypass with a
   redundant pair, as in record 002, and the floorplan stage drops that pair
   (specification, section 13.8). A synthesis that kept the multiplexer's
   shape would need no such step; none was found among its settings.
-- The grade's closing trials varied by up to 60 ps of coupled setup from
-  one placement to the next (record 016, section 3). The committed flow
-  rebuilds the signed-off layout exactly, but a change to its inputs can
-  move the coupled figures by that much.
-
 - Crosstalk is not signed off. The coupling estimate of revision A is
   -46.4 ps of setup at SS (13 endpoints) and -31.4 ps of hold at FF (239),
   of revision B -48.4 ps (9) and -31.4 ps (234), after the fixes of record
@@ -189,16 +197,23 @@ outside CI, and so does the grade's layout, which CI never builds. Each
 sign-off run took 43 to 52 minutes on 6 to 8 threads of a 15-core machine
 with 48 GB in runs 024 to 041, with other runs sharing the machine, so the
 four sign-off runs take about three hours, and the layout stages come on top
-where they are rebuilt: 10 minutes for revisions A, B and B1 and 17 for the
-grade.
+where they are rebuilt: 10 minutes for revisions A, B and B1 and 15 for the
+grade with its recovery (run 055).
 
-The 950 MHz grade has its own targets: `make mfe-950` (synthesis to GDS in
-`build/mfe_950`), `mfe-950-trial` (paths by class on global routes, with and
+The 950 MHz grade has its own targets: `make mfe-950` (synthesis to GDS,
+the layout in `build/mfe_950/pnr` and the recovered, delivered one in
+`build/mfe_950/recovered`), `mfe-950-unrecovered` (the layout before the
+recovery), `mfe-950-trial` (paths by class on global routes, with and
 without coupling), `mfe-950-dropin`, `mfe-950-own-checks`,
-`mfe-950-crosstalk` (fails on a coupled miss), `mfe-950-path-budgets` (after
-its sign-off run, which gives the parasitics), `mfe-950-equiv`,
-`mfe-950-picture`, and `make handoff-mfe_950 handoff-compare-mfe_950
-handoff-chip-view-mfe_950` for its views. Make takes the grade's period from
+`mfe-950-crosstalk` (fails on a coupled miss), `mfe-950-recover-check`
+(fails while a recoverable cell is left; `RECOVER_CHECK_DB` names another
+database), `mfe-950-audit` (hold and SLVT cells by class),
+`mfe-950-spread` (coupled setup of the worst endpoints and the places of
+their cells), `mfe-950-path-budgets` and `mfe-950-power` (after its
+sign-off run, which gives the parasitics and the power of each instance),
+`mfe-950-equiv`, `mfe-950-picture`, and `make handoff-mfe_950
+handoff-compare-mfe_950 handoff-chip-view-mfe_950` for its views. With
+`PLACEMENT_SEED=N` the layout and its checks go to folders of their own. Make takes the grade's period from
 its locked limits and passes it to the shared constraints as
 `CORE_PERIOD`.
 
