@@ -9,7 +9,7 @@ Release 1.4
 1. Content
 ==========
 
-Release 1.4 of the sweep engine ``mfe`` is commit RELEASE_COMMIT. It
+Release 1.4 of the sweep engine ``mfe`` is commit 8e516cb. It
 recovers the 950 MHz grade ``mfe_950`` (Sweep engine specification,
 section 14; record 017): the same function, limits, outline, pins, macro
 places, grid and reserved M7 tracks, laid out again with hold repaired to

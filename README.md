@@ -20,7 +20,8 @@ database.
 
 ## Status
 
-Release 1.4 is commit `RELEASE_COMMIT` (release note `doc/release-1.4.rst`).
+Release 1.4 is commit `8e516cb` (release note `doc/release-1.4.rst`), and
+later commits change documents only.
 It recovers the 950 MHz grade (specification, section 14; record 017): the
 grade's layout was built again with hold repaired to the paths' need and the
 banks clocked one level higher on the register tree, and a recovery stage on
