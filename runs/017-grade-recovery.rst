@@ -106,17 +106,17 @@ Run  Change                                      Hold cells  Setup at SS  Hold F
   cells were taken out, and 680 of those came from the repair on global
   routes, whose wires the detailed routes made slower. Run 051 repairs no
   hold on global routes.
-* The memory-input cells of run 051 stood in chains of two to four on most
+* The memory-input cells of runs 048 to 051 stood in chains of two to four on most
   bank inputs. Their paths showed the cause: the bank clocks arrived about
   30 ps after the address registers that launch into them at FF (178 ps
   against 144 to 148 ps), because each bank hung on a branch whose leaves
   arrive at the register mean. In run 052 the banks hang one level higher
   (``memory_clock_raised_cells``) and arrive about 17 to 24 ps before the
   mean at SS; the delay cells at the memory inputs fell from 2,222 to
-  1,043. The bank pins kept 27 ps or more of coupled setup in run 049, and
-  the slot-bit path is directory to bank, so both ends moved with the
-  register tree. The directories stay at the mean, since their address
-  pins had only 8.6 ps of coupled setup.
+  1,043. The bank pins had 27 ps or more of coupled setup to give in run
+  049. The directories stay at the mean, since their address pins had only
+  8.6 ps, so the slot bit, launched at a directory, lost what the banks
+  gained (+101.1 ps of signed-off slack, section 4).
 * In runs 048 to 051 the level-update head gate's enable
   (``u_md_out.u_head_gate.u_icg/ENA``, from ``md_ready``) was the worst
   coupled setup endpoint. Its gate had been sized to ``ICGx8DC``, whose
