@@ -186,8 +186,9 @@ placed netlist with the RTL, and the early sign-off run on the placed
 design. It took 20 minutes on eight threads of the same machine, with other
 runs sharing it, 26 minutes at the first cut of release 1.2 beside two
 sign-off runs, 17 minutes on commit `eb2eb80` of release 1.2 with the
-machine otherwise idle, and 25 minutes on commit `2c7e277` of release 1.3
-beside the grade's sign-off run.
+machine otherwise idle, 25 minutes on commit `2c7e277` of release 1.3
+beside the grade's sign-off run, and 12 minutes on commit `cbd59e6` of
+release 1.4 with an empty HOME.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it and the metal-only ECO of revision B1 on revision B, builds the 950 MHz
