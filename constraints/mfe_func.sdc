@@ -107,7 +107,6 @@ set_output_delay {*}$core -min 0   $core_test_outputs
 set fabric [at_mean_arrival hclk]
 
 # AHB-Lite (west)
-# hresetn is released synchronously by the fabric and is timed as a bus input.
 set bus_inputs [get_ports {
   hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
 }]
@@ -116,6 +115,12 @@ set_input_delay  {*}$fabric -max 1125 $bus_inputs
 set_input_delay  {*}$fabric -min 0    $bus_inputs
 set_output_delay {*}$fabric -max 1125 $bus_outputs
 set_output_delay {*}$fabric -min 0    $bus_outputs
+
+# hresetn is asserted at any time and released synchronously by the fabric,
+# so only its rise is timed as a bus input. Its fall is not timed: every
+# flip-flop that it reaches is reset at the next edge, and the held request
+# of the register handshake does not load under it.
+set_false_path -fall_from [get_ports hresetn]
 
 # Test
 # Chain 15 is clocked by hclk.

@@ -89,6 +89,9 @@ set_input_delay  {*}$fabric -min 0    $fabric_inputs
 set_output_delay {*}$fabric -max 4000 $fabric_outputs
 set_output_delay {*}$fabric -min 0    $fabric_outputs
 
+# hresetn is asserted asynchronously, and only its release is timed
+set_false_path -fall_from [get_ports hresetn]
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------

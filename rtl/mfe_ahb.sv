@@ -73,7 +73,10 @@ module mfe_ahb (
 
   // Handshake events
   assign guard_done = (guard == GUARD_CYCLES);
-  assign raise      = hresetn & (state == BUS_WAIT) & ~core_rst_sync & ~ack_sync & ~hs_req & guard_done;
+  // raise carries no hresetn term. An asynchronous hresetn fall at the edge
+  // of a raise then leaves the held request cleanly loaded, and hs_req's
+  // reset alone decides whether the core sees it.
+  assign raise      = (state == BUS_WAIT) & ~core_rst_sync & ~ack_sync & ~hs_req & guard_done;
   assign answer     = hresetn & (state == BUS_REQUEST) & ack_sync;
   assign abandon    = hresetn & (state == BUS_REQUEST) & ~ack_sync & core_rst_sync;
 

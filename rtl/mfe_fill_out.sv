@@ -46,6 +46,8 @@ module mfe_fill_out
   logic                            lane_clk;
 
   logic [CREDIT_BITS-1:0]          credit_q;
+  logic [CREDIT_BITS-1:0]          port_credit_q;
+  logic                            beat_sent;
   logic [2:0]                      walker_return_q;
   logic                            cut_return_q;
   logic [CREDIT_BITS+1:0]          credit_sum;
@@ -110,9 +112,25 @@ module mfe_fill_out
     end
   end
 
+  // Credits seen at the ports
+  // FILL_CREDITS less the beats sent and not returned. The walker takes its
+  // credit five cycles before the beat, so credit_q runs low while steps are
+  // in flight and cannot judge a consumer pulse.
+  assign beat_sent = lane_valid_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_credit_q <= CREDIT_BITS'(LANES);
+    end else if (credit_load) begin
+      port_credit_q <= credit_load_value;
+    end else begin
+      port_credit_q <= port_credit_q + CREDIT_BITS'(credit_accept) - CREDIT_BITS'(beat_sent);
+    end
+  end
+
   // Credit counter
   // A returned pulse with every credit already held is dropped and counted.
-  assign credit_error  = fill_credit & (credit_q >= cfg_fill_credits);
+  assign credit_error  = fill_credit & (port_credit_q >= cfg_fill_credits);
   assign credit_accept = fill_credit & ~credit_error;
   assign credit_sum    = (CREDIT_BITS+2)'(credit_q) + (CREDIT_BITS+2)'(credit_accept) +
                          (CREDIT_BITS+2)'(walker_return_q) + (CREDIT_BITS+2)'(cut_return_q) -
@@ -145,6 +163,9 @@ module mfe_fill_out
       assert (!(status_valid && beat_valid));
       assert (beat_valid == (beat_lanes != '0));
       assert (credit_load || (credit_q <= cfg_fill_credits));
+      assert (credit_load || (port_credit_q <= cfg_fill_credits));
+      assert (credit_load || (credit_q <= port_credit_q));
+      assert (!(beat_sent && port_credit_q == '0));
       assert (!(walker_take && credit_q == '0));
       assert (!(sequencer_take && credit_q == '0));
     end

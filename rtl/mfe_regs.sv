@@ -43,6 +43,13 @@ module mfe_regs (
   // already answered is not refused.
   localparam logic [3:0] REFUSE_DELAY = 4'd15;
 
+  // A request that the hclk side raised before it saw this reset can reach
+  // req_sync in the sixth cycle after the reset ends, and the hclk side may
+  // still drop it with ERROR. The start state holds for those six cycles,
+  // and a request seen in them is refused after the wait or dropped, never
+  // performed.
+  localparam logic [3:0] START_DELAY = 4'd5;
+
   logic        req_sync;
   hs_state_t   state;
   logic [3:0]  refuse_wait;
@@ -88,7 +95,7 @@ module mfe_regs (
     end else begin
       case (state)
         HS_START: begin
-          if (!req_sync) begin
+          if (!req_sync && refuse_wait >= START_DELAY) begin
             state <= HS_IDLE;
           end else if (refuse) begin
             state  <= HS_ACK;

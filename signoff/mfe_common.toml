@@ -35,6 +35,11 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so that scan controls the core reset"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+reason = "AHB-Lite reset, asserted at any time and released synchronously to hclk; only its release is timed, and the register handshake's held request does not load under it"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.hs_req", "u_regs.hs_ack", "u_reset_sync.core_reset_q"]
 reason = "request and acknowledge of the register handshake, and the core reset seen by the hclk side"
