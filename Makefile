@@ -82,6 +82,9 @@ pytest:
 unit-ahb:
 	tests/run_ahb_regs.sh
 
+unit-credit:
+	tests/run_credit_pulse.sh
+
 ci-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v
 
@@ -89,7 +92,7 @@ ci-early:
 	$(MAKE) --no-print-directory early EARLY_DATABASE=$(BUILD)/pnr/3_place.def
 
 # The landing checks, in the order of the README
-CI_STEPS := bench pytest unit-ahb revb-ci-bench revb-pytest revb1-ci-bench revb1-pytest synth ci-flow check-floorplan ci-equiv ci-early
+CI_STEPS := bench pytest unit-ahb unit-credit revb-ci-bench revb-pytest revb1-ci-bench revb1-pytest synth ci-flow check-floorplan ci-equiv ci-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -102,7 +105,7 @@ model:
 	$(MAKE) --no-print-directory -f murphi/handshake.mk handshake
 	$(MAKE) --no-print-directory -f murphi/sweep.mk sweep
 
-.PHONY: bench pytest unit-ahb ci-equiv ci-early ci model
+.PHONY: bench pytest unit-ahb unit-credit ci-equiv ci-early ci model
 
 # ----------------------------------------------------------------------------
 # Sign-off (outside CI)

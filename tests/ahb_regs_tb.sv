@@ -77,6 +77,14 @@ module ahb_regs_tb;
   int request_count = 0;
   logic [5:0] last_credit_load;
 
+  // Placement of the core reset against the write it meets
+  int  window_hits      = 0;
+  int  request_in_reset = 0;
+  time address_edge     = 0;
+  time core_reset_rise  = 0;
+  time core_reset_fall  = 0;
+  time request_rise     = 0;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -198,20 +206,34 @@ module ahb_regs_tb;
     previous_hreadyout = ~hresetn | hreadyout;
   end
 
-  // Held request changes only as a request rises
+  // Held request changes only at a raising edge
+  // The raise loads the held request even where hresetn is low at its edge,
+  // and then only the reset of hs_req keeps the request from the core. hresetn
+  // rises only after an hclk edge, so low at the last falling edge or falling
+  // since then means low at the rising edge between.
   logic [42:0] held_request;
-  logic        held_valid = 1'b0;
-  logic        previous_req = 1'b0;
+  logic        held_valid     = 1'b0;
+  logic        previous_req   = 1'b0;
+  logic        raise_expected = 1'b0;
+  logic        hreset_at_edge = 1'b0;
+  logic        loaded;
+
+  always @(negedge hresetn) begin
+    hreset_at_edge = 1'b1;
+  end
 
   always @(negedge hclk) begin
-    if (held_valid && {hs_write, hs_addr, hs_wdata} !== held_request && !(hs_req && !previous_req)) begin
+    loaded = (hs_req && !previous_req) || (raise_expected && hreset_at_edge && !hs_req);
+    if (held_valid && {hs_write, hs_addr, hs_wdata} !== held_request && !loaded) begin
       fail("held request changed without a new request");
     end
-    if (hs_req && !previous_req) begin
+    if (loaded) begin
       held_valid = 1'b1;
     end
-    held_request = {hs_write, hs_addr, hs_wdata};
-    previous_req = hs_req;
+    held_request   = {hs_write, hs_addr, hs_wdata};
+    previous_req   = hs_req;
+    raise_expected = u_ahb.raise;
+    hreset_at_edge = !hresetn;
   end
 
   // Held answer changes only as acknowledge rises
@@ -276,6 +298,15 @@ module ahb_regs_tb;
 
   always @(posedge hs_req) begin
     request_count++;
+    request_rise = $time;
+  end
+
+  always @(posedge rst) begin
+    core_reset_rise = $time;
+  end
+
+  always @(negedge rst) begin
+    core_reset_fall = $time;
   end
 
   // Credit load pulses
@@ -287,19 +318,133 @@ module ahb_regs_tb;
   end
 
   // ==========================================================================
+  // Register scoreboard
+  // ==========================================================================
+
+  // CTRL.ENABLE, BAND_BASE and FILL_CREDITS as the OKAY writes leave them
+  typedef struct packed {
+    logic        enable;
+    logic [31:0] band_base;
+    logic [5:0]  fill_credits;
+  } registers_t;
+
+  localparam registers_t REGISTERS_RESET = '{enable: 1'b1, band_base: 32'h0, fill_credits: 6'd16};
+
+  // A write cut by hresetn may or may not be performed, so its value stays
+  // an alternative until the handshake has settled.
+  localparam time SETTLE_PS = 20_000;
+
+  registers_t shadow             = REGISTERS_RESET;
+  registers_t shadow_alternative = REGISTERS_RESET;
+  logic       alternative_valid  = 1'b0;
+  time        alternative_time   = 0;
+  int         core_reset_edges   = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      core_reset_edges++;
+      shadow            = REGISTERS_RESET;
+      alternative_valid = 1'b0;
+    end
+  end
+
+  function automatic registers_t written(input registers_t current, input logic [11:0] address,
+                                         input logic [31:0] wdata);
+    registers_t result;
+
+    result = current;
+    case (address)
+      ADDR_CTRL:         result.enable       = wdata[0];
+      ADDR_BAND_BASE:    result.band_base    = wdata;
+      ADDR_FILL_CREDITS: result.fill_credits = wdata[5:0];
+      default: ;
+    endcase
+    return result;
+  endfunction
+
+  task automatic check_registers(input string when);
+    registers_t seen;
+    logic       settled;
+
+    if (rst) begin
+      return;
+    end
+    seen    = '{enable: cfg_enable, band_base: cfg_band_base, fill_credits: cfg_fill_credits};
+    settled = ($time - alternative_time) > SETTLE_PS;
+    if (seen === shadow) begin
+      alternative_valid &= ~settled;
+    end else if (alternative_valid && seen === shadow_alternative) begin
+      if (settled) begin
+        shadow            = shadow_alternative;
+        alternative_valid = 1'b0;
+      end
+    end else begin
+      fail($sformatf("%s: CTRL.ENABLE %0d BAND_BASE 0x%08h FILL_CREDITS %0d, OKAY writes give %0d 0x%08h %0d",
+                     when, seen.enable, seen.band_base, seen.fill_credits,
+                     shadow.enable, shadow.band_base, shadow.fill_credits));
+      shadow            = seen;
+      alternative_valid = 1'b0;
+    end
+  endtask
+
+  // A write answered OKAY across a core reset was performed before the
+  // reset, which then cleared it. An ERROR write leaves the shadow alone.
+  task automatic score_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                input response_t response, input int resets_before);
+    if (!write) begin
+      return;
+    end
+    case (response)
+      RESP_OKAY: begin
+        if (core_reset_edges == resets_before) begin
+          shadow             = written(shadow, address, wdata);
+          shadow_alternative = written(shadow_alternative, address, wdata);
+        end
+      end
+      RESP_DROPPED: begin
+        shadow_alternative = written(shadow, address, wdata);
+        alternative_valid  = 1'b1;
+        alternative_time   = $time;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // ==========================================================================
   // Master
   // ==========================================================================
 
+  // Cycles with hreadyout low in the last transfer
+  int wait_cycles;
+
   // Called just after a falling edge of hclk; returns just after the falling
   // edge of the last data-phase cycle, so the next address phase is pipelined.
+  // The registers are compared with the shadow before each address phase.
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                           input logic [2:0] size, output logic [31:0] rdata, output response_t response);
+    int core_resets_before;
+
+    check_registers($sformatf("before the transfer to 0x%03h", address));
+    core_resets_before = core_reset_edges;
+    fork
+      begin
+        @(posedge hclk);
+        address_edge = $time;
+      end
+    join_none
+    bus_transfer(write, address, wdata, size, rdata, response);
+    score_transfer(write, address, wdata, response, core_resets_before);
+  endtask
+
+  task automatic bus_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output response_t response);
     int cycles;
     int resets_before;
 
     resets_before = hreset_events;
     rdata         = 'x;
     response      = RESP_DROPPED;
+    wait_cycles   = 0;
 
     // Address phase
     hsel   = 1'b1;
@@ -318,6 +463,7 @@ module ahb_regs_tb;
     // Data phase
     cycles = 0;
     while (cycles < HANG_CYCLES) begin
+      wait_cycles = cycles;
       if (hreset_events != resets_before) begin
         return;
       end
@@ -389,6 +535,14 @@ module ahb_regs_tb;
   task automatic core_reset(input int width_ps);
     rst_n = 1'b0;
     #(width_ps);
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n low across exactly the given number of rising clk edges
+  task automatic core_reset_across(input int edges);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(CLK_HALF_PS / 2);
     rst_n = 1'b1;
   endtask
 
@@ -691,6 +845,104 @@ module ahb_regs_tb;
     end
   endtask
 
+  // First transfer after a core reset, address phase at the second hclk edge
+  // after the core logic leaves reset
+  task automatic case_first_after_core_reset(input int edges, input int offset_ps);
+    logic [31:0] rdata;
+    response_t   response;
+
+    #(offset_ps);
+    core_reset_across(edges);
+    wait (rst);
+    wait (!rst);
+    @(posedge hclk);
+    @(negedge hclk);
+    transfer(1'b0, ADDR_FILL_CREDITS, '0, 3'b010, rdata, response);
+    if (response != RESP_OKAY || rdata !== 32'h10 || wait_cycles < 4 || wait_cycles > 5) begin
+      fail($sformatf("first read after a %0d-edge core reset gave %s 0x%08h after %0d wait cycles, expected OKAY 0x10 after 4 or 5",
+                     edges, response.name(), rdata, wait_cycles));
+    end
+    idle_cycles(2);
+  endtask
+
+  // Two-edge core reset around a write's address phase at hclk edge A. The
+  // offset sweeps the entry into reset from before A to after A+1, and a
+  // window hit is an entry between A and A+1 that lasts past A+1.
+  task automatic case_write_across_core_reset(input logic [11:0] address, input logic [31:0] value,
+                                              input logic [31:0] reset_value, input int offset_ps);
+    logic [31:0] rdata;
+    response_t   response;
+
+    fork
+      begin
+        idle_cycles(1);
+        transfer(1'b1, address, value, 3'b010, rdata, response);
+      end
+      begin
+        #(offset_ps);
+        core_reset_across(2);
+      end
+    join
+    if (core_reset_rise > address_edge && core_reset_rise < address_edge + 2 * HCLK_HALF_PS &&
+        core_reset_fall > address_edge + 2 * HCLK_HALF_PS) begin
+      window_hits++;
+    end
+    check_write_result(address, value, reset_value, response, "write across a two-edge core reset");
+  endtask
+
+  // Core reset of three or four edges around a write whose address phase is
+  // pipelined behind a read, so its request comes two edges later
+  task automatic case_write_behind_read(input logic [11:0] address, input logic [31:0] value,
+                                        input logic [31:0] reset_value, input int edges, input int offset_ps);
+    logic [31:0] rdata;
+    response_t   response;
+    response_t   read_response;
+    logic        read_done;
+
+    read_done = 1'b0;
+    fork
+      begin
+        transfer(1'b0, ADDR_ID, '0, 3'b010, rdata, read_response);
+        read_done = 1'b1;
+        transfer(1'b1, address, value, 3'b010, rdata, response);
+      end
+      begin
+        wait (read_done);
+        #(offset_ps);
+        core_reset_across(edges);
+      end
+    join
+    if (read_response != RESP_OKAY) begin
+      fail($sformatf("read ahead of the write gave %s", read_response.name()));
+    end
+    if (request_rise > address_edge && request_rise >= core_reset_rise && request_rise < core_reset_fall) begin
+      request_in_reset++;
+    end
+    check_write_result(address, value, reset_value, response,
+                       $sformatf("write behind a read across a %0d-edge core reset", edges));
+  endtask
+
+  // Every reset in these cases comes before the core can perform the write,
+  // so an OKAY write must hold its value and an ERROR write must be lost.
+  task automatic check_write_result(input logic [11:0] address, input logic [31:0] value,
+                                    input logic [31:0] reset_value, input response_t response,
+                                    input string what);
+    logic [31:0] rdata;
+    response_t   read_response;
+
+    wait_core_out_of_reset();
+    transfer(1'b0, address, '0, 3'b010, rdata, read_response);
+    if (response == RESP_DROPPED || read_response != RESP_OKAY) begin
+      fail($sformatf("%s: write gave %s, read back gave %s", what, response.name(), read_response.name()));
+    end else if (response == RESP_ERROR && rdata !== reset_value) begin
+      fail($sformatf("%s: write of 0x%08h to 0x%03h answered ERROR, read back 0x%08h, reset value 0x%08h",
+                     what, value, address, rdata, reset_value));
+    end else if (response == RESP_OKAY && rdata !== value) begin
+      fail($sformatf("%s: write of 0x%08h to 0x%03h answered OKAY, read back 0x%08h",
+                     what, value, address, rdata));
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -727,7 +979,31 @@ module ahb_regs_tb;
     case_core_in_reset();
     case_random_resets(200);
 
-    $display("refused requests %0d, abandoned requests %0d", refusals, abandons);
+    for (int offset = 0; offset < 40; offset++) begin
+      case_first_after_core_reset(2 + offset % 4, $urandom_range(0, 2 * HCLK_HALF_PS));
+    end
+
+    for (int offset = 0; offset < 50; offset++) begin
+      case_write_across_core_reset(ADDR_BAND_BASE, 32'h0000_1006, 32'h0, offset * 100 + $urandom_range(0, 99));
+      case_write_across_core_reset(ADDR_CTRL, 32'h0, 32'h1, offset * 100 + $urandom_range(0, 99));
+    end
+
+    for (int offset = 0; offset < 36; offset++) begin
+      for (int edges = 3; edges <= 4; edges++) begin
+        case_write_behind_read(ADDR_BAND_BASE, 32'h0000_1006, 32'h0, edges, offset * 100 + $urandom_range(0, 99));
+        case_write_behind_read(ADDR_CTRL, 32'h0, 32'h1, edges, offset * 100 + $urandom_range(0, 99));
+      end
+    end
+
+    // Each sweep must have reached the placement it is written for
+    if (window_hits == 0 || request_in_reset == 0) begin
+      fail($sformatf("core reset placement not reached: %0d window hits, %0d requests raised in reset",
+                     window_hits, request_in_reset));
+    end
+    check_registers("at the end");
+
+    $display("refused requests %0d, abandoned requests %0d, window hits %0d, requests raised in reset %0d",
+             refusals, abandons, window_hits, request_in_reset);
     if (failures == 0) begin
       $display("AHB_REGS PASS");
     end else begin
