@@ -197,10 +197,12 @@ nothing changes.
 The update buffer holds 16 entries, and a sent update always has an entry
 reserved for it before the change is made. The walker reserves one entry when
 a sweep enters a level, once per level per order, replays included. The
-sequencer reserves one entry before it starts a passive NEW, a resting
-remainder or a CANCEL, and waits while none is free. An entry that gives no
-update is returned, for example after a ``NOT_FOUND`` CANCEL or a cancelled
-remainder.
+sequencer reserves one entry before it starts a passive NEW that passes the
+IOC and size rules and can rest, a resting remainder, or a CANCEL whose level
+is occupied, found or not, and waits while none is free. A NEW that does not
+cross and is cancelled by the IOC or size rule, and a CANCEL of an empty
+level, take no entry. An entry that gives no update is returned, after a
+``LEVEL_FULL`` rejection, a ``NOT_FOUND`` CANCEL or a cancelled remainder.
 
 3.9 Special cases
 -----------------
@@ -347,7 +349,12 @@ The pipeline follows these rules:
    while none is held, so a consumer of depth 1 works one beat at a time.
    Stages after launch never stall. The credits and entries of squashed steps,
    and the credit of a beat with no valid lane, are returned one cycle late
-   to keep the cut loop off the counters.
+   to keep the cut loop off the counters. A step takes its credit in DIR,
+   five cycles before its beat, so the counter that launches draw on runs
+   below the count seen at the ports while steps are in flight. A
+   ``fill_credit`` pulse is judged by a second counter, ``FILL_CREDITS`` less
+   the beats sent and not yet returned, and is ignored and counted when that
+   counter is full.
 4. The step that finishes the order squashes all younger steps.
 5. Refresh replay. When a step refreshes a reserve order and quantity
    remains, younger steps are squashed, the refresh records and the level's
@@ -459,10 +466,14 @@ timed through the whole reset tree in functional mode
 6.3 AHB-Lite reset
 ------------------
 
-``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB-Lite
-requires. The ``hclk`` domain uses it as a synchronous reset without a
-synchronizer, and ``hresetn`` is timed as an AHB-Lite input. A transfer in the
-first cycle after release is therefore taken. While ``hresetn`` is low,
+``hresetn`` is asserted at any time and released synchronously to ``hclk``
+by the fabric, as AHB-Lite allows. The ``hclk`` domain uses it as a
+synchronous reset without a synchronizer, and its release is timed as an
+AHB-Lite input. A transfer in the first cycle after release is therefore
+taken. Its assertion is not timed, because it can fall inside the setup and
+hold window of any edge. Every flip-flop that it reaches then takes its reset
+at that edge or the next, and no load enable contains it (section 6.4,
+rule 2). While ``hresetn`` is low,
 ``hreadyout`` is forced high and ``hresp`` to OKAY.
 
 6.4 Register handshake
@@ -479,8 +490,11 @@ The handshake follows these rules:
 1. A request is raised only while the acknowledge is low. After a reset of its
    domain, the ``hclk`` side must see the acknowledge low for three ``hclk``
    cycles before it raises one.
-2. The address, write data and write flag are loaded before the request rises
-   and held until the acknowledge is seen high. The read data and error flag
+2. The address, write data and write flag are loaded at the edge at which the
+   request rises and held until the acknowledge is seen high. Their load
+   enable does not contain ``hresetn``. An ``hresetn`` that falls at that
+   edge decides only whether the request rises, and a request that rises
+   carries one transfer's values. The read data and error flag
    are loaded before the acknowledge rises and held while it is high.
 3. These five registers have no reset and change only under rule 2, so that a
    reset of one domain never clears data that the other domain is sampling.
@@ -489,15 +503,33 @@ The handshake follows these rules:
 5. When the ``hclk`` side sees the core in reset while a request waits, or
    when a transfer arrives during a core reset, it drops the request and
    answers ERROR.
-6. The core side, leaving reset, waits 15 ``clk`` cycles and then answers a
-   request that is still raised with the error flag, without performing it.
-   A request that falls during the wait gets no answer. The handshake model
-   showed that an earlier refusal can replace an OKAY answer while the
-   ``hclk`` side is still reading it. A wait of 8 cycles failed in the model
-   and 12 passed, at the functional clock ratio, so the model must be run
-   again if either period changes.
+6. The core side, leaving reset, performs no request that it sees in its
+   first six ``clk`` cycles. It answers a request that is still raised after
+   15 cycles with the error flag, without performing it, and a request that
+   falls before then gets no answer. The handshake model showed that an
+   earlier refusal can replace an OKAY answer while the ``hclk`` side is still
+   reading it. A wait of 8 cycles failed in the model and 12 passed, at the
+   functional clock ratio, so the model must be run again if either period
+   changes.
 7. The ``hclk`` side sees the core reset through ``rst_synced`` (section
    6.2).
+8. The six cycles cover the requests that the ``hclk`` side raised before its
+   synchronizer showed the core reset, which it may still drop with ERROR.
+   Such a request rises at most one ``hclk`` period (2.5 ns) after the core
+   logic leaves reset. The first ``clk`` edge after it comes by the third
+   cycle at 1.176 ns and at 1.052 ns, and the synchronized request shows it
+   in the fifth cycle, or the sixth when the first stage resolves late. A
+   transfer whose address phase comes after the core logic has left reset
+   raises its request at least two ``hclk`` periods (5 ns) after it, so the
+   synchronized request shows it in the seventh cycle at the earliest, and
+   its wait states (interface specification, section 7.4) do not change.
+   Six cycles is both the fewest and the most that the handshake model
+   accepts at these periods. Five let such a request be performed when three
+   synchronizer first stages resolve late, and seven refuse the first
+   transfer after a reset that the ``hclk`` side did not see. With a ``clk``
+   period above about 1.25 ns that transfer would fall in the window and get
+   ERROR, so the window is set again, with the model, if either period
+   changes.
 
 6.5 Scan and clock gating
 -------------------------
@@ -1170,12 +1202,18 @@ Target                       Configuration                              Required
 ``handshake``                Both resets, functional clock ratio        No error
 ``handshake-broken``         No wait after an ``hclk`` reset            Error found
 ``handshake-broken-data``    Held request data reset by ``hresetn``     Error found
+``handshake-broken-start``   Start state left at once after a core      Error found
+                             reset
+``handshake-broken-raise``   ``hresetn`` in the held request's load     Error found
+                             enable
+``handshake-broken-clear``   Register not cleared by a core reset       Error found
 ===========================  =========================================  ============================
 
 The sweep model showed that a status credit reserved when an order is taken
 deadlocks a consumer of depth 1, and the status beat now takes its credit
 when it is sent (section 5.3, rule 3). The handshake model set the wait of
-15 ``clk`` cycles of section 6.4, rule 6.
+15 ``clk`` cycles of section 6.4, rule 6, and the start state of six cycles
+of rule 8.
 
 11.4 Project checks
 -------------------
