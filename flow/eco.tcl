@@ -498,7 +498,7 @@ sharpen_edges [lmap net [dict values $touched] {
   set name [[$driver getInst] getName]
   if {[dict exists $start $name] || $name in $taps} continue
   set net
-}] $edge_slew_limit $edge_slack_limit
+}] $edge_slew_limit $edge_slack_limit $edge_input_guard
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells

@@ -70,7 +70,7 @@ set_propagated_clock [all_clocks]
 repair_timing -setup {*}[setup_margin_option]
 
 # Slow edges on data nets
-sharpen_edges [$block getNets] $edge_slew_limit $edge_slack_limit
+sharpen_edges [$block getNets] $edge_slew_limit $edge_slack_limit $edge_input_guard
 
 # Bank inputs keep more hold in hand. Where the settings leave hold to the
 # repair on detailed routes, none is repaired here.

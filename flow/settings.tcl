@@ -311,6 +311,12 @@ set route_setup_limit   60
 set edge_slew_limit     80
 set edge_slack_limit    400
 
+# A larger driver loads its own input net, and a weak cell in front of it
+# (NOR5xp2 or AOI32xp33, each of one size) then took 450 to 530 ps of slew
+# (record 018). A size is taken only where each input of the driver stays
+# under the slew limit, or at its slew before.
+set edge_input_guard    1
+
 # A frozen net that the ECO extends to new cells this far from its driver
 # reaches them through a buffer placed beside the driver.
 set edge_tap_distance   20

@@ -152,9 +152,11 @@ proc load_slew {pins} {
 # Resizes the driver of each signal net whose slowest load sees more than
 # the slew limit on a path within the setup slack limit, to the smallest
 # larger cell of its kind that meets the limit. A driver that no size brings
-# under the limit keeps the largest one. Returns the number of drivers that
-# meet the limit and of nets left over it.
-proc sharpen_edges {nets slew_limit slack_limit} {
+# under the limit keeps the largest one. With input_guard set, a size whose
+# larger input load takes the slew at its own inputs over the limit, or over
+# their slew before, is not taken. Returns the number of drivers that meet
+# the limit and of nets left over it.
+proc sharpen_edges {nets slew_limit slack_limit {input_guard 0}} {
   set resized 0
   set left    0
   foreach net $nets {
@@ -176,9 +178,24 @@ proc sharpen_edges {nets slew_limit slack_limit} {
     if {$slack eq "" || $slack > $slack_limit} continue
     set pins [get_pins $loads]
     if {[load_slew $pins] <= $slew_limit} continue
+
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+      }
+    }
+    set input_pins  [get_pins $inputs]
+    set input_limit [expr {max($slew_limit, [load_slew $input_pins])}]
+    set kept [$master getName]
     set sharp 0
     foreach candidate [stronger_cells [$master getName]] {
       if {[catch { replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$candidate] 0] }]} break
+      if {$input_guard && [load_slew $input_pins] > $input_limit} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$kept] 0]
+        break
+      }
+      set kept $candidate
       if {[load_slew $pins] <= $slew_limit} {
         set sharp 1
         break
