@@ -175,7 +175,8 @@ listed in the following table.
      - The acknowledge carries an error flag, the core refuses a request
        that it finds raised after its reset, and the ``hclk`` side waits for
        three cycles of acknowledge low after a reset of its domain (section
-       6.4).
+       6.4). Row P-1 extends the refusal to every request seen in the six
+       cycles after the reset.
      - Handshake model. ``resets.core_reset_during_read``,
        ``resets.core_reset_during_write``,
        ``resets.transfers_while_core_in_reset``.
@@ -234,7 +235,7 @@ listed in the following table.
      - High
      - The address, write data, write flag, read data and error flag
        registers have no reset and change only under the handshake rules
-       (section 6.4).
+       (section 6.4). Row P-3 takes ``hresetn`` out of their load enable.
      - ``resets.hresetn_during_write``, ``resets.core_reset_during_read``,
        ``resets.core_reset_during_write``. Handshake model.
    * - R2-5
@@ -750,3 +751,62 @@ found are listed in the following table.
        coupled figures are listed against the delivered build's.
      - Runs 054 and 056 (identical builds), 057 and 058 (seeds 2 and 3),
        record 017, section 5.
+
+Register handshake and credit counter
+=====================================
+
+Three faults at the ports were shown after release 1.4, each with a failing
+case worked through the RTL of every revision. They are mended in the RTL
+that all four layouts carry (specification, sections 5.3 and 6.4) and are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P-1
+     - A write's address phase comes one ``hclk`` edge before a core reset
+       of two ``clk`` edges. The ``hclk`` side raises the request at the
+       next edge, since its synchronized core reset is still low. The core
+       leaves reset before its request synchronizer shows the request, goes
+       idle and performs the write, and the ``hclk`` side then sees the
+       reset and answers ERROR. ``BAND_BASE`` reads back the value written,
+       and a ``CTRL`` write of 0x5 in revision B1 leaves ``HALT`` set. Row
+       S-6 had closed this class.
+     - High
+     - The core side holds its start state for six ``clk`` cycles after
+       every reset and performs no request seen in that time: one still
+       raised after 15 cycles is refused, one that falls is dropped
+       (section 6.4, rules 6 and 8).
+     - ``ahb_regs`` unit test: ``case_write_across_core_reset``,
+       ``case_write_behind_read``, ``case_first_after_core_reset`` and the
+       register shadow over every case. Handshake model.
+   * - P-2
+     - A consumer of 16 beats holds 16 credits, and a buy sweeps 64 levels
+       of one order each. A stray ``fill_credit`` pulse in cycle 3 to 6,
+       before the first beat, is accepted, because the pulse was compared
+       with the counter from which each step took its credit five cycles
+       before its beat. 17 beats reach the consumer.
+     - High
+     - A pulse is judged by a second counter, ``FILL_CREDITS`` less the
+       beats sent and not returned (section 5.3, rule 3).
+     - ``credit_pulse`` test, a pulse in each of cycles 1 to 6, in CI.
+   * - P-3
+     - ``hresetn`` falls inside the setup and hold window of the edge that
+       raises a request. It was part of the held registers' load enable and
+       of the request's set term, so each of the 43 held flip-flops could
+       load or keep its value while the request rose, and the core performed
+       a write that mixed two requests. Row R2-4 had removed the reset from
+       those registers but left ``hresetn`` in their enable.
+     - High
+     - ``hresetn`` is out of the load enable and of the set term, and its
+       assertion is described as asynchronous in the constraints and the
+       sign-off configuration (section 6.3).
+     - Handshake model, with the reset at the raising edge and each held
+       register loading or keeping its value. The held-request monitor of
+       the ``ahb_regs`` unit test.

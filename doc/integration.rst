@@ -98,9 +98,10 @@ leaves it. ``clk`` must run while ``rst_n`` is low, and a reset pulse must
 span at least two rising edges of ``clk``. The fill consumer must be reset
 with ``rst_n`` (section 6).
 
-``hresetn`` is the AHB-Lite reset. The fabric must release it synchronously
-to ``hclk``, as AHB-Lite requires, because the block uses it without a
-synchronizer. ``hclk`` must run while ``hresetn`` is low. While it is low,
+``hresetn`` is the AHB-Lite reset. The fabric may assert it at any time and
+must release it synchronously to ``hclk``, as AHB-Lite requires, because the
+block uses it without a synchronizer. Only its release is timed: the
+constraints cut every path from its fall. ``hclk`` must run while ``hresetn`` is low. While it is low,
 ``hreadyout`` is high and ``hresp`` is OKAY, and these two outputs follow
 ``hresetn`` through logic (section 10.2).
 

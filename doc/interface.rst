@@ -548,7 +548,8 @@ The fields of an update are given in the following table.
      - Meaning
    * - 31:0
      - ``price``
-     - ``BAND_BASE + level``
+     - ``BAND_BASE + level``, with ``BAND_BASE`` as it was when the order
+       made the change
    * - 37:32
      - ``level``
      - Level index
@@ -567,10 +568,12 @@ The fields of an update are given in the following table.
 
 The engine buffers up to 16 updates. While ``md_ready`` is low and the buffer
 is full, the engine stops taking every order that needs an update entry (a
-NEW that rests, a CANCEL that finds its level occupied, and a sweep entering
-a level), and nothing is lost. An order rejected by a field check, and in
-revision B1 a crossing NEW rejected with ``REJ_HALTED``, needs no entry and is
-still taken.
+NEW that passes the IOC and size rules and can rest, a CANCEL whose level is
+occupied, found or not, and a sweep entering a level), and nothing is lost.
+An order rejected by a field check, a NEW that does not cross and is
+cancelled by the IOC or size rule, a CANCEL of an empty level, and in
+revision B1 a crossing NEW rejected with ``REJ_HALTED``, need no entry and
+are still taken.
 
 7. Registers
 ============
@@ -641,7 +644,7 @@ and ignore writes.
      - RO
      - 0x00001003
      - Bit 0 ``BOOK_EMPTY``, bit 1 ``IDLE``, bits 13:8 credits held,
-       bits 20:16 updates buffered
+       bits 20:16 updates buffered, the one offered on ``md_data`` included
    * - 0x020
      - ``CNT_ORDERS``
      - RO
@@ -666,7 +669,7 @@ and ignore writes.
      - ``CNT_UPDATES``
      - RO
      - 0
-     - Level updates sent
+     - Level updates taken by the publisher
    * - 0x034
      - ``CNT_CREDIT_ERRORS``
      - RO
@@ -687,8 +690,9 @@ taken, which are still processed.
 The book stores levels, not prices, so ``BAND_BASE`` can only move while the
 book is empty. A write to ``BAND_BASE`` is performed only while ``IDLE`` and
 ``BOOK_EMPTY`` are both set. Otherwise it is refused with ERROR and the
-register keeps its value. To move the band, software clears ``ENABLE``, waits
-for ``IDLE``, cancels or lets trade the resting orders, and then writes.
+register keeps its value. To move the band, software cancels or lets trade
+the resting orders, clears ``ENABLE``, waits until ``IDLE`` and ``BOOK_EMPTY``
+are both set, writes ``BAND_BASE``, and sets ``ENABLE`` again.
 
 A write to ``FILL_CREDITS`` is performed only while ``IDLE`` is set and the
 credits held equal ``FILL_CREDITS``, that is, when every beat has been
@@ -711,10 +715,12 @@ change. The address phase of the transfer is taken at ``hclk`` edge A, and the
 slave raises its request at ``hclk`` edge Q. The core answers at the third
 ``clk`` edge after Q. The request falls at the ``hclk`` edge at which the
 response starts (``hreadyout`` rising for OKAY, ``hresp`` rising for ERROR),
-or at the first ``hclk`` edge at which ``hresetn`` is low if that comes
-first. The core withdraws its answer at the third ``clk`` edge after the
-request falls, or earlier at the first ``clk`` edge after its logic enters
-reset (section 8.1). The slave samples the answer at every ``hclk`` edge.
+or at the first ``hclk`` edge at which ``hresetn`` is low if that comes first.
+A request that reaches the core in the first six ``clk`` cycles after a core
+reset is not answered this way (section 8.3). The core withdraws its answer at
+the third ``clk`` edge after the request falls, or earlier at the first
+``clk`` edge after its logic enters reset (section 8.1). The slave samples the
+answer at every ``hclk`` edge.
 
 ``hreadyout`` is then low for N cycles of ``hclk``, where N is 3 plus the
 number of ``hclk`` edges that come after A and no later than the core's
@@ -836,10 +842,18 @@ data or at another address.
 
 A core reset does not disturb the AHB-Lite side, and a transfer that is
 waiting when the core enters reset, or that arrives while it is in reset, ends
-with ERROR. A write that was waiting may or may not have been performed. After its
-own reset the core side waits 15 cycles of ``clk`` before it refuses a
-request that is still raised, so that an answer given just before the reset
-is never replaced while the ``hclk`` side reads it. After its own reset the
+with ERROR and has no effect. A transfer that the core answered before its
+logic entered reset ends with that answer or with ERROR; a write so answered
+is cleared by the reset.
+
+After its own reset the core side performs no request that reaches it in the
+first six cycles of ``clk``. It answers such a request with ERROR after 15
+cycles if it is still raised, so that an answer given just before the reset
+is never replaced while the ``hclk`` side reads it, and lets it end without
+an answer if the ``hclk`` side drops it. A transfer whose request rises after
+a core reset too short for the ``hclk`` side to see therefore ends with
+ERROR and no effect when the request reaches the core in those six cycles,
+and is performed normally when it comes later. After its own reset the
 ``hclk`` side sees the acknowledge low for three cycles of ``hclk`` before it
 raises a request. An AHB-Lite reset does not disturb the core: order processing,
 the book and the registers are unchanged.
