@@ -306,9 +306,13 @@ foreach {clock count} $scan_chains {
     lappend heads [$first getNet]
     # The pin that moves is the input of the last cell on the way back that
     # serves the scan output alone, so that logic sharing the wire keeps it.
+    # Repair can let the buffer at the port drive logic as well, and that
+    # logic must keep its wire, so the port itself moves then.
     set tail ""
     set net [$scan_out getNet]
-    set alone 1
+    set alone [expr {![llength [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else continue
+    }]]}]
     while 1 {
       set driver [net_driver $net]
       if {$driver eq ""} { error "scan chain $chain: $scan_out_port\[$chain\] has no driver" }

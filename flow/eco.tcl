@@ -74,6 +74,12 @@ proc chain_cell {inst} {
   regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]
 }
 
+# A port's buffer that the cone may step over: it must not invert, since
+# repair can drive a port through an inverter from the complement.
+proc port_buffer_cell {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] \
@@ -199,7 +205,7 @@ proc cone_net {name} {
       # buffer's output.
       set net [[$block findBTerm [dict get $edge name]] getNet]
       set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-      if {[llength $loads] == 1 && [chain_cell [[lindex $loads 0] getInst]]} {
+      if {[llength $loads] == 1 && [port_buffer_cell [[lindex $loads 0] getInst]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
     }
@@ -210,7 +216,7 @@ proc cone_net {name} {
       # takes the buffer's input.
       if {[llength [$net getBTerms]]} {
         set driver [net_driver $net]
-        if {$driver ne "" && [chain_cell [$driver getInst]]} {
+        if {$driver ne "" && [port_buffer_cell [$driver getInst]]} {
           set net [[[$driver getInst] findITerm A] getNet]
         }
       }
