@@ -217,7 +217,9 @@ B1_SPLICE = python3 scripts/splice_nets.py --trimmed $(ECO_B1_DIR)/2_trimmed.def
 B1_BLOCKAGES = python3 scripts/eco_blockages.py --count $(ECO_B1_DIR)/4_splice_count.txt \
                  --drc $(ECO_B1_DIR)/4_splice_drc.rpt --changed $(ECO_B1_DIR)/nets_rerouted.txt \
                  --joined $(ECO_B1_DIR)/nets_joined.txt --branches $(ECO_B1_DIR)/branches.txt
-B1_REROUND = openroad -python -exit scripts/eco_reround.py $(addprefix --lef ,$(B1_LEFS))
+B1_REROUND = openroad -python -exit scripts/eco_reround.py $(addprefix --lef ,$(B1_LEFS)) \
+               --changed $(ECO_B1_DIR)/nets_rerouted.txt --joined $(ECO_B1_DIR)/nets_joined.txt \
+               --branches $(ECO_B1_DIR)/branches.txt
 
 $(ECO_B1_DIR)/final.def: private PNR_THREADS := 4
 $(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/3_scratch.def flow/eco_b1_route.tcl flow/eco_b1_check.tcl \

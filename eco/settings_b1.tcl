@@ -101,11 +101,14 @@ set b1_shared_track_penalty 40.0
 
 
 # Pins from which no branch starts, INSTANCE/PIN: the branch of a joined
-# net starts from its nearest pin with free tracks above it, and from this
-# one the router left the branch's end against a held wire end in every
-# round (record 014).
+# net starts from its nearest pin with free tracks above it. Five address
+# nets would branch from the five side-by-side inputs of revision B's AND5
+# eco_cell_80, whose M2 line ends then met pairwise in every round. B and D
+# branch from their buffers instead, which leaves A, C and E two pitches
+# apart.
 set b1_start_refused {
-  u_regs.refuse_wait\[0\]$_DFFE_PP_/SI
+  eco_cell_80/B
+  eco_cell_80/D
 }
 
 # The new wires and branches route on M2 to M4, M1 for pin access only, so

@@ -49,12 +49,31 @@ set_routing_layers -signal $b1_route_layers -clock $b1_route_layers
 # the fix's layers, while the detailed router finds room between its wires.
 global_route -guide_file [file rootname $routed_def].guide -allow_congestion
 
-detailed_route \
-  -output_drc $results_dir/3_route_drc.rpt \
-  -bottom_routing_layer [lindex [split $b1_route_layers -] 0] \
-  -top_routing_layer    [lindex [split $b1_route_layers -] 1] \
-  -bridge_antennas -no_timing \
-  -verbose 1
+set bottom_layer [lindex [split $b1_route_layers -] 0]
+set top_layer    [lindex [split $b1_route_layers -] 1]
+
+# Count of the held wiring alone
+detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set held_count [detailed_route_num_drvs]
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] > 1} { incr routed_nets }
+}
+
+# The router writes its last pass, and where the count jumps it stops right
+# there, with several new nets stacked on one jog. A call that leaves more
+# violations than it routed nets is therefore continued, at most twice.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route \
+    -output_drc $results_dir/3_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -bridge_antennas -no_timing \
+    -verbose 1
+  set added [expr {[detailed_route_num_drvs] - $held_count}]
+  puts "eco b1: call $call leaves $added violations over the held wiring's $held_count, $routed_nets nets routed"
+  if {$added <= $routed_nets} break
+}
 # The held nets' rectangles break area and end-of-line rules that their
 # joined wires meet, so this count is no verdict. The spliced layout is
 # checked whole afterwards.

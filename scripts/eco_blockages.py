@@ -19,7 +19,7 @@ def main():
     parser.add_argument("--count", required=True, help="file with the checker's violation count")
     parser.add_argument("--drc", required=True, help="the checker's violation report")
     parser.add_argument("--changed", required=True, help="nets that the fix changes, one a line")
-    parser.add_argument("--margin", type=float, default=0.05, help="um added around each marker")
+    parser.add_argument("--margin", type=float, default=0.02, help="um added around each marker")
     parser.add_argument("--round", type=int, default=1, help="round of the routing, from 1")
     parser.add_argument("--pin-margin", type=float, default=0.01,
                         help="um added around a marker between two new wires, which lies at pins")
@@ -75,6 +75,11 @@ def main():
             # A held wire gets a blockage in front of it, and the new wires
             # that meet it are routed again.
             rip.update(own)
+            # A short onto held metal is the router giving up in a narrow
+            # passage, since it sees that metal already. A blockage there
+            # only narrows the passage for every other new wire.
+            if kind in ("Short", "Cut Short"):
+                continue
             margin = arguments.margin
             boxes.append(f"{layer} {round((x1 - margin) * arguments.dbu)} {round((y1 - margin) * arguments.dbu)} "
                          f"{round((x2 + margin) * arguments.dbu)} {round((y2 + margin) * arguments.dbu)}")

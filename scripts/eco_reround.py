@@ -29,9 +29,14 @@ def main():
                         help="um around each violation within which the pins of other new nets route again too")
     parser.add_argument("--pin-clearance", type=float, default=0.15,
                         help="um around the pins of the nets routed again that no blockage may reach")
-    parser.add_argument("--shrink", type=float, default=0.04,
+    parser.add_argument("--pin-gap", type=float, default=0.02,
+                        help="um from the pins of the nets routed again within which no 'pin' blockage stays")
+    parser.add_argument("--shrink", type=float, default=0.01,
                         help="um by which a blockage near those pins shrinks on each side")
     parser.add_argument("--out", required=True, help="DEF of the next routing session")
+    parser.add_argument("--changed", required=True, help="nets that the fix changes, one a line")
+    parser.add_argument("--joined", required=True, help="NET added|removed INSTANCE PIN lines")
+    parser.add_argument("--branches", required=True, help="scratch net and joined net, one pair a line")
     arguments = parser.parse_args()
 
     rip = set(open(arguments.rip).read().split())
@@ -55,12 +60,30 @@ def main():
         if block.findNet(name) is None:
             sys.exit(f"eco reround: net {name} not in the session")
     flagged = len(rip)
+    # New nets of the session, held since an earlier round or routed in the last
+    changed = set(open(arguments.changed).read().split())
+    joined = {line.split("\t")[0] for line in open(arguments.joined) if line.strip()}
+    new_nets = changed - joined
+    new_nets.update(line.split("\t")[0] for line in open(arguments.branches) if line.strip())
+
+    def near_zone(boxes):
+        return any(box.xMin() <= x2 and box.xMax() >= x1 and box.yMin() <= y2 and box.yMax() >= y1
+                   for box in boxes for x1, y1, x2, y2 in zone)
+
+    wired = 0
     for net in block.getNets():
-        if net.isSpecial() or net.getName() in rip or net.getName() in kept:
+        if net.getName() in rip or net.getName() in kept:
             continue
-        if any(box.xMin() <= x2 and box.xMax() >= x1 and box.yMin() <= y2 and box.yMax() >= y1
-               for box in (iterm.getBBox() for iterm in net.getITerms()) for x1, y1, x2, y2 in zone):
+        if not net.isSpecial():
+            if near_zone(iterm.getBBox() for iterm in net.getITerms()):
+                rip.add(net.getName())
+            continue
+        # A held new wire that only passes by a violation is routed again
+        # too: held, it takes the narrow passage there from the flagged
+        # nets, which then stack on one another in it.
+        if net.getName() in new_nets and near_zone(box for swire in net.getSWires() for box in swire.getWires()):
             rip.add(net.getName())
+            wired += 1
     ripped = held = 0
     for net in block.getNets():
         if net.getName() in rip:
@@ -87,6 +110,7 @@ def main():
     # in, and the router then gives up: such a blockage shrinks.
     dbu = block.getDbUnitsPerMicron()
     clearance = round(arguments.pin_clearance * dbu)
+    gap = round(arguments.pin_gap * dbu)
     shrink = round(arguments.shrink * dbu)
     pins = []
     pin_boxes = []
@@ -121,7 +145,13 @@ def main():
             sys.exit(f"eco reround: unknown layer in blockage: {line.strip()}")
         x1, y1, x2, y2 = (int(value) for value in fields[1:5])
         # A blockage between two new wires at pins (marked 'pin') is kept
-        # small and is meant to lie there.
+        # small and is meant to lie there, but not on or against a pin that
+        # is routed again: the router then counts that pin walled in and
+        # gives up the whole round after a few passes.
+        if len(fields) == 7 and any(x1 <= px2 + gap and x2 >= px1 - gap and y1 <= py2 + gap and y2 >= py1 - gap
+                                    for px1, py1, px2, py2 in pin_boxes):
+            dropped += 1
+            continue
         if len(fields) == 5 and any(x1 <= px2 and x2 >= px1 and y1 <= py2 and y2 >= py1 for px1, py1, px2, py2 in pins):
             # Near a pin the blockage shrinks to the marker and a little,
             # which moves the new wire's end without walling the pin in.
@@ -134,9 +164,10 @@ def main():
         odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
         added += 1
     odb.write_def(block, arguments.out)
-    print(f"eco reround: {ripped} nets to route again ({flagged} flagged and {ripped - flagged} near them), "
+    print(f"eco reround: {ripped} nets to route again ({flagged} flagged and {ripped - flagged} near them, "
+          f"{wired} of those by their wires), "
           f"{held} routed nets held, "
-          f"{added} blockages added, {shrunk} shrunk at pins and {dropped} of those left out on a pin, {cleared} earlier ones at pins removed")
+          f"{added} blockages added, {shrunk} shrunk at pins, {dropped} left out on a pin, {cleared} earlier ones at pins removed")
     return 0
 
 
