@@ -435,7 +435,8 @@ dict for {name net} $touched {
     set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
   }
   if {![llength $loads] || $far < $edge_tap_distance * $dbu} continue
-  set buffer [insert_buffer -buffer_cell $edge_tap_buffer -load_pins [get_pins $loads] \
+  set tap_cell [expr {$far >= $eco_long_tap_distance * $dbu ? $eco_long_tap_buffer : $edge_tap_buffer}]
+  set buffer [insert_buffer -buffer_cell $tap_cell -load_pins [get_pins $loads] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_tap]
   set buffer [$block findInst [get_full_name $buffer]]
   lappend added $buffer
