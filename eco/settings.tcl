@@ -42,9 +42,10 @@ set eco_unlock_distance 10
 # what the base database gave them.
 set eco_hold_margin   0
 
-# A tap whose loads lie this far (um) from the frozen driver drives its wire
-# with the larger buffer. On the base of release 1.5 a BUFx4 beside the
-# sequencer's state register reached the register file's cones over 130 um
-# with 0.39 ns of slew at SS, over the 0.32 ns limit (record 018).
+# A tap whose loads lie this far (um) from the frozen driver gets a repeater
+# of the larger buffer halfway to them. On the base of release 1.5 the taps
+# beside the sequencer's state register and the intake's count reached the
+# register file's cones over 130 to 146 um, with 0.39 ns of slew at SS from
+# a BUFx4 and 0.35 ns from a BUFx12f, over the 0.32 ns limit (record 018).
 set eco_long_tap_distance 80
 set eco_long_tap_buffer   BUFx12f_ASAP7_75t_L

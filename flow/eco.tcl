@@ -435,13 +435,31 @@ dict for {name net} $touched {
     set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
   }
   if {![llength $loads] || $far < $edge_tap_distance * $dbu} continue
-  set tap_cell [expr {$far >= $eco_long_tap_distance * $dbu ? $eco_long_tap_buffer : $edge_tap_buffer}]
-  set buffer [insert_buffer -buffer_cell $tap_cell -load_pins [get_pins $loads] \
+  set buffer [insert_buffer -buffer_cell $edge_tap_buffer -load_pins [get_pins $loads] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_tap]
   set buffer [$block findInst [get_full_name $buffer]]
   lappend added $buffer
   lappend taps [$buffer getName]
   foreach iterm [$buffer getITerms] { mark [$iterm getNet] }
+
+  # A long tap gets a repeater halfway to its loads' centre, since its wire
+  # alone took 0.35 ns of slew at SS over 146 um from a BUFx12f.
+  if {$far < $eco_long_tap_distance * $dbu} continue
+  set centre_x 0
+  set centre_y 0
+  foreach pin $loads {
+    lassign [centre [$block findInst [lindex [split $pin /] 0]]] load_x load_y
+    set centre_x [expr {$centre_x + $load_x}]
+    set centre_y [expr {$centre_y + $load_y}]
+  }
+  set middle [list [expr {($x + $centre_x / [llength $loads]) / 2.0 / $dbu}] \
+                   [expr {($y + $centre_y / [llength $loads]) / 2.0 / $dbu}]]
+  set repeater [insert_buffer -buffer_cell $eco_long_tap_buffer -load_pins [get_pins $loads] \
+    -location $middle -buffer_name eco_tap]
+  set repeater [$block findInst [get_full_name $repeater]]
+  lappend added $repeater
+  lappend taps [$repeater getName]
+  foreach iterm [$repeater getITerms] { mark [$iterm getNet] }
 }
 puts "eco: [llength $taps] frozen nets reach their new loads through a buffer beside the driver"
 
