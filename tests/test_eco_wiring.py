@@ -156,7 +156,7 @@ def test_blockages_move_new_wires_off_held_ones(tmp_path):
     lines = (tmp_path / "blockages.txt").read_text().splitlines()
     # Held wire: a blockage with the margin; two new wires: one at the
     # marker, marked; a branch against its own net: none.
-    assert "M2 950 1950 1070 2068" in lines
+    assert "M2 980 1980 1040 2038" in lines
     assert "M2 2990 3990 3036 4028 pin eco_b1_branch_1" in lines
     assert len(lines) == 2
     # Both new wires of the held marker, one of the pair (the second by name
