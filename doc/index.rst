@@ -27,4 +27,6 @@ Document               Content
                        B1 confined to its nets
 ``release-1.3.rst``    Release 1.3: the 950 MHz grade of revision B1
 ``release-1.4.rst``    Release 1.4: recovery of the 950 MHz grade
+``release-1.5.rst``    Release 1.5: handshake and credit counter
+                       mended in every revision
 =====================  ================================================

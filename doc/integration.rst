@@ -20,7 +20,11 @@ in the Sweep engine specification.
 
 Figures in this document come from the routed databases of release 1.1,
 signed off in run 017, unless a table names another run. SRAM figures rest
-on the kit's typical-only abstract views and are estimates.
+on the kit's typical-only abstract views and are estimates. Release 1.5
+laid revision A and the 950 MHz grade out again and made revision B again
+(record 018); their views were not rebuilt, so the timing, latency and
+power figures here describe the databases of the runs they name, not those
+of release 1.5, and revision B1 of release 1.5 has no database.
 
 2. Clocks
 =========

@@ -1245,7 +1245,10 @@ die. ``tests/`` also holds the tests of
 the reference model against the interface specification
 (``tests/test_model.py``), run with ``make pytest``, and a register access
 unit test of ``mfe_ahb`` and ``mfe_regs`` (``tests/run_ahb_regs.sh``), run
-with ``make unit-ahb``. The model patch of revision B adds the rule B tests
+with ``make unit-ahb``, which also sweeps short core resets across a write
+and reads each register back. ``tests/run_credit_pulse.sh`` (``make
+unit-credit``) runs the whole RTL with a stray ``fill_credit`` pulse in each
+of cycles 1 to 6 of a sweep (section 5.3, rule 3). The model patch of revision B adds the rule B tests
 to the patched copy, run with ``make revb-pytest``.
 
 Three more scripts report figures that the documents cite. They fail when a

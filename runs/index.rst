@@ -638,3 +638,113 @@ did not reach.
      - 0
      - 10,406
      - Record 017, section 4
+   * - 062
+     - d9fc3db
+     - revision A laid out on the mended RTL, sign-off with ``--record``: slew over its limit at 3 pins (0.452 ns at SS), run stopped after that check
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Record 018, section 2
+   * - 063
+     - d9fc3db
+     - 950 MHz grade on the mended RTL: stopped on global routes
+     - -107.6
+     - -2.212
+     - +8.2 (SS)
+     - 0
+     - -
+     - -
+     - Record 018, section 2
+   * - 064
+     - d9fc3db
+     - revision B1's metal-only ECO on the base of run 062: 2,020 violations after 10 rounds
+     - -
+     - -
+     - -
+     - -
+     - 2,020
+     - -
+     - Record 018, section 3
+   * - 065
+     - 031e064
+     - revision A with the slow-edge guard, sign-off with ``--record``: SIGNOFF PASS
+     - +85.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 9,932.8
+     - Record 018, sections 2 and 6
+   * - 066
+     - 031e064
+     - revision B's ECO, sign-off with ``--record``: equivalence fails on ``u_regs.hs_rdata[1]``, run stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Record 018, section 4
+   * - 067
+     - 031e064
+     - 950 MHz grade recovered, coupled estimate met; sign-off with ``--record``: equivalence fails on 16 registers, run stopped
+     - +68.3
+     - 0
+     - +9.7 (FF)
+     - 0
+     - -
+     - -
+     - Record 018, section 5
+   * - 068
+     - 102b68c
+     - revision B1's metal-only ECO, attempts 2 and 3 on the bases of runs 062 and 065: 10 violations after 10 rounds (8 at best)
+     - -
+     - -
+     - -
+     - -
+     - 10
+     - -
+     - Record 018, section 3
+   * - 069
+     - 0ab6d5d
+     - revision B's ECO with the port buffer mended, sign-off with ``--record``: equivalence passes, slew over its limit at 4 pins of the ECO's taps, run stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Record 018, section 4
+   * - 070
+     - 4bcf013
+     - revision B's ECO with BUFx12f long taps, sign-off with ``--record``: slew over its limit at 1 pin (0.354 ns), run stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Record 018, section 4
+   * - 071
+     - 0ab6d5d
+     - 950 MHz grade built again from the clock tree with the scan re-cut mended, sign-off with ``--record``: SIGNOFF PASS
+     - +45.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,419.1
+     - Record 018, section 5
+   * - 072
+     - 3d59f62
+     - revision B's ECO with repeaters on long taps, sign-off with ``--record``: SIGNOFF PASS
+     - +85.2
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 9,951.5
+     - Record 018, sections 4 and 6

@@ -14,74 +14,85 @@ function laid out afresh for a 1.052 ns core clock, as a drop-in for the
 
 <img src="doc/figures/placement.png" width="360" alt="Placed layout">
 
-Placed layout of revision A from run 017 (commit `d0edcf3`), drawn by
+Placed layout of revision A from run 065 (commit `031e064`), drawn by
 `make picture`; `doc/figures/routed.png` shows the routed layout of the same
 database.
 
 ## Status
 
-Release 1.4 is commit `8e516cb` (release note `doc/release-1.4.rst`), and
-later commits change documents only.
-It recovers the 950 MHz grade (specification, section 14; record 017): the
-grade's layout was built again with hold repaired to the paths' need and the
-banks clocked one level higher on the register tree, and a recovery stage on
-the routed database turns SLVT cells back to LVT where the whole design keeps
-its margins. Sign-off gave **SIGNOFF PASS** for the recovered grade with
-`--record` (run 060, clean checkout of commit `c91596c`) and with
-`--release` (run 061, clean checkout of commit `9413e98`). Revisions A, B
-and B1 keep the databases of release 1.2 (commit `5a43be7`), and their
-`--release` runs 037 to 039 (clean checkout of commit `f21d652`) stand:
-this release changed scripts that revision A's layout reads, but revision
-A's placed and routed DEF and its netlist rebuilt from commit `c91596c`
-are byte for byte those of release 1.3, and the ECOs of revisions B and B1
-read only that database and scripts that did not change. The own checks
-pass on all four layouts but for the grade's recovery check, which is open
-(see below). SRAM figures rest on typical-only abstract views and are
+Release 1.5 mends three faults at the ports (design review rows P-1 to
+P-3; record 018; release note `doc/release-1.5.rst`): a write answered
+ERROR across a short core reset took effect, a stray `fill_credit` pulse
+early in a sweep was taken as a credit, and an `hresetn` falling at the
+edge of a raise could tear the held request. The RTL that every revision
+carries was changed at each cause (commit `d9fc3db`), so revision A was
+laid out again, revision B made again by its ECO on it, and the 950 MHz
+grade laid out again. Three faults of the layout scripts that the new
+layouts exposed were mended on the way (record 018, sections 2, 4 and 5).
+Sign-off gave **SIGNOFF PASS** with `--record` for revision A (run 065,
+commit `031e064`), for revision B (run 072, commit `3d59f62`), and for the 950 MHz grade (run 071,
+commit `0ab6d5d`). The `--release` runs were not made in this release.
+
+**Revision B1 is not signed off in this release.** Its metal-only ECO did
+not converge on revision B's new database in three attempts (10 violations
+after the tenth round, 8 at best; record 018, section 3), so revision B1
+has no database with the mends. Its last signed-off database, that of
+release 1.2 (runs 026 and 039), lacks them, and the revision B1 column of
+the table below gives its figures.
+
+The layouts were built and signed off in the working tree at the commits
+named, whose uncommitted changes touched no input of those layouts; none
+came from a clean checkout. The own checks pass on the layouts of this
+release (scan shift, unknown control outputs after reset, SLVT share,
+floorplan, drop-in, path budgets), but for the grade's hold-cell ceiling
+and its recovery check (see below). The hand-off views (`make handoff`)
+were not built again, so the timing models and the port figures of the
+integration notes are those of release 1.4 and do not describe these
+layouts. SRAM figures rest on typical-only abstract views and are
 estimates. Run numbers are those of the run table in `runs/index.rst`,
 which names the record of each run.
 
-The placed and recovered routed layouts of the 950 MHz grade from run 055
-(commit `c91596c`) are `doc/figures/mfe_950_placement.png` and
+The placed and recovered routed layouts of the 950 MHz grade from run 071
+(commit `0ab6d5d`) are `doc/figures/mfe_950_placement.png` and
 `doc/figures/mfe_950_routed.png`, drawn by `make mfe-950-picture`.
 
 The targets and the measured figures are given in the following table:
-revisions A and B from run 017 (clean checkout of commit `d0edcf3`), whose
-databases the later releases keep and whose figures their release runs
-repeated, revision B1 from runs 028 and 031 (commit `34c9d97`), and the
-grade from runs 055 and 060 (commit `c91596c`). The grade's limits are those
-of the 850 MHz grade but for the core clock, the memory power at 950 MHz and
-the fill rate in fills per ns.
+revision A from run 065 (commit `031e064`), revision B from run 072
+(commit `3d59f62`), revision B1 from runs 028 and 031 (release 1.2's
+database, commit `34c9d97`, without the mends), and the grade from run 071
+(commit `0ab6d5d`). The grade's limits are those of the 850 MHz grade but
+for the core clock, the memory power at 950 MHz and the fill rate in fills
+per ns.
 
-| Target | Limit | Revision A | Revision B | Revision B1 | 950 MHz grade |
+| Target | Limit | Revision A | Revision B | Revision B1 (release 1.2) | 950 MHz grade |
 |---|---|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps; grade 1,052 ps | +63.2 ps | +62.8 ps | +58.4 ps | +42.9 ps |
-| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,409 ps in shift | met, +1,405 ps | met, +1,405 ps | met, +5,209 ps in shift |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.8 ps (FF), +13.5 ps (SS) | +7.1 ps (FF), +12.4 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) | +8.3 ps (FF), +22.8 ps (SS) |
-| Coupled estimate of the router (`make crosstalk`), setup at SS and hold at FF | grade: both >= 0 | -46.4 ps, -31.4 ps | -48.4 ps, -31.4 ps | -173.5 ps, -31.4 ps | +2.9 ps, +2.2 ps |
-| Slot-bit path, directory to bank address | grade: slack >= 0 with its own tree | +94.0 ps | - | - | +101.1 ps (577.6 ps of delay) |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps; grade 1,052 ps | +85.3 ps | +85.2 ps | +58.4 ps | +45.3 ps |
+| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,493 ps in shift | met, +1,486 ps in shift | met, +1,405 ps | met, +1,581 ps in shift |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.7 ps (FF), +25.0 ps (SS) | +7.7 ps (FF), +26.5 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) | +8.7 ps (FF), +23.6 ps (SS) |
+| Coupled estimate of the router (`make crosstalk`), setup at SS and hold at FF | grade: both >= 0 | -104.0 ps, -37.0 ps | -108.1 ps, -37.5 ps | -173.5 ps, -31.4 ps | +5.0 ps, +2.3 ps |
+| Slot-bit path, directory to bank address | grade: slack >= 0 with its own tree | +156.7 ps (662.9 ps of delay) | - | - | +110.0 ps (591.0 ps of delay) |
 | Port budgets, skew at port registers | locked limits | pass | pass | pass | pass |
 | First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Sweep rate | at least 15.2 fills per cycle; grade also 14.4 fills per ns | 16 | 16 | 16 | 16, 15.2 per ns |
-| Standard cells at synthesis | about 48,000, at most 96,000 | 54,702 | 54,870 (patched RTL) | 56,254 (RTL patched twice) | 54,671 |
-| Hold cells | grade: at most 7,000 | 4,589 | - | - | 6,899 |
-| SLVT share | at most 32% of cells | 2.0% of 70,881 | 2.0% of 71,047 | 2.0% of 71,047 | 1.7% of 72,744 |
+| Standard cells at synthesis | about 48,000, at most 96,000 | 54,881 | 55,310 (patched RTL) | 56,254 (RTL patched twice) | 54,961 |
+| Hold cells | grade: at most 7,000 | 5,155 | - | - | 7,666 (missed) |
+| SLVT share | at most 32% of cells | 1.3% of 71,131 | 1.3% of 71,304 | 2.0% of 71,047 | 2.3% of 72,804 |
 | Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2) | same | same | same (drop-in) |
 | Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline, clock tree and V5 to M9 frozen | pass, outline, pins, macros, grid and M7 tracks equal revision A's |
 | Global route overflow, pin access at macros | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Static IR drop | within 3% per rail | 1.71% (VDD), 1.63% (VSS) | 1.71%, 1.63% | 1.71%, 1.63% | 1.89% (VDD), 1.79% (VSS) |
+| Static IR drop | within 3% per rail | 1.71% (VDD) | 1.71% (VDD) | 1.71%, 1.63% | 1.87% (VDD) |
 | DRC, LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass |
-| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 175 added, 9 removed, 0 moved | 0 added, 0 removed, 0 moved; 66 spares used | - |
-| Testbench, mutants, coverage | pass | pass, 30/30 and 18/20, 99.8% lines and 99.7% branches | pass (12 runs), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, B1's bench), 30/30 and 18/20, 99.8% and 99.7% |
+| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 181 added, 6 removed, 0 moved | 0 added, 0 removed, 0 moved; 66 spares used | - |
+| Testbench, mutants, coverage | pass | pass, 100% and 90% of control mutants, 99.8% lines and 99.7% branches | pass (12 runs), 100% and 90% of control mutants, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, B1's bench), 100% and 90% of control mutants, 99.8% and 99.7% |
 | B1 confined to its nets | no unchanged net moved, clock arrivals within 0.5 ps of B | - | - | 149 nets changed, 0 moved; `clk` +0.441 ps, `hclk` +0.160 ps at SS | - |
 
-The grade's power at 950 MHz on the workload (sign-off, run 060, typical
-corner) is 85.5 mW against release 1.3's 85.7 mW and revision A's 77.1 mW
-at 850 MHz: 76.2 mW in the macros, 3.3 mW in the clock network, 4.0 mW in
-the registers, 1.9 mW in combinational cells and 0.10 mW in the 6,899 hold
-cells (release 1.3: 0.20 mW in 15,364). Standard-cell leakage fell from
-0.205 mW to 0.116 mW, of which 0.019 mW in SLVT cells (0.107 mW), by
-`make mfe-950-power` (record 017, section 4). Macro power rests on the
-abstract SRAM models and the locked memory power and is an estimate.
+The grade's power at 950 MHz on the workload (sign-off, run 071, typical
+corner) is 85.7 mW against release 1.4's 85.5 mW, and revision A's is 76.4
+mW at 850 MHz (run 065): 76.2 mW in the grade's macros, 3.5 mW in its
+clock network, 4.0 mW in its registers and 2.0 mW in its combinational
+cells. The grade's leakage is 2.44 mW. Macro power rests on the abstract
+SRAM models and the locked memory power and is an estimate. The power was
+not split by kind of cell again (`make mfe-950-power`).
 
 ## Closed and open
 
@@ -120,46 +131,67 @@ to the paths' need and the banks one level higher on the register tree
 1.7% SLVT, the router's coupled estimate met (+2.9 ps setup at SS, +2.2 ps
 hold at FF), sign-off with `--record` and `--release` (runs 060 and 061),
 identical builds shown identical (runs 054 and 056), the power split by
-kind of cell (runs 059 and 060), and the design review rows RC-1 to RC-5.
+kind of cell (runs 059 and 060), and the design review rows RC-1 to RC-5, and, in release
+1.5, the mends of the register handshake, the credit counter and the
+asynchronous `hresetn` in the RTL of every revision (design review rows
+P-1 to P-3, record 018), with their unit cases (`make unit-ahb`,
+`make unit-credit`, in CI) and the handshake model's new properties and
+broken variants (`make model`), the interface specification's corrections
+of sections 6, 7.2, 7.3 and 8.3, revision A laid out again and signed off
+(run 065), revision B made again by its ECO and signed off (run 072), and
+the grade laid out again with the coupled estimate met (+5.0 ps setup at
+SS, +2.3 ps hold at FF) and signed off (run 071).
 
 Open, with their figures and causes:
 
-- The grade's recovery check (`make mfe-950-recover-check`) fails: on the
-  recovered database it finds 50 SLVT cells whose LVT twin, changed alone,
-  keeps every endpoint. The recovery stage's last pass had refused all 59
-  candidates against its own timing, which differs from the database read
-  afresh by more than the 2 ps it allows on endpoints under the margin
-  (record 017, section 3). It stands in `signoff/pending`.
-- Robustness: of two further placer seeds, seed 3 misses the coupled
-  targets (-11.7 ps of setup on the level-update head gate's enable, -5.7 ps
-  of hold at FF on `md_data[9]`, run 058) against the delivered build's
-  +2.9 and +2.2 ps, and both seeds exceed 7,000 hold cells (8,609 and
-  8,786, runs 057 and 058). The enable's path runs from `md_ready` at the
-  east edge to logic in the middle of the block and back to the gate, and
-  the coupling costs it 55 to 72 ps in every build, while its uncoupled
-  slack moves by up to 48 ps with the repair and the placement (record
-  017, section 5).
-- The recovery stage's own timing of both modes reads -22.1 ps of hold in
+- Revision B1 has no database with the mends. Its metal-only ECO on
+  revision B's new database ended with 10 violations after ten rounds (8 at
+  best) in three attempts: the router writes its last pass rather than its
+  best, and a pass in rounds 7 and 8 stacked new wires again west of the
+  crowded sequencer island (record 018, section 3). In `signoff/pending`.
+- The grade holds 7,666 hold cells against the ceiling of 7,000 of the
+  specification, section 14.1 (release 1.4: 6,899; run 067 of this release:
+  9,426). The builds of the mended RTL differ from release 1.4's in
+  placement, and the slow-edge guard of record 018, section 2, leaves more
+  nets over the edge limit; the hold cells were not audited by class again.
+  In `signoff/pending`.
+- The grade's recovery check (`make mfe-950-recover-check`) fails: 200 of the 1,664 SLVT
+  cells outside the clock network keep every margin as LVT, each alone,
+  against the database read afresh (release 1.4: 50), which the stage
+  left as they were; no hold cell is a candidate
+  (record 017, section 3; record 018, section 5). In `signoff/pending`.
+- The grade's slot-bit path takes 591.0 ps against its 576 ps budget, 15.0
+  ps over (release 1.4: 1.6 ps over), at +110.0 ps of slack with sign-off's
+  parasitics (`make mfe-950-path-budgets`, run 071); the budget's skew
+  reserve is not met by this tree, while the slack target is.
+- Robustness of the grade was not measured again on this release's
+  layouts: seed 3 of release 1.4 missed the coupled targets (-11.7 ps of
+  setup, -5.7 ps of hold at FF, run 058), and seeds 2 and 3 exceeded 7,000
+  hold cells (record 017, section 5).
+- The recovery stage's own timing of both modes reads -23.6 ps of hold in
   shift mode from `rst_n` to the configuration registers, which sign-off
-  does not (+8.3 ps at FF); the difference was not traced.
+  does not; the difference was not traced.
+- Crosstalk is not signed off. The coupling estimate of revision A reads
+  -104.0 ps of setup at SS (186 endpoints) and -37.0 ps of hold at FF (368)
+  on this release's layout, against -46.4 ps and -31.4 ps in release 1.2;
+  revision B reads -108.1 ps (206 endpoints) and -37.5 ps (383), against
+  -48.4 ps and -31.4 ps. The slow-edge guard sizes 2,296 drivers against 7,057 and
+  leaves 6,429 nets over its 80 ps edge limit, which raises the coupling;
+  how much of the change it causes was not separated from the new
+  placement. No limit asks for crosstalk margin outside the grade.
+- The hand-off views were not built from this release's layouts, and the
+  integration notes' timing models, port figures and power remain those of
+  release 1.4.
+- The slow-edge step's guard restores a driver's size where a larger one
+  would slow its inputs, and the router logs a warning for each restored
+  cell that is under `dont_use` (up to its limit of 1,000 messages).
 - The grade's synthesis builds the reset synchronizer's scan bypass with a
   redundant pair, as in record 002, and the floorplan stage drops that pair
   (specification, section 13.8). A synthesis that kept the multiplexer's
   shape would need no such step; none was found among its settings.
-- Crosstalk is not signed off. The coupling estimate of revision A is
-  -46.4 ps of setup at SS (13 endpoints) and -31.4 ps of hold at FF (239),
-  of revision B -48.4 ps (9) and -31.4 ps (234), after the fixes of record
-  010 (release 1.0: -143.5 ps and -48.4 ps). Revision B1 reads -173.5 ps of
-  setup on 43 endpoints and -31.4 ps of hold (234), against the aim of
-  revision B's figures: its worst path loses 168 ps on revision B's own
-  wiring up to the next-state net that the halt logic must read, and 73 ps
-  on one new 133 um net from the sequencer to the walker (record 015,
-  section 4; integration notes, section 11). No limit asks for crosstalk
-  margin.
-- The fixes cost 730 cells against the few hundred aimed at, and the
-  memory-input delay cells (2,481) exceed the hold plan's 2,400.
-- The slot-bit path exceeds its 700 ps budget by 44.8 ps at +94.0 ps of
-  slack (specification, section 8.3).
+- The crosstalk fixes of release 1.1 cost 730 cells against the few
+  hundred aimed at, and the memory-input delay cells (2,484 in revision A
+  of this release) exceed the hold plan's 2,400.
 - The model correction is measured at the comparison's boundary conditions
   and moves every point of a table alike; transition tables are not
   corrected, and the TT models are corrected but not compared (integration
@@ -179,7 +211,8 @@ The test command, which CI runs on every landing:
 
 It runs the testbench, mutants, coverage and design checks through the installed
 `signoff` command (`signoff run signoff/mfe.toml --only lock,design,bench,mutants,coverage`),
-the unit tests (`pytest`, the AHB-Lite handshake test), the testbench on the
+the unit tests (`pytest`, the AHB-Lite handshake test, the stray credit
+pulse case), the testbench on the
 patched designs of revisions B and B1 and their model tests, synthesis, the
 flow through placement, the floorplan and scan check, equivalence of the
 placed netlist with the RTL, and the early sign-off run on the placed
@@ -187,8 +220,9 @@ design. It took 20 minutes on eight threads of the same machine, with other
 runs sharing it, 26 minutes at the first cut of release 1.2 beside two
 sign-off runs, 17 minutes on commit `eb2eb80` of release 1.2 with the
 machine otherwise idle, 25 minutes on commit `2c7e277` of release 1.3
-beside the grade's sign-off run, and 12 minutes on commit `cbd59e6` of
-release 1.4 with an empty HOME.
+beside the grade's sign-off run, 12 minutes on commit `cbd59e6` of
+release 1.4 with an empty HOME, and 28 minutes on commit `0ab6d5d` of
+release 1.5 with an empty HOME, beside two sign-off runs and a layout.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it and the metal-only ECO of revision B1 on revision B, builds the 950 MHz
