@@ -221,8 +221,9 @@ runs sharing it, 26 minutes at the first cut of release 1.2 beside two
 sign-off runs, 17 minutes on commit `eb2eb80` of release 1.2 with the
 machine otherwise idle, 25 minutes on commit `2c7e277` of release 1.3
 beside the grade's sign-off run, 12 minutes on commit `cbd59e6` of
-release 1.4 with an empty HOME, and 28 minutes on commit `0ab6d5d` of
-release 1.5 with an empty HOME, beside two sign-off runs and a layout.
+release 1.4 with an empty HOME, and 28 and 25 minutes on commits
+`0ab6d5d` and `6811515` of release 1.5 with an empty HOME, beside sign-off
+runs.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it and the metal-only ECO of revision B1 on revision B, builds the 950 MHz
