@@ -220,7 +220,8 @@ for the grade), and the routed path budgets of revision A hold (slot bit
 576 ps budget (15.0 ps over) at +110.0 ps of slack. The local CI run
 passed on commit 0ab6d5d in 28 minutes with an empty HOME and the machine
 shared with two sign-off runs; on commit 3d59f62 it failed one unit test
-of the B1 blockage margin, which commit 6811515 updated.
+of the B1 blockage margin, which commit 6811515 updated, and on 6811515 it
+passed all 13 steps in 25 minutes.
 
 The following stay open, with their causes in the sections above: revision
 B1 has no database with the mends (section 3); the grade holds 7,666 hold
