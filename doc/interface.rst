@@ -643,8 +643,10 @@ and ignore writes.
      - ``STATUS``
      - RO
      - 0x00001003
-     - Bit 0 ``BOOK_EMPTY``, bit 1 ``IDLE``, bits 13:8 credits held,
-       bits 20:16 updates buffered, the one offered on ``md_data`` included
+     - Bit 0 ``BOOK_EMPTY``, bit 1 ``IDLE``, bits 13:8 credits held less
+       those taken by steps whose beats are not yet sent (at most 5 fewer,
+       equal while ``IDLE`` is set), bits 20:16 updates buffered, the one
+       offered on ``md_data`` included
    * - 0x020
      - ``CNT_ORDERS``
      - RO

@@ -350,8 +350,9 @@ The pipeline follows these rules:
    Stages after launch never stall. The credits and entries of squashed steps,
    and the credit of a beat with no valid lane, are returned one cycle late
    to keep the cut loop off the counters. A step takes its credit in DIR,
-   five cycles before its beat, so the counter that launches draw on runs
-   below the count seen at the ports while steps are in flight. A
+   five cycles before its beat, so the counter that launches draw on, which
+   ``STATUS`` reads, runs up to five below the count seen at the ports while
+   steps are in flight. A
    ``fill_credit`` pulse is judged by a second counter, ``FILL_CREDITS`` less
    the beats sent and not yet returned, and is ignored and counted when that
    counter is full.
