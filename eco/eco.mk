@@ -208,9 +208,19 @@ $(ECO_B1_DIR)/2_trimmed.def $(ECO_B1_DIR)/3_scratch.def $(ECO_B1_DIR)/branches.t
 # and a held one becomes a blockage of the next round, and the new wires that
 # it names are routed again while every other wire, the new ones of earlier
 # rounds included, is held: the new wire moves and the held one stays.
-# Unchanged nets never move. Of two new wires that meet at pins side by
-# side, one is routed again and the other held; where the router finds no
-# way into a pin that way, the round is routed again with the other one.
+# Unchanged nets never move in a round. Of two new wires that meet at pins
+# side by side, one is routed again and the other held; where the router
+# finds no way into a pin that way, the round is routed again with the other
+# one.
+#
+# The rounds stop at a clean splice, at the first round that leaves more
+# violations than the best round before it, or after B1_ROUNDS. The router of
+# a round sees held wiring as separate rectangles and does not apply every
+# end-of-line rule against it, so in crowded places a few violations between
+# new and held wires come back round after round. The best splice then goes
+# through one pass of the router with every net regular, which may move a
+# held wire near a violation. The nets that it moves are listed and count
+# among the nets that the fix rewires.
 B1_SPLICE = python3 scripts/splice_nets.py --trimmed $(ECO_B1_DIR)/2_trimmed.def \
               --changed $(ECO_B1_DIR)/nets_rerouted.txt --joined $(ECO_B1_DIR)/nets_joined.txt \
               --branches $(ECO_B1_DIR)/branches.txt --out $(ECO_B1_DIR)/4_spliced.def
@@ -223,10 +233,11 @@ B1_REROUND = openroad -python -exit scripts/eco_reround.py $(addprefix --lef ,$(
 
 $(ECO_B1_DIR)/final.def: private PNR_THREADS := 4
 $(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/3_scratch.def flow/eco_b1_route.tcl flow/eco_b1_check.tcl \
-                         scripts/splice_nets.py scripts/eco_blockages.py scripts/eco_reround.py
+                         flow/eco_b1_clear.tcl scripts/splice_nets.py scripts/eco_blockages.py \
+                         scripts/eco_reround.py
 	rm -f $@ $(ECO_B1_DIR)/3_session_*.def $(ECO_B1_DIR)/3_routed_*.def $(ECO_B1_DIR)/4_splice_drc_*.rpt \
-	  $(ECO_B1_DIR)/route_blockages_*.txt $(ECO_B1_DIR)/route_again_*.txt
-	routed=""; \
+	  $(ECO_B1_DIR)/route_blockages_*.txt $(ECO_B1_DIR)/route_again_*.txt $(ECO_B1_DIR)/4_spliced_best.def
+	routed=""; best=-1; best_round=0; \
 	for round in $$(seq 1 $(B1_ROUNDS)); do \
 	  echo "eco b1: routing round $$round"; \
 	  session=$(ECO_B1_DIR)/3_scratch.def; last=$$((round - 1)); \
@@ -254,13 +265,22 @@ $(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/3_scratch.def flow/eco_b1_route.tcl flow/
 	  $(B1_SPLICE) $$routed || exit 1; \
 	  RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1_check.tcl,$(ECO_B1_DIR)/eco_b1_check_$$round.log); \
 	  cp $(ECO_B1_DIR)/4_splice_drc.rpt $(ECO_B1_DIR)/4_splice_drc_$$round.rpt; \
+	  count=$$(cat $(ECO_B1_DIR)/4_splice_count.txt) || exit 1; \
+	  if [ $$count -eq 0 ]; then mv $(ECO_B1_DIR)/4_spliced.def $@; exit 0; fi; \
+	  if [ $$best -ge 0 ] && [ $$count -gt $$best ]; then \
+	    echo "eco b1: round $$round leaves $$count violations, more than round $$best_round's $$best"; break; \
+	  fi; \
+	  best=$$count; best_round=$$round; mv $(ECO_B1_DIR)/4_spliced.def $(ECO_B1_DIR)/4_spliced_best.def; \
 	  touch $(ECO_B1_DIR)/route_blockages_$$round.txt; \
 	  status=0; $(B1_BLOCKAGES) --round $$round --out $(ECO_B1_DIR)/route_blockages_$$round.txt \
 	    --rip $(ECO_B1_DIR)/route_again_$$round.txt || status=$$?; \
-	  if [ $$status -eq 0 ]; then mv $(ECO_B1_DIR)/4_spliced.def $@; exit 0; fi; \
+	  if [ $$status -eq 2 ]; then break; fi; \
 	  if [ $$status -ne 1 ]; then exit 1; fi; \
 	done; \
-	echo "eco b1: violations left after $(B1_ROUNDS) rounds"; exit 1
+	echo "eco b1: round $$best_round's splice with $$best violations goes to the clearing pass"; \
+	B1_SPLICED=$(ECO_B1_DIR)/4_spliced_best.def B1_CLEARED=$@ RESULTS=$(ECO_B1_DIR) \
+	  $(call pnr_run,flow/eco_b1_clear.tcl,$(ECO_B1_DIR)/eco_b1_clear.log); \
+	test -f $@
 
 $(ECO_B1_DIR)/6_final.odb: private PNR_THREADS := 4
 $(ECO_B1_DIR)/6_final.odb: $(ECO_B1_DIR)/final.def flow/eco_b1_finish.tcl flow/gds_merge.py
@@ -273,8 +293,9 @@ $(ECO_B1_DIR)/final.v $(ECO_B1_DIR)/final.gds: $(ECO_B1_DIR)/6_final.odb
 # stage fails where an unchanged net moved or a joined net lost more than
 # its stubs.
 $(ECO_B1_DIR)/nets_moved.txt: $(ECO_B1_DIR)/final.def scripts/moved_nets.py
+	spliced=""; if [ -f $(ECO_B1_DIR)/4_spliced_best.def ]; then spliced="--spliced $(ECO_B1_DIR)/4_spliced_best.def"; fi; \
 	python3 scripts/moved_nets.py --before $(ECO_B1_DIR)/1_patched.def --trimmed $(ECO_B1_DIR)/2_trimmed.def \
-	  --after $(ECO_B1_DIR)/final.def --changed $(ECO_B1_DIR)/nets_rerouted.txt \
+	  --after $(ECO_B1_DIR)/final.def --changed $(ECO_B1_DIR)/nets_rerouted.txt $$spliced \
 	  --joined $(ECO_B1_DIR)/nets_joined.txt --out $@.new --report $(ECO_B1_DIR)/wiring_change.rpt
 	mv $@.new $@
 
@@ -283,4 +304,23 @@ eco-b1: $(ECO_B1_DIR)/final.gds $(ECO_B1_DIR)/nets_moved.txt
 revb1-equiv: $(ECO_B1_DIR)/final.v $(REVB1_SYN)/$(TOP).v
 	$(call equiv_run_renamed,$(ECO_B1_DIR)/final.v,$(REVB1_SYN),$(BUILD)/equiv_revb1,$(TOP),$(REVB1_FILES),$(ECO_B1_DIR)/spare_registers.txt)
 
-.PHONY: eco-b1 revb1-equiv
+# Revision B1 of release 1.2 was laid out from the RTL before the mends of
+# release 1.5. Its netlist, rebuilt from that release's commit in a folder of
+# its own, must fail the proof against today's patched RTL: exit status 1 of
+# the proof is the pass of this target, and any other status fails it.
+B1_OLD_COMMIT := 5a43be7
+B1_OLD_DIR    := $(BUILD)/revb1_release12
+
+revb1-equiv-old: $(REVB1_SYN)/$(TOP).v
+	rm -rf $(B1_OLD_DIR)/tree
+	mkdir -p $(B1_OLD_DIR)/tree $(B1_OLD_DIR)/build
+	git archive $(B1_OLD_COMMIT) | tar -x -C $(B1_OLD_DIR)/tree
+	ln -s $(abspath $(B1_OLD_DIR)/build) $(B1_OLD_DIR)/tree/build
+	$(MAKE) -C $(B1_OLD_DIR)/tree eco-b1 > $(B1_OLD_DIR)/build.log 2>&1
+	status=0; \
+	$(call equiv_run_renamed,$(B1_OLD_DIR)/build/eco_b1/final.v,$(REVB1_SYN),$(BUILD)/equiv_revb1_release12,$(TOP),$(REVB1_FILES),$(B1_OLD_DIR)/build/eco_b1/spare_registers.txt) \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "revb1-equiv-old: expected not equivalent, exit $$status"; exit 1; fi; \
+	echo "revb1-equiv-old: release 1.2's revision B1 netlist is not equivalent to the mended RTL, as expected"
+
+.PHONY: eco-b1 revb1-equiv revb1-equiv-old

@@ -19,9 +19,7 @@ if {[info exists ::env(STAGE_HOOKS)]} { source $::env(STAGE_HOOKS) }
 source $rc_script
 source flow/stage_procs.tcl
 
-# The spliced wiring is checked once more as a whole. The rounds of the
-# stage end without violations, and no router pass may clear them here,
-# because it would move held wires.
+# The final wiring is checked once more as a whole, with no router pass.
 detailed_route -check_only -output_drc $results_dir/5_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer    [lindex [split $signal_layers -] 1]

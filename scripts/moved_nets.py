@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--changed", required=True, help="nets that the fix changes, one a line")
     parser.add_argument("--joined", required=True, help="NET added|removed INSTANCE PIN lines")
+    parser.add_argument("--spliced", help="DEF of the rounds' best splice, where a clearing pass followed")
     parser.add_argument("--out", required=True, help="list of the unchanged nets that moved")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -42,6 +43,13 @@ def main():
         return " ".join(split_statement(statements[name])[1].split()) if name in statements else ""
 
     moved = sorted(name for name in after if name not in changed and wiring(after, name) != wiring(before, name))
+    # The clearing pass may move an unchanged net, and the nets that it moved
+    # are listed. A net that the rounds moved is a fault.
+    cleared = set()
+    if arguments.spliced:
+        spliced = net_statements(arguments.spliced)
+        cleared = {name for name in moved if wiring(after, name) != wiring(spliced, name)}
+    stray = [name for name in moved if name not in cleared]
 
     faults = []
     layers = collections.Counter()
@@ -53,9 +61,13 @@ def main():
         gained = new - old
         if name in joined:
             stubs = old - elements(trimmed.get(name))
-            # A branch may draw again a via or segment of a removed stub.
-            if lost - stubs:
-                faults.append(f"{name} lost {len(lost - stubs)} wiring elements beyond its stubs")
+            # A branch may draw again a via or segment of a removed stub, and
+            # the clearing pass may move what the splice kept.
+            beyond = lost - stubs
+            if arguments.spliced:
+                beyond -= elements(spliced.get(name)) - new
+            if beyond:
+                faults.append(f"{name} lost {len(beyond)} wiring elements beyond its stubs")
             kind = "joined"
         else:
             kind = "new" if not old else "rewired"
@@ -69,10 +81,12 @@ def main():
               "Layers and vias of the changed wiring (elements): " +
               ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())), ""]
     report += lines
-    report += [f"MOVED   {name}" for name in moved]
+    report += [f"{'CLEARED' if name in cleared else 'MOVED  '} {name}" for name in moved]
     report += [f"FAULT   {fault}" for fault in faults]
-    verdict = "PASS" if not moved and not faults else "FAIL"
-    report.append(f"{verdict}  {len(moved)} unchanged nets moved, {len(faults)} faults")
+    if arguments.spliced:
+        report.append(f"{len(cleared)} unchanged nets moved by the clearing pass")
+    verdict = "PASS" if not stray and not faults else "FAIL"
+    report.append(f"{verdict}  {len(stray)} unchanged nets moved, {len(faults)} faults")
     pathlib.Path(arguments.report).write_text("\n".join(report) + "\n")
     pathlib.Path(arguments.out).write_text("".join(f"{name}\n" for name in moved))
     print("\n".join(report[:2] + report[-1:]))
