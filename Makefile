@@ -76,8 +76,10 @@ early: $(EARLY_DATABASE)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).bench -j $(THREADS)
 
+# The tests of the metal-only method's wiring scripts run with that method,
+# at commit fa607eb.
 pytest:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests --ignore=tests/test_eco_wiring.py
 
 unit-ahb:
 	tests/run_ahb_regs.sh

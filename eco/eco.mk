@@ -134,12 +134,12 @@ revb1-pytest: $(REVB1_DESIGN)
 .PHONY: revb1-src revb1-synth revb1-bench revb1-ci-bench revb1-pytest
 
 # ----------------------------------------------------------------------------
-# Revision B1: metal-only ECO on revision B's routed database
+# Revision B1: ECO on revision B's routed database
 # ----------------------------------------------------------------------------
 
 # The change logic is mapped by hand onto the cell types of the spare
-# islands, then each gate takes a free spare near its registers. The mapped
-# netlist must equal the change logic before any spare is taken.
+# islands. The mapped netlist must equal the change logic before the stage
+# places it.
 SPARE_TYPES  := $(shell echo 'set ::env(FLOW_HOME) /; source flow/settings.tcl; \
                   foreach {type count} $$spare_unit { puts $$type$$spare_flavour }; \
                   puts $$spare_buffer$$spare_flavour' | tclsh)
@@ -165,121 +165,18 @@ $(B1_CONES_TCL): $(B1_CONES_V) scripts/eco_spare_cones.py $(REVB1_DIR)/cones_equ
 	@mkdir -p $(@D)
 	python3 scripts/eco_spare_cones.py --netlist $< --allowed "$(SPARE_TYPES)" --out $@
 
-# Spares whose pins have a free track above them in revision B's wiring
-B1_ISLAND_PATTERN = ^$(shell echo 'set ::env(FLOW_HOME) /; source flow/settings.tcl; puts $$spare_prefix' | tclsh)_($(shell echo 'source eco/settings_b1.tcl; puts [join $$b1_islands |]' | tclsh))_[0-9]+$$
+$(eval $(call content_stamp,$(ECO_B1_DIR)/inputs.sha256,$(ECO_DIR)/6_final.odb $(B1_CONES_TCL) $(PNR_SDC) flow/settings.tcl eco/settings_b1.tcl flow/eco_b1.tcl flow/eco_b1_cells.tcl flow/stage_procs.tcl flow/netlist_procs.tcl $(PNR_HOOKS)))
+$(ECO_B1_DIR)/inputs.sha256: $(ECO_DIR)/6_final.odb $(B1_CONES_TCL)
 
-$(ECO_B1_DIR)/spare_access.txt: $(ECO_DIR)/final.def scripts/spare_access.py scripts/eco_wiring.py scripts/def_wiring.py eco/settings_b1.tcl
-	@mkdir -p $(@D)
-	openroad -python -exit scripts/spare_access.py $(addprefix --lef ,$(B1_LEFS)) --def $< \
-	  --pattern '$(B1_ISLAND_PATTERN)' --out $@.new 2>&1 | tail -1
-	mv $@.new $@
-
-$(eval $(call content_stamp,$(ECO_B1_DIR)/inputs.sha256,$(ECO_DIR)/6_final.odb $(B1_CONES_TCL) $(ECO_B1_DIR)/spare_access.txt $(PNR_SDC) flow/settings.tcl eco/settings_b1.tcl flow/eco_b1.tcl flow/stage_procs.tcl flow/netlist_procs.tcl $(PNR_HOOKS)))
-$(ECO_B1_DIR)/inputs.sha256: $(ECO_DIR)/6_final.odb $(B1_CONES_TCL) $(ECO_B1_DIR)/spare_access.txt
-
-# Netlist edits on the spares, with the changed nets left unrouted
-$(ECO_B1_DIR)/1_patched.def: private PNR_THREADS := 4
-$(ECO_B1_DIR)/1_patched.def: $(ECO_B1_DIR)/inputs.sha256
+# The change logic on new cells, legalized among the locked cells of
+# revision B and routed by the router. The metal-only method on spares,
+# with its routing rounds, ran at commit fa607eb and is not part of the
+# build (record 019).
+$(ECO_B1_DIR)/final.def: private PNR_THREADS := 4
+$(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/inputs.sha256
+	rm -f $@
 	ECO_BASE=$(ECO_DIR) ECO_CONES=$(B1_CONES_TCL) NETLIST=$(PNR_NETLIST) SDC_FILES="$(PNR_SDC)" \
 	  RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1.tcl,$(ECO_B1_DIR)/eco_b1.log)
-
-# A net of revision B that loses a pin loses that pin's stub alone, and one
-# that gains pins keeps its wires and gets a scratch net from the new pins to
-# its nearest pin. The routing session holds every other wire as special
-# wiring and keeps new wires a track off long clock wires.
-B1_LEFS = $(shell echo 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/settings.tcl; \
-            puts [join [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]]' | tclsh)
-B1_SETTING = $(shell echo 'source eco/settings_b1.tcl; puts $$$(1)' | tclsh)
-
-B1_ROUNDS      := 10
-
-$(ECO_B1_DIR)/2_trimmed.def $(ECO_B1_DIR)/3_scratch.def $(ECO_B1_DIR)/branches.txt &: \
-    $(ECO_B1_DIR)/1_patched.def eco/settings_b1.tcl scripts/eco_wiring.py scripts/def_wiring.py
-	rm -f $(ECO_B1_DIR)/3_scratch.def
-	openroad -python -exit scripts/eco_wiring.py $(addprefix --lef ,$(B1_LEFS)) \
-	  --def $< --changed $(ECO_B1_DIR)/nets_rerouted.txt --joined $(ECO_B1_DIR)/nets_joined.txt \
-	  --route-layers $(call B1_SETTING,b1_route_layers) --clock-keep-off $(call B1_SETTING,b1_clock_keep_off) \
-	  --settings eco/settings_b1.tcl \
-	  --trimmed $(ECO_B1_DIR)/2_trimmed.def --scratch $(ECO_B1_DIR)/3_scratch.def \
-	  --branches $(ECO_B1_DIR)/branches.txt --report $(ECO_B1_DIR)/eco_wiring.rpt 2>&1 | tee $(ECO_B1_DIR)/eco_wiring.log
-	test -f $(ECO_B1_DIR)/3_scratch.def
-
-# Rounds of routing, splicing and checking. A violation between a new wire
-# and a held one becomes a blockage of the next round, and the new wires that
-# it names are routed again while every other wire, the new ones of earlier
-# rounds included, is held: the new wire moves and the held one stays.
-# Unchanged nets never move in a round. Of two new wires that meet at pins
-# side by side, one is routed again and the other held; where the router
-# finds no way into a pin that way, the round is routed again with the other
-# one.
-#
-# The rounds stop at a clean splice, at the first round that leaves more
-# violations than the best round before it, or after B1_ROUNDS. The router of
-# a round sees held wiring as separate rectangles and does not apply every
-# end-of-line rule against it, so in crowded places a few violations between
-# new and held wires come back round after round. The best splice then goes
-# through one pass of the router with every net regular, which may move a
-# held wire near a violation. The nets that it moves are listed and count
-# among the nets that the fix rewires.
-B1_SPLICE = python3 scripts/splice_nets.py --trimmed $(ECO_B1_DIR)/2_trimmed.def \
-              --changed $(ECO_B1_DIR)/nets_rerouted.txt --joined $(ECO_B1_DIR)/nets_joined.txt \
-              --branches $(ECO_B1_DIR)/branches.txt --out $(ECO_B1_DIR)/4_spliced.def
-B1_BLOCKAGES = python3 scripts/eco_blockages.py --count $(ECO_B1_DIR)/4_splice_count.txt \
-                 --drc $(ECO_B1_DIR)/4_splice_drc.rpt --changed $(ECO_B1_DIR)/nets_rerouted.txt \
-                 --joined $(ECO_B1_DIR)/nets_joined.txt --branches $(ECO_B1_DIR)/branches.txt
-B1_REROUND = openroad -python -exit scripts/eco_reround.py $(addprefix --lef ,$(B1_LEFS)) \
-               --changed $(ECO_B1_DIR)/nets_rerouted.txt --joined $(ECO_B1_DIR)/nets_joined.txt \
-               --branches $(ECO_B1_DIR)/branches.txt
-
-$(ECO_B1_DIR)/final.def: private PNR_THREADS := 4
-$(ECO_B1_DIR)/final.def: $(ECO_B1_DIR)/3_scratch.def flow/eco_b1_route.tcl flow/eco_b1_check.tcl \
-                         flow/eco_b1_clear.tcl scripts/splice_nets.py scripts/eco_blockages.py \
-                         scripts/eco_reround.py
-	rm -f $@ $(ECO_B1_DIR)/3_session_*.def $(ECO_B1_DIR)/3_routed_*.def $(ECO_B1_DIR)/4_splice_drc_*.rpt \
-	  $(ECO_B1_DIR)/route_blockages_*.txt $(ECO_B1_DIR)/route_again_*.txt $(ECO_B1_DIR)/4_spliced_best.def
-	routed=""; best=-1; best_round=0; \
-	for round in $$(seq 1 $(B1_ROUNDS)); do \
-	  echo "eco b1: routing round $$round"; \
-	  session=$(ECO_B1_DIR)/3_scratch.def; last=$$((round - 1)); \
-	  for turn in 1 2; do \
-	    if [ $$round -gt 1 ]; then \
-	      if [ $$turn -eq 2 ]; then \
-	        echo "eco b1: round $$round routed again with the other wire of each pair at pins"; \
-	        rm -f $(ECO_B1_DIR)/route_blockages_$$last.txt; touch $(ECO_B1_DIR)/route_blockages_$$last.txt; \
-	        $(B1_BLOCKAGES) --round $$round --out $(ECO_B1_DIR)/route_blockages_$$last.txt \
-	          --rip $(ECO_B1_DIR)/route_again_$$last.txt || true; \
-	      fi; \
-	      session=$(ECO_B1_DIR)/3_session_$$round.def; rm -f $$session; \
-	      $(B1_REROUND) --routed $(ECO_B1_DIR)/3_routed_$$last.def --rip $(ECO_B1_DIR)/route_again_$$last.txt \
-	        --blockages $(ECO_B1_DIR)/route_blockages_$$last.txt --out $$session 2>&1 | tail -3; \
-	      test -f $$session || exit 1; \
-	    fi; \
-	    rm -f $(ECO_B1_DIR)/4_spliced.def $(ECO_B1_DIR)/3_routed_$$round.def; \
-	    B1_SESSION=$$session B1_ROUTED=$(ECO_B1_DIR)/3_routed_$$round.def RESULTS=$(ECO_B1_DIR) \
-	      $(call pnr_run,flow/eco_b1_route.tcl,$(ECO_B1_DIR)/eco_b1_route_$$round.log) || true; \
-	    if [ -f $(ECO_B1_DIR)/3_routed_$$round.def ]; then break; fi; \
-	    if [ $$round -eq 1 ] || [ $$turn -eq 2 ]; then exit 1; fi; \
-	  done; \
-	  routed="$$routed --routed $(ECO_B1_DIR)/3_routed_$$round.def"; \
-	  rm -f $(ECO_B1_DIR)/4_splice_count.txt; \
-	  $(B1_SPLICE) $$routed || exit 1; \
-	  RESULTS=$(ECO_B1_DIR) $(call pnr_run,flow/eco_b1_check.tcl,$(ECO_B1_DIR)/eco_b1_check_$$round.log); \
-	  cp $(ECO_B1_DIR)/4_splice_drc.rpt $(ECO_B1_DIR)/4_splice_drc_$$round.rpt; \
-	  count=$$(cat $(ECO_B1_DIR)/4_splice_count.txt) || exit 1; \
-	  if [ $$count -eq 0 ]; then mv $(ECO_B1_DIR)/4_spliced.def $@; exit 0; fi; \
-	  if [ $$best -ge 0 ] && [ $$count -gt $$best ]; then \
-	    echo "eco b1: round $$round leaves $$count violations, more than round $$best_round's $$best"; break; \
-	  fi; \
-	  best=$$count; best_round=$$round; mv $(ECO_B1_DIR)/4_spliced.def $(ECO_B1_DIR)/4_spliced_best.def; \
-	  touch $(ECO_B1_DIR)/route_blockages_$$round.txt; \
-	  status=0; $(B1_BLOCKAGES) --round $$round --out $(ECO_B1_DIR)/route_blockages_$$round.txt \
-	    --rip $(ECO_B1_DIR)/route_again_$$round.txt || status=$$?; \
-	  if [ $$status -eq 2 ]; then break; fi; \
-	  if [ $$status -ne 1 ]; then exit 1; fi; \
-	done; \
-	echo "eco b1: round $$best_round's splice with $$best violations goes to the clearing pass"; \
-	B1_SPLICED=$(ECO_B1_DIR)/4_spliced_best.def B1_CLEARED=$@ RESULTS=$(ECO_B1_DIR) \
-	  $(call pnr_run,flow/eco_b1_clear.tcl,$(ECO_B1_DIR)/eco_b1_clear.log); \
 	test -f $@
 
 $(ECO_B1_DIR)/6_final.odb: private PNR_THREADS := 4
@@ -289,17 +186,7 @@ $(ECO_B1_DIR)/6_final.odb: $(ECO_B1_DIR)/final.def flow/eco_b1_finish.tcl flow/g
 
 $(ECO_B1_DIR)/final.v $(ECO_B1_DIR)/final.gds: $(ECO_B1_DIR)/6_final.odb
 
-# The wiring that the fix changed: new nets, branches and stubs alone. The
-# stage fails where an unchanged net moved or a joined net lost more than
-# its stubs.
-$(ECO_B1_DIR)/nets_moved.txt: $(ECO_B1_DIR)/final.def scripts/moved_nets.py
-	spliced=""; if [ -f $(ECO_B1_DIR)/4_spliced_best.def ]; then spliced="--spliced $(ECO_B1_DIR)/4_spliced_best.def"; fi; \
-	python3 scripts/moved_nets.py --before $(ECO_B1_DIR)/1_patched.def --trimmed $(ECO_B1_DIR)/2_trimmed.def \
-	  --after $(ECO_B1_DIR)/final.def --changed $(ECO_B1_DIR)/nets_rerouted.txt $$spliced \
-	  --joined $(ECO_B1_DIR)/nets_joined.txt --out $@.new --report $(ECO_B1_DIR)/wiring_change.rpt
-	mv $@.new $@
-
-eco-b1: $(ECO_B1_DIR)/final.gds $(ECO_B1_DIR)/nets_moved.txt
+eco-b1: $(ECO_B1_DIR)/final.gds
 
 revb1-equiv: $(ECO_B1_DIR)/final.v $(REVB1_SYN)/$(TOP).v
 	$(call equiv_run_renamed,$(ECO_B1_DIR)/final.v,$(REVB1_SYN),$(BUILD)/equiv_revb1,$(TOP),$(REVB1_FILES),$(ECO_B1_DIR)/spare_registers.txt)

@@ -1,9 +1,18 @@
 # ============================================================================
-# settings_b1.tcl : revision B1 metal-only ECO settings
+# settings_b1.tcl : revision B1 ECO settings
 # ============================================================================
 
 # Change logic, mapped onto the cell types of the spare islands
 set b1_cones_top  mfe_revb1_cones
+
+# Gates on new cells, legalized among the locked base cells and routed by
+# the router. On revision B's database of release 1.5 the spares left the
+# quantity and state paths 426 ps short of setup (record 019), so the fix
+# does not stay in metal. "spares" is the metal-only method.
+set b1_method            cells
+set b1_cell_route_layers M2-M5
+set b1_unlock_distance   10
+set b1_hold_margin       0
 
 # Port bits of the change logic: port, register (a %d takes the bit), pin,
 # width. An input on a data pin takes the register's data net of revision B,

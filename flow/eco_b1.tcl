@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_b1.tcl : revision B1 in spare cells and metal
+# eco_b1.tcl : revision B1 on revision B's routed database
 # ============================================================================
 
 source flow/settings.tcl
@@ -25,6 +25,18 @@ source $cone_file
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# With b1_method "cells" every gate of the change logic and the CTRL.HALT
+# flip-flop are new cells at their places, legalized among locked base cells
+# and routed by the router. With "spares" they take spare cells and only the
+# changed nets are routed, in the rounds that eco.mk runs.
+if {$b1_method ni {spares cells}} { error "eco b1: unknown method $b1_method" }
+if {$b1_method eq "cells"} {
+  set_routing_layers -signal $b1_cell_route_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+  remove_fillers
+  global_route -start_incremental
+}
 
 # The database keeps the brackets of bus bits in names escaped.
 proc db_name {name} {
@@ -138,15 +150,18 @@ proc free_spare {inst} {
 # Only spares whose pins the router can reach past the held wiring count,
 # since no wire of an unchanged net may move to make way.
 set reachable [dict create]
-set channel [open [setting_from_env ECO_SPARE_ACCESS $results_dir/spare_access.txt]]
-foreach line [split [string trim [read $channel]] "\n"] {
-  lassign [split $line "\t"] name access
-  if {$access ni {own shared}} { error "eco b1: unparsed line of the spare access list: $line" }
-  dict set reachable $name [expr {$access eq "shared" ? $b1_shared_track_penalty : 0.0}]
+if {$b1_method eq "spares"} {
+  set channel [open [setting_from_env ECO_SPARE_ACCESS $results_dir/spare_access.txt]]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign [split $line "\t"] name access
+    if {$access ni {own shared}} { error "eco b1: unparsed line of the spare access list: $line" }
+    dict set reachable $name [expr {$access eq "shared" ? $b1_shared_track_penalty : 0.0}]
+  }
+  close $channel
 }
-close $channel
 
 set free [dict create]
+if {$b1_method eq "cells"} { set reachable [dict create] }
 set island_pattern [format {^%s_(%s)_[0-9]+$} $spare_prefix [join $b1_islands |]]
 foreach inst [$block getInsts] {
   if {![regexp $island_pattern [$inst getName]]} continue
@@ -160,8 +175,10 @@ dict for {master list} $free {
 }
 
 set used {}
+set cell_count 0
 proc take_spare {master point} {
-  global free used
+  global free used b1_method
+  if {$b1_method eq "cells"} { return [new_cell $master $point] }
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
     error "eco b1: no free $master left in the islands"
   }
@@ -178,6 +195,20 @@ proc take_spare {master point} {
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
   lappend used $best
   return $best
+}
+
+# A new cell stands with its centre on the point until legalization.
+proc new_cell {master_name point} {
+  global block used cell_count
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco b1: no cell $master_name" }
+  incr cell_count
+  set inst [odb::dbInst_create $block $master eco_b1_cell_$cell_count]
+  lassign $point x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend used $inst
+  return $inst
 }
 
 # A used spare leaves its tie net on the pins that the fix connects.
@@ -205,10 +236,19 @@ foreach net [$block getNets] {
   set driver [net_driver $net]
   if {$driver eq ""} continue
   set far [distance [centre [$driver getInst]] [centre $halt_flop]]
-  if {$far < $nearest} {
-    set nearest $far
-    set leaf $net
+  if {$far >= $nearest} continue
+  # A leaf that clocks no scan flip-flop offers no chain to join.
+  set scan 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [$inst findITerm $scan_in_pin] ne "NULL"} {
+      set scan 1
+      break
+    }
   }
+  if {!$scan} continue
+  set nearest $far
+  set leaf $net
 }
 if {$leaf eq ""} { error "eco b1: no clock leaf $b1_clock_leaves" }
 set neighbour ""
@@ -434,6 +474,16 @@ proc nearest_two {master point} {
 
 set report {}
 set pending $cone_cells
+if {$b1_method eq "cells"} {
+  foreach cell $cone_cells {
+    lassign $cell name master pins
+    if {![dict exists $site $name]} { error "eco b1: gate $name meets no register" }
+    set inst [new_cell $master [dict get $site $name]]
+    dict for {pin net} $pins { wire_pin $inst $pin [cone_db_net $net] }
+    lappend report [list [$inst getName] $master 0.0 $name]
+  }
+  set pending {}
+}
 while {[llength $pending]} {
   set chosen -1
   set regret -1
@@ -529,6 +579,7 @@ puts "eco b1: [$halt_flop getName] in the scan chain behind [$neighbour getName]
 # buffer. A net with a single new load keeps it, because its gate already
 # stands by the register, and a net without a free buffer near its driver
 # keeps its loads.
+# New cells leave buffering to the repairs that follow.
 set buffer_master $spare_buffer$spare_flavour
 set late_nets [dict create]
 set register_outputs [dict create]
@@ -540,7 +591,7 @@ set late_data $late_nets
 dict for {name net} [dict merge $internal $register_outputs] {
   dict set late_nets [$net getName] $net
 }
-dict for {name net} $late_nets {
+dict for {name net} [expr {$b1_method eq "cells" ? {} : $late_nets}] {
   set driver [net_driver $net]
   if {$driver eq ""} continue
   set origin [centre [$driver getInst]]
@@ -590,7 +641,7 @@ proc island_centre {island} {
   list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-foreach net [dict values $internal] {
+foreach net [expr {$b1_method eq "cells" ? {} : [dict values $internal]}] {
   set loads [lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { set iterm } else continue
   }]
@@ -641,13 +692,14 @@ dict for {name entry} $start {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend faults "$name moved" }
   if {[[$inst getMaster] getName] ne $master} { lappend faults "$name resized" }
 }
-if {[llength [$block getInsts]] != [dict size $start]} {
+if {[llength [$block getInsts]] != [dict size $start] + ($b1_method eq "cells" ? [llength $used] : 0)} {
   lappend faults "[expr {[llength [$block getInsts]] - [dict size $start]}] cells added"
 }
-if {[llength $faults]} { error "eco b1: not a metal-only change:\n  [join [lrange $faults 0 19] "\n  "]" }
+if {[llength $faults]} { error "eco b1: not a change of the planned kind:\n  [join [lrange $faults 0 19] "\n  "]" }
 
-puts [format "eco b1: %d spares used (%d gates and buffers, 1 flip-flop), %d data inputs moved" \
-        [llength $used] [llength $report] [expr {[llength $data_pins] / 2}]]
+puts [format "eco b1: %d %s used (%d gates and buffers, 1 flip-flop), %d data inputs moved" \
+        [llength $used] [expr {$b1_method eq "cells" ? "new cells" : "spares"}] [llength $report] \
+        [expr {[llength $data_pins] / 2}]]
 foreach entry [lsort -index 0 $report] {
   lassign $entry name master far gate
   puts [format "eco b1: spare %-20s %-22s %5.1f um from its place  %s" $name $master $far $gate]
@@ -698,4 +750,8 @@ foreach entry [lsort -index 0 $report] {
 }
 close $channel
 
-write_def $results_dir/1_patched.def
+if {$b1_method eq "cells"} {
+  source flow/eco_b1_cells.tcl
+} else {
+  write_def $results_dir/1_patched.def
+}
