@@ -810,3 +810,40 @@ listed in the following table.
      - Handshake model, with the reset at the raising edge and each held
        register loading or keeping its value. The held-request monitor of
        the ``ahb_regs`` unit test.
+
+Revision B1 on the mended base
+==============================
+
+The change of plan in specification, section 12.7, which puts revision
+B1's gates on new cells instead of spares, follows from the failing cases
+that the layouts of record 019 showed. It had no review of its own. The
+cases and their disposition are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1-1
+     - On the database of release 1.5, the change logic on the reachable
+       spares routes clean but misses setup at SS by 425.8 ps at
+       ``status_quantity_q[2]``: an ``AND3x1`` of revision B drives 38.6 fF
+       of new loads, and four x1 spares up to 58 um away follow in series.
+     - High
+     - The gates become new cells at their places (section 12.7). The
+       targets of a fix in metal alone are then missed and listed, with
+       their figures, in ``signoff/pending``.
+     - Runs 075 and 077, sign-off of revision B1, record 019.
+   * - B1-2
+     - New cells legalized under held wiring of revision B leave 17 pins
+       without access in a routing session that holds every other wire, so
+       the stage cannot keep unchanged nets as they are.
+     - Medium
+     - None in this release. The router routes the changed nets with the
+       rest regular, which moves 871 nets and 17 clock nets (``clk`` up to
+       1.160 ps later at SS).
+     - Run 078, ``make clock-arrivals``, record 019.

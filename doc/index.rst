@@ -29,4 +29,6 @@ Document               Content
 ``release-1.4.rst``    Release 1.4: recovery of the 950 MHz grade
 ``release-1.5.rst``    Release 1.5: handshake and credit counter
                        mended in every revision
+``release-1.6.rst``    Release 1.6: revision B1 with the mends, on
+                       new cells
 =====================  ================================================

@@ -24,7 +24,10 @@ on the kit's typical-only abstract views and are estimates. Release 1.5
 laid revision A and the 950 MHz grade out again and made revision B again
 (record 018); their views were not rebuilt, so the timing, latency and
 power figures here describe the databases of the runs they name, not those
-of release 1.5, and revision B1 of release 1.5 has no database.
+of release 1.5. Release 1.6 made revision B1 again on revision B's new
+database, with its change logic on new cells (record 019). Its views were
+not built either, so the revision B1 rows of sections 2, 9, 10 and 11 are
+those of release 1.2's database unless a sentence gives release 1.6.
 
 2. Clocks
 =========
@@ -72,16 +75,15 @@ B1        ``hclk``  TT      59.5    53.9      65.1
 B1        ``hclk``  FF      48.1    44.1      53.4
 ========  ========  ======  ======  ========  ======
 
-Revision B1 keeps every wire of revision B's clock nets and adds one
-branch, from ``clknet_leaf_66_clk`` to the clock pin of the ``CTRL.HALT``
-flip-flop, and its new wires keep tracks free beside clock wires (record
-015). Its rows come from ``make handoff`` on the revision B1 database of run
-028 (run 030) and equal revision B's to 0.1 ps. ``make clock-arrivals``
-compares the arrival at every sink of revision B1 with revision B at SS and
-FF (run 028): ``clk`` arrives at most 0.441 ps later at SS (0.015 ps on
-average) and 0.306 ps at FF, the most at the 20 sinks of the leaf that takes
-the new flip-flop, and ``hclk`` at most 0.160 ps and 0.077 ps later. A chip
-balanced to revision B's views can take revision B1's database as it is.
+The revision B1 rows come from ``make handoff`` on release 1.2's revision
+B1 database (runs 028 and 030) and equal revision B's to 0.1 ps. In release
+1.6 the ``CTRL.HALT`` flip-flop joins ``clknet_leaf_54_clk``, and the
+router moves 17 clock nets near the new wires. ``make clock-arrivals``
+compares the arrival at every sink of revision B1 with revision B (run
+077): ``clk`` arrives at most 1.160 ps later at SS (0.044 ps on average, 170
+sinks above 0.5 ps) and 0.843 ps at FF, and ``hclk`` at most 0.075 ps and
+0.046 ps later. A chip balanced to revision B's views should time revision
+B1 of release 1.6 from its own parasitics.
 
 The same figures stand in ``clock_latency.txt`` beside each revision's views,
 and the timing models carry the tree as clock-tree path arcs against the
@@ -290,10 +292,13 @@ Chains                      Clock     Revision A           Revision B           
 
 Revision B's three new flip-flops follow ``u_regs.cfg_enable`` and
 ``u_sequencer.stp_q`` in chain 5 (section 9), which adds three flip-flops and
-one inversion there. In revision B1 the ``CTRL.HALT`` flip-flop, a spare
-flip-flop on the clock leaf ``clknet_leaf_66_clk``, follows
-``u_regs.count_low_q[12]`` in the same chain and adds one more flip-flop and
-one more inversion.
+one inversion there. In revision B1 of release 1.2 the ``CTRL.HALT``
+flip-flop, a spare flip-flop on the clock leaf ``clknet_leaf_66_clk``,
+follows ``u_regs.count_low_q[12]`` in the same chain and adds one more
+flip-flop and one more inversion. In release 1.6 it is the new cell
+``eco_b1_cell_1`` on ``clknet_leaf_54_clk`` and follows
+``u_regs.credit_load``; the scan shift check passes through all 16 chains
+(13,243 flip-flops).
 
 ``scan_in[15:0]`` are on the west edge and ``scan_out[15:0]`` on the east
 edge. In functional mode each ``scan_out`` follows the last flip-flop of its
@@ -350,10 +355,10 @@ held until software has set the bit.
 
 The ports, pins, outline and clock tree cells do not change, so the chip
 needs no change of floorplan, routing or constraints between the three
-revisions. Revision B1 differs from revision B in metal and vias alone
-(section 12), and some of that metal is clock wiring near the west end, so
-its clock arrivals differ from revision B's by a few picoseconds (section
-2).
+revisions. Revision B1 of release 1.6 adds 62 cells to revision B on free
+sites and moves none, and the router changes the wiring of 871 nets, 17
+clock nets among them, so its clock arrivals differ from revision B's by up
+to 1.2 ps (section 2).
 
 10. Hand-off views
 ==================
@@ -365,7 +370,7 @@ its clock arrivals differ from revision B's by a few picoseconds (section
 them back. Revision A's come from the layout flow's routed database and go to
 ``build/handoff/revA/``. Revision B's come from the ECO's routed database and
 go to ``build/handoff/revB/``. Revision B1's come from the routed database of
-the metal-only stage and go to ``build/handoff/revB1/``. The read-back holds
+its ECO stage and go to ``build/handoff/revB1/``. The read-back holds
 revisions B and B1 to the pins and outline of revision A. Each folder holds
 the files of the following table.
 
@@ -642,7 +647,12 @@ of frozen nets that an ECO extends. The remaining hold failures are mostly
 at ports (output ports up to -11 ps) and at a few registers and memory
 inputs on long nets.
 
-Revision B1 adds no cell of its own making. Of its 43 failing setup
+Revision B1 of release 1.6 reads -322.0 ps of coupled setup at SS (282
+failing endpoints) at ``u_sequencer.status_quantity_q[4]``, against +59.5 ps
+without coupling, and -37.5 ps of hold at FF (run 077): the new nets of the
+quantity paths run long on M2 to M5 from x1 and x2 gates. The rest of this
+paragraph describes release 1.2's database, which added no cell of its own
+making. Of its 43 failing setup
 endpoints, 32 are registers of the halted take (the sequencer's status and
 state registers and the walker's three registers) and 11 are revision B's
 own (``make crosstalk`` on the revision B1 database of run 028, sorted in
@@ -666,8 +676,9 @@ alone (Sweep engine specification, section 7.7). Every input of a spare is
 tied low by a ``TIELOx1`` of its island, on nets named ``spare_ISLAND_low_N``,
 and the instances are named ``spare_ISLAND_N``. The gates are dont_touch.
 The spare flip-flops (``SDFHx1``) have their clock tied low and stand outside
-the scan chains and the clock tree. Revision B1 uses 66 of them. The spares
-of each island, and those that revision B1 leaves free, are given in the
+the scan chains and the clock tree. Revision B1 of release 1.2 used 66 of
+them; that of release 1.6 uses none, so all 676 are free. The spares of each
+island, and those that release 1.2's revision B1 left free, are given in the
 following table.
 
 ===========  ===========================  ======  ===========  ==================

@@ -1488,8 +1488,9 @@ compares every sink with revision B at SS and FF.
 The RTL change is ``eco/revb1_rtl.patch``, applied after revision B's patch
 to a copy of the sources, with test and model patches beside it. The
 testbench of revision B1 adds the run ``halt`` (section 11.2), and CI runs
-it with the model's tests of the halt. The spare flip-flop of ``CTRL.HALT``
-keeps its spare name. Equivalence matches registers by function, and the
+it with the model's tests of the halt. The flip-flop of ``CTRL.HALT``
+keeps its layout name (``eco_b1_cell_1`` from release 1.6, a spare's name
+before), and equivalence renames it. Equivalence matches registers by function, and the
 crossing from the held write data is covered by the same entry as
 ``STP_RULE``'s, which names the held registers as its source. The ECO
 netlist is proved equivalent to the RTL patched with both patches, and
@@ -1499,7 +1500,9 @@ against revision B's routed database under ``[frozen]``, and has goals of at
 most 0 added and 0 moved cells. Under ``[frozen]``, sign-off holds the
 layers that it names unchanged, so the configuration names the layers that
 the fix leaves alone. Run 017 gave SIGNOFF PASS for revision B1 with
-``--record`` and run 018 with ``--release`` (record 013).
+``--record`` and run 018 with ``--release`` (record 013). Section 12.7
+gives the revision B1 of release 1.6, which misses the targets of a fix in
+metal alone.
 
 12.6 Cost of the spare cells
 ----------------------------
@@ -1517,6 +1520,29 @@ Cells                             764 (676 + 88)    about 1.1%
 Cell area                         76.6 um2          about 0.8%
 Leakage at TT                     0.45 uW           under 1%
 ================================  ================  =====================
+
+12.7 Revision B1 on the mended base
+-----------------------------------
+
+The mends of release 1.5 changed revision A's layout, so revision B was
+made again and revision B1 had to be made again on it. On that database
+the spares of section 12.4 left setup 425.8 ps short at SS after a clean
+route in metal alone (record 019): fewer spares of the datapath island
+have a free track above their pins, and eight quantity gates went to the
+walker island, 50 to 58 um from their registers.
+
+From release 1.6 the ECO stage therefore places the same mapped gates and
+the ``CTRL.HALT`` flip-flop as new cells at the places that step 2 of
+section 12.4 gives, legalizes them with every cell of revision B locked,
+repairs the new cells alone, and routes the changed nets with the router.
+The setting ``b1_method`` in ``eco/settings_b1.tcl`` selects this method,
+and the spares method ran last at commit fa607eb. Steps 1, 3 and 4 of
+section 12.4 are kept. The following targets of section 12.4 are missed and
+listed in ``signoff/pending``: no cell added (62 are), the base layers and
+V5 to M9 unchanged, the wiring of unchanged nets unchanged (871 nets change
+against the 119 that the fix changes), and ``clk`` arrivals within 0.5 ps
+of revision B's (1.160 ps at SS). No cell of revision B moves, and the
+spare islands stay free for a later fix.
 
 13. 950 MHz grade
 =================

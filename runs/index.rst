@@ -748,3 +748,73 @@ did not reach.
      - 0
      - 9,951.5
      - Record 018, sections 4 and 6
+   * - 073
+     - 615ff56
+     - revision B1's metal-only ECO of release 1.5 on the revision B database of run 072: 52 violations after 10 rounds (9 at best)
+     - -
+     - -
+     - -
+     - -
+     - 52
+     - -
+     - Record 019, section 2
+   * - 074
+     - 2aff369 + trial
+     - revision B1's metal-only ECO, held neighbours on M1 to M5 routed again from round 3: 36 violations after 8 rounds, dropped
+     - -
+     - -
+     - -
+     - -
+     - 36
+     - -
+     - Record 019, section 2
+   * - 075
+     - fa607eb
+     - revision B1's metal-only ECO with a router pass over round 3's splice: clean, 4 unchanged nets moved, setup missed (router's timing)
+     - -425.8
+     - -7.962
+     - +8.1 (FF)
+     - -
+     - 0
+     - -
+     - Record 019, section 2
+   * - 076
+     - fa607eb
+     - revision B1 of release 1.2 rebuilt from 5a43be7 and proved against the mended RTL: not equivalent, as required
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 019, section 1
+   * - 077
+     - 5452337
+     - revision B1 on new cells (62 added, none moved), sign-off with ``--record``: SIGNOFF FAIL on the metal-only targets (frozen layers, cells added, nets changed)
+     - +43.2
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 9,957.5
+     - Record 019, sections 3 and 4
+   * - 078
+     - 5452337 + trial
+     - revision B1's new cells routed in the rounds with held wiring: 17 pins of new cells without access, stopped in round 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 019, section 3
+   * - 079
+     - 5452337
+     - hand-off views of revisions A, B and B1: the model comparison of revision A fails on arcs from ``hresetn``, run stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 019, section 5

@@ -47,16 +47,16 @@ mfe_revb,timed_endpoints,57030
 mfe_revb,wire_length_um,882883
 mfe_revb1,bench_first_fill_cycles,7
 mfe_revb1,bench_sweep_fills_per_cycle,16
-mfe_revb1,cell_area_um2,10189.3
+mfe_revb1,cell_area_um2,9957.47
 mfe_revb1,core_area_um2,39190.5
 mfe_revb1,die_area_um2,40956.4
-mfe_revb1,excepted_endpoints,464
-mfe_revb1,exceptions,12
-mfe_revb1,hold_slack_ns,0.007018
+mfe_revb1,excepted_endpoints,546
+mfe_revb1,exceptions,14
+mfe_revb1,hold_slack_ns,0.007674
 mfe_revb1,max_delays_ns,13.676
 mfe_revb1,period_ns,1.176
-mfe_revb1,power_mw,77.1812
-mfe_revb1,setup_slack_ns,0.058417
-mfe_revb1,synth_cells,56254
-mfe_revb1,timed_endpoints,57010
-mfe_revb1,wire_length_um,880873
+mfe_revb1,power_mw,76.4969
+mfe_revb1,setup_slack_ns,0.043194
+mfe_revb1,synth_cells,54291
+mfe_revb1,timed_endpoints,57034
+mfe_revb1,wire_length_um,884019

@@ -8,7 +8,8 @@ parallel on a credit-based bus. The block is implemented in ASAP7 for a
 1.176 ns core clock (850 MHz), with a 400 MHz AHB-Lite port for configuration
 and counters. Revision B changes the self-trade rule and is made as an ECO on
 revision A's routed database. Revision B1 adds a trading halt to revision B
-in spare cells and metal alone. The 950 MHz grade `mfe_950` is revision B1's
+as an ECO on revision B's routed database, planned in spare cells and metal
+alone and made on new cells since release 1.6. The 950 MHz grade `mfe_950` is revision B1's
 function laid out afresh for a 1.052 ns core clock, as a drop-in for the
 850 MHz layout in the same outline, pins, macros and power grid.
 
@@ -19,6 +20,21 @@ Placed layout of revision A from run 065 (commit `031e064`), drawn by
 database.
 
 ## Status
+
+Release 1.6 makes revision B1 again on revision B's database of release
+1.5, so that every revision carries the mends below (record 019; release
+note `doc/release-1.6.rst`). On that database the spares missed setup by
+425.8 ps after a clean metal-only route (run 075), so revision B1's 61
+gates and its `CTRL.HALT` flip-flop are now new cells, legalized with
+every cell of revision B locked (commit `5452337`). Its netlist is
+equivalent to the RTL patched twice, and release 1.2's is not (`make
+revb1-equiv-old`). **Revision B1 is not signed off:** sign-off with
+`--record` (run 077) gave SIGNOFF FAIL on the targets of a fix in metal
+alone (62 cells added, base layers and V5 to M7 changed, 871 nets
+with changed wiring against 119), and `make clock-arrivals` fails at
+1.160 ps against 0.5 ps; every other check and own check passes. These
+misses stand in `signoff/pending`. The metal-only method's scripts ran at
+commit `fa607eb` and stay in the tree, outside the build.
 
 Release 1.5 mends three faults at the ports (design review rows P-1 to
 P-3; record 018; release note `doc/release-1.5.rst`): a write answered
@@ -33,19 +49,12 @@ Sign-off gave **SIGNOFF PASS** with `--record` for revision A (run 065,
 commit `031e064`), for revision B (run 072, commit `3d59f62`), and for the 950 MHz grade (run 071,
 commit `0ab6d5d`). The `--release` runs were not made in this release.
 
-**Revision B1 is not signed off in this release.** Its metal-only ECO did
-not converge on revision B's new database in three attempts (10 violations
-after the tenth round, 8 at best; record 018, section 3), so revision B1
-has no database with the mends. Its last signed-off database, that of
-release 1.2 (runs 026 and 039), lacks them, and the revision B1 column of
-the table below gives its figures.
-
 The layouts were built and signed off in the working tree at the commits
 named, whose uncommitted changes touched no input of those layouts; none
 came from a clean checkout. The own checks pass on the layouts of this
 release (scan shift, unknown control outputs after reset, SLVT share,
 floorplan, drop-in, path budgets), but for the grade's hold-cell ceiling
-and its recovery check (see below). The hand-off views (`make handoff`)
+and its recovery check and revision B1's clock arrivals (see below). The hand-off views (`make handoff`)
 were not built again, so the timing models and the port figures of the
 integration notes are those of release 1.4 and do not describe these
 layouts. SRAM figures rest on typical-only abstract views and are
@@ -58,33 +67,33 @@ The placed and recovered routed layouts of the 950 MHz grade from run 071
 
 The targets and the measured figures are given in the following table:
 revision A from run 065 (commit `031e064`), revision B from run 072
-(commit `3d59f62`), revision B1 from runs 028 and 031 (release 1.2's
-database, commit `34c9d97`, without the mends), and the grade from run 071
+(commit `3d59f62`), revision B1 from run 077 (commit `5452337`), and the
+grade from run 071
 (commit `0ab6d5d`). The grade's limits are those of the 850 MHz grade but
 for the core clock, the memory power at 950 MHz and the fill rate in fills
 per ns.
 
-| Target | Limit | Revision A | Revision B | Revision B1 (release 1.2) | 950 MHz grade |
+| Target | Limit | Revision A | Revision B | Revision B1 | 950 MHz grade |
 |---|---|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps; grade 1,052 ps | +85.3 ps | +85.2 ps | +58.4 ps | +45.3 ps |
-| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,493 ps in shift | met, +1,486 ps in shift | met, +1,405 ps | met, +1,581 ps in shift |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.7 ps (FF), +25.0 ps (SS) | +7.7 ps (FF), +26.5 ps (SS) | +7.0 ps (FF), +13.0 ps (SS) | +8.7 ps (FF), +23.6 ps (SS) |
-| Coupled estimate of the router (`make crosstalk`), setup at SS and hold at FF | grade: both >= 0 | -104.0 ps, -37.0 ps | -108.1 ps, -37.5 ps | -173.5 ps, -31.4 ps | +5.0 ps, +2.3 ps |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1,176 ps; grade 1,052 ps | +85.3 ps | +85.2 ps | +43.2 ps | +45.3 ps |
+| AHB-Lite clock, scan shift | 2.5 ns asynchronous, 10 ns | met, +1,493 ps in shift | met, +1,486 ps in shift | met, +1,486 ps in shift | met, +1,581 ps in shift |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.7 ps (FF), +25.0 ps (SS) | +7.7 ps (FF), +26.5 ps (SS) | +7.7 ps (FF), +26.4 ps (SS) | +8.7 ps (FF), +23.6 ps (SS) |
+| Coupled estimate of the router (`make crosstalk`), setup at SS and hold at FF | grade: both >= 0 | -104.0 ps, -37.0 ps | -108.1 ps, -37.5 ps | -322.0 ps, -37.5 ps | +5.0 ps, +2.3 ps |
 | Slot-bit path, directory to bank address | grade: slack >= 0 with its own tree | +156.7 ps (662.9 ps of delay) | - | - | +110.0 ps (591.0 ps of delay) |
 | Port budgets, skew at port registers | locked limits | pass | pass | pass | pass |
 | First beat of an uncontended crossing order | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Sweep rate | at least 15.2 fills per cycle; grade also 14.4 fills per ns | 16 | 16 | 16 | 16, 15.2 per ns |
-| Standard cells at synthesis | about 48,000, at most 96,000 | 54,881 | 55,310 (patched RTL) | 56,254 (RTL patched twice) | 54,961 |
+| Standard cells at synthesis | about 48,000, at most 96,000 | 54,881 | 55,310 (patched RTL) | 54,291 (RTL patched twice) | 54,961 |
 | Hold cells | grade: at most 7,000 | 5,155 | - | - | 7,666 (missed) |
-| SLVT share | at most 32% of cells | 1.3% of 71,131 | 1.3% of 71,304 | 2.0% of 71,047 | 2.3% of 72,804 |
+| SLVT share | at most 32% of cells | 1.3% of 71,131 | 1.3% of 71,304 | 1.3% of 71,366 | 2.3% of 72,804 |
 | Outline | 1.5:1 at 48% utilization, at most 40,957 um2 | 247.86 x 165.24 um (40,956 um2) | same | same | same (drop-in) |
-| Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass, base layers, pins, outline, clock tree and V5 to M9 frozen | pass, outline, pins, macros, grid and M7 tracks equal revision A's |
+| Pin edges, macro rows, reserved M7 tracks, chains, spare islands | as specified | pass | pass, clock tree, pins and outline frozen | pass; pins, outline and clock tree frozen; base layers and V5 to M7 changed (missed) | pass, outline, pins, macros, grid and M7 tracks equal revision A's |
 | Global route overflow, pin access at macros | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Static IR drop | within 3% per rail | 1.71% (VDD) | 1.71% (VDD) | 1.71%, 1.63% | 1.87% (VDD) |
+| Static IR drop | within 3% per rail | 1.71% (VDD) | 1.71% (VDD) | 1.71% (VDD) | 1.87% (VDD) |
 | DRC, LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass |
-| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 181 added, 6 removed, 0 moved | 0 added, 0 removed, 0 moved; 66 spares used | - |
-| Testbench, mutants, coverage | pass | pass, 100% and 90% of control mutants, 99.8% lines and 99.7% branches | pass (12 runs), 100% and 90% of control mutants, 99.8% and 99.7% | pass (12 runs, halt cases), 30/30 and 18/20, 99.8% and 99.7% | pass (12 runs, B1's bench), 100% and 90% of control mutants, 99.8% and 99.7% |
-| B1 confined to its nets | no unchanged net moved, clock arrivals within 0.5 ps of B | - | - | 149 nets changed, 0 moved; `clk` +0.441 ps, `hclk` +0.160 ps at SS | - |
+| ECO: added and moved cells | B: moved at most 150; B1: none added or moved | - | 181 added, 6 removed, 0 moved | 62 added, 0 removed, 0 moved (missed: none added) | - |
+| Testbench, mutants, coverage | pass | pass, 100% and 90% of control mutants, 99.8% lines and 99.7% branches | pass (12 runs), 100% and 90% of control mutants, 99.8% and 99.7% | pass (12 runs on RTL and each netlist, halt cases), mutants and coverage pass | pass (12 runs, B1's bench), 100% and 90% of control mutants, 99.8% and 99.7% |
+| B1 confined to its nets | no unchanged net moved, clock arrivals within 0.5 ps of B | - | - | 119 nets changed by the fix, 871 with changed wiring; `clk` +1.160 ps, `hclk` +0.075 ps at SS (both missed) | - |
 
 The grade's power at 950 MHz on the workload (sign-off, run 071, typical
 corner) is 85.7 mW against release 1.4's 85.5 mW, and revision A's is 76.4
@@ -142,13 +151,25 @@ of sections 6, 7.2, 7.3 and 8.3, revision A laid out again and signed off
 the grade laid out again with the coupled estimate met (+5.0 ps setup at
 SS, +2.3 ps hold at FF) and signed off (run 071).
 
+In release 1.6: revision B1 made again on the mended revision B with its
+change logic on new cells (run 077), equivalent to the RTL patched twice,
+the testbench passing on its routed netlist, and release 1.2's revision B1
+shown not equivalent to the mended RTL (run 076); the `STATUS` credits
+field documented (interface specification, section 7.2).
+
 Open, with their figures and causes:
 
-- Revision B1 has no database with the mends. Its metal-only ECO on
-  revision B's new database ended with 10 violations after ten rounds (8 at
-  best) in three attempts: the router writes its last pass rather than its
-  best, and a pass in rounds 7 and 8 stacked new wires again west of the
-  crowded sequencer island (record 018, section 3). In `signoff/pending`.
+- Revision B1 misses the targets of a fix in metal alone (specification,
+  section 12.7; record 019): 62 cells added against none, the base layers
+  and V5 to M7 changed, 871 nets with changed wiring against the 119 that
+  the fix changes, and `clk` arrivals up to 1.160 ps later than revision
+  B's at SS against 0.5 ps. The metal-only method on this base routed clean
+  after a router pass but missed setup by 425.8 ps (run 075), and new cells
+  under held wiring left 17 pins without access (run 078). Setup at SS is
+  42.0 ps below revision B's, against the 15 ps that section 12.4 aims at.
+  In `signoff/pending`, but for the aim.
+- Revision B1's coupled estimate reads -322.0 ps of setup at SS (282
+  endpoints) on the new quantity nets; no limit asks for it.
 - The grade holds 7,666 hold cells against the ceiling of 7,000 of the
   specification, section 14.1 (release 1.4: 6,899; run 067 of this release:
   9,426). The builds of the mended RTL differ from release 1.4's in
@@ -179,9 +200,12 @@ Open, with their figures and causes:
   leaves 6,429 nets over its 80 ps edge limit, which raises the coupling;
   how much of the change it causes was not separated from the new
   placement. No limit asks for crosstalk margin outside the grade.
-- The hand-off views were not built from this release's layouts, and the
-  integration notes' timing models, port figures and power remain those of
-  release 1.4.
+- The hand-off views were not built from the layouts of releases 1.5 and
+  1.6: `make handoff` stops at the model comparison of revision A, where
+  the writer's view holds arcs from `hresetn` that the chip's view does not
+  since release 1.5 times only its release (run 079, not traced further).
+  The integration notes' timing models, port figures and power remain those
+  of earlier databases, as they state.
 - The slow-edge step's guard restores a driver's size where a larger one
   would slow its inputs, and the router logs a warning for each restored
   cell that is under `dont_use` (up to its limit of 1,000 messages).
@@ -226,7 +250,7 @@ release 1.4 with an empty HOME, and 28 and 25 minutes on commits
 runs.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
-it and the metal-only ECO of revision B1 on revision B, builds the 950 MHz
+it and the ECO of revision B1 on revision B, builds the 950 MHz
 grade, and runs the sign-off command with all four configurations
 (`signoff/mfe.toml`, `signoff/mfe_revb.toml`, `signoff/mfe_revb1.toml`,
 `signoff/mfe_950.toml`) and the project's own checks on each. It runs
@@ -255,7 +279,9 @@ its locked limits and passes it to the shared constraints as
 `CORE_PERIOD`.
 
 Other targets: `make synth`, `make place`, `make gds`, `make eco`,
-`make eco-b1`, `make revb-equiv`, `make revb1-equiv`, `make handoff` (views
+`make eco-b1`, `make revb-equiv`, `make revb1-equiv`, `make
+revb1-equiv-old` (release 1.2's revision B1, rebuilt from its commit, must
+fail the proof against the mended RTL), `make handoff` (views
 of all three revisions in `build/handoff/revA`, `revB` and `revB1`, with the
 comparison of the timing models and flat timing, and the chip-view sessions
 `chip_view_SS.rpt` and `chip_view_FF.rpt`), `make path-budgets`,
@@ -266,10 +292,11 @@ comparison of the timing models and flat timing, and the chip-view sessions
 session of its own, and compares the early and late arrival of `clk` and
 `hclk` at every sink (`build/checks_revb1/clock_arrivals.rpt`). It fails on
 any difference above 0.5 ps and on a sink found in one revision only, except
-the spare flip-flops that revision B1 clocks, because the chip balances its
-clock against revision B's views. The sign-off of revision B1 runs it among
-the own checks; it passes on revision B1 of this release (run 028) and
-failed on that of release 1.1 (run 023). `ARRIVAL_REFERENCE`,
+the `CTRL.HALT` flip-flop that revision B1 adds, because the chip balances
+its clock against revision B's views. The sign-off of revision B1 runs it
+among the own checks; it fails on revision B1 of release 1.6 (run 077,
+1.160 ps), passed on that of release 1.2 (run 028) and failed on that of
+release 1.1 (run 023). `ARRIVAL_REFERENCE`,
 `ARRIVAL_COMPARED`, `ARRIVAL_SPARES` and `ARRIVAL_OUT` select other
 folders.
 
