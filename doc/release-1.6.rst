@@ -32,6 +32,7 @@ B1        ECO on B with 62 new cells, commit    SIGNOFF FAIL with ``--record`` o
 mfe_950   release 1.5, commit 0ab6d5d           SIGNOFF PASS with ``--record``          071
 ========  ====================================  ======================================  =========
 
+With those targets listed, a second run gave SIGNOFF OPEN (run 080).
 Revision B1 passes every other check of sign-off, the testbench on its
 routed netlist included, with +43.2 ps of setup at SS and +7.7 ps of hold
 at FF. Its netlist is equivalent to the RTL patched twice, and that of

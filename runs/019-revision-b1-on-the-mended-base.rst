@@ -113,7 +113,10 @@ B, no cell of revision B moved, and every other check passed, the
 testbench on the synthesized and the routed netlist (24 runs) included.
 The own checks pass but one: scan shift through 16 chains (13,243
 flip-flops), no unknown control output after reset, SLVT 1.3% of 71,366
-cells, and the floorplan. ``make clock-arrivals`` fails: ``clk`` arrives up
+cells, and the floorplan. With those misses listed in ``signoff/pending``,
+a second run on the same database without ``--record`` gave SIGNOFF OPEN,
+28 checks passed and ``frozen`` and ``goals`` open (run 080). ``make
+clock-arrivals`` fails: ``clk`` arrives up
 to 1.160 ps later at SS (170 sinks above 0.5 ps) and 0.843 ps at FF, from
 17 clock nets that the router moved near new wires, while ``hclk`` moves
 0.075 ps at most. These misses are listed in ``signoff/pending``.
@@ -134,6 +137,9 @@ Nets with changed wiring        \-                149                871
 Placed cells                    71,304            71,047             71,366
 Power, IR drop (VDD)            76.5 mW, 1.71%    77.2 mW, 1.71%     76.5 mW, 1.71%
 ==============================  ================  =================  ================
+
+The local CI run (``.ci/run`` from a clean clone, empty HOME) passed all 13
+steps on commit 92f483e in 26 minutes, beside the sign-off run 080.
 
 The coupled estimate of revision B1 reads -322.0 ps at SS on
 ``u_sequencer.status_quantity_q[4]`` (282 endpoints), against +59.5 ps

@@ -818,3 +818,13 @@ did not reach.
      - -
      - -
      - Record 019, section 5
+   * - 080
+     - 92f483e
+     - revision B1 of run 077, sign-off without ``--record`` with its misses listed: SIGNOFF OPEN (frozen, goals)
+     - +43.2
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 9,957.5
+     - Record 019, section 4

@@ -31,7 +31,8 @@ equivalent to the RTL patched twice, and release 1.2's is not (`make
 revb1-equiv-old`). **Revision B1 is not signed off:** sign-off with
 `--record` (run 077) gave SIGNOFF FAIL on the targets of a fix in metal
 alone (62 cells added, base layers and V5 to M7 changed, 871 nets
-with changed wiring against 119), and `make clock-arrivals` fails at
+with changed wiring against 119), and SIGNOFF OPEN once they were listed
+(run 080); `make clock-arrivals` fails at
 1.160 ps against 0.5 ps; every other check and own check passes. These
 misses stand in `signoff/pending`. The metal-only method's scripts ran at
 commit `fa607eb` and stay in the tree, outside the build.
@@ -245,9 +246,10 @@ runs sharing it, 26 minutes at the first cut of release 1.2 beside two
 sign-off runs, 17 minutes on commit `eb2eb80` of release 1.2 with the
 machine otherwise idle, 25 minutes on commit `2c7e277` of release 1.3
 beside the grade's sign-off run, 12 minutes on commit `cbd59e6` of
-release 1.4 with an empty HOME, and 28 and 25 minutes on commits
+release 1.4 with an empty HOME, 28 and 25 minutes on commits
 `0ab6d5d` and `6811515` of release 1.5 with an empty HOME, beside sign-off
-runs.
+runs, and 26 minutes on commit `92f483e` of release 1.6 from a clean clone
+with an empty HOME, beside a sign-off run.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it and the ECO of revision B1 on revision B, builds the 950 MHz
