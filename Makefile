@@ -119,7 +119,7 @@ model:
 SIGNOFF_ARGS ?=
 
 # All three revisions and the 950 MHz grade, one sign-off run at a time:
-# revision A, revision B on its ECO database, revision B1 on its metal-only
+# revision A, revision B on its ECO database, revision B1 on its
 # ECO of revision B, then the grade on its recovered layout. Every check runs even
 # after a failure.
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(REVB_SYN)/$(TOP).v \

@@ -1499,10 +1499,8 @@ same limits, keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``
 against revision B's routed database under ``[frozen]``, and has goals of at
 most 0 added and 0 moved cells. Under ``[frozen]``, sign-off holds the
 layers that it names unchanged, so the configuration names the layers that
-the fix leaves alone. Run 017 gave SIGNOFF PASS for revision B1 with
-``--record`` and run 018 with ``--release`` (record 013). Section 12.7
-gives the revision B1 of release 1.6, which misses the targets of a fix in
-metal alone.
+the fix leaves alone. Section 12.7 gives the sign-off of the delivered
+revision B1, which misses the targets of a fix in metal alone.
 
 12.6 Cost of the spare cells
 ----------------------------

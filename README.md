@@ -106,57 +106,31 @@ not split by kind of cell again (`make mfe-950-power`).
 
 ## Closed and open
 
-Closed: revisions A, B and B1 through sign-off with `--record` (run 017) and
-`--release` (release 1.1: run 018; release 1.2: runs 024, 025 and 026);
-the specification with the spare-cell plan (section 7.7) and revision B1
-(section 12), the interface specification, the design review with the
-revision B and B1 rows; the reference model and both protocol models (`make
-model`); the RTL, frozen at `44cccbc`, and the patches of revisions B and B1
-in `eco/`; synthesis, floorplan, power grid, scan, placement with the spare
-islands, clock tree, routing, the ECO stages of revisions B and B1 and the
-hand-off views of all three revisions (`make handoff`); timing models that
-hold chip timing within 3.5 ps on every port arc of the three revisions,
-corrected after the model writer for the full adders' `CON` to `SN` arcs and
-the case-held arcs that chip timing follows (record 014, integration notes,
-section 10.2, run 021); the own checks for scan shift, unknown control
-outputs after reset, the SLVT share and the floorplan with the spare
-islands, on each revision; the routed path budgets; the crosstalk estimate
-sorted by cause (record 010); equivalence of the revision B1 netlist with
-the RTL patched twice (`make revb1-equiv`); revision B1 confined to the
-nets that it changes, with no unchanged net moved, V5 to M9 unchanged and
-clock arrivals within 0.5 ps of revision B's at every sink, and setup at
-SS within 4.4 ps of revision B's (record 015, runs 027 to 032); and, in
-release 1.3, the 950 MHz grade (specification, section 13; record 016):
-the plan and its design review (rows G-1 to G-6), the trial at 1.052 ns
-with its paths by class (run 034), the layout with the reset bypass mended
-at the floorplan (run 041), the drop-in
-against revision A's outline, pins, macros, grid and reserved M7 tracks,
-sign-off with `--record` and `--release` (runs 042 and 043), the own checks
-and the hand-off views, and revisions A, B and B1 signed off again with
-`--release` on the changed scripts (runs 037 to 039); and, in release 1.4,
-the recovery of the grade (specification, section 14; record 017): the
-audit of release 1.3's hold and SLVT cells by class (run 045), hold repair
-to the paths' need and the banks one level higher on the register tree
-(runs 048 to 052), the recovery stage (run 055), 6,899 hold cells and
-1.7% SLVT, the router's coupled estimate met (+2.9 ps setup at SS, +2.2 ps
-hold at FF), sign-off with `--record` and `--release` (runs 060 and 061),
-identical builds shown identical (runs 054 and 056), the power split by
-kind of cell (runs 059 and 060), and the design review rows RC-1 to RC-5, and, in release
-1.5, the mends of the register handshake, the credit counter and the
-asynchronous `hresetn` in the RTL of every revision (design review rows
-P-1 to P-3, record 018), with their unit cases (`make unit-ahb`,
-`make unit-credit`, in CI) and the handshake model's new properties and
-broken variants (`make model`), the interface specification's corrections
-of sections 6, 7.2, 7.3 and 8.3, revision A laid out again and signed off
-(run 065), revision B made again by its ECO and signed off (run 072), and
-the grade laid out again with the coupled estimate met (+5.0 ps setup at
-SS, +2.3 ps hold at FF) and signed off (run 071).
+Closed, for the databases delivered now:
 
-In release 1.6: revision B1 made again on the mended revision B with its
-change logic on new cells (run 077), equivalent to the RTL patched twice,
-the testbench passing on its routed netlist, and release 1.2's revision B1
-shown not equivalent to the mended RTL (run 076); the `STATUS` credits
-field documented (interface specification, section 7.2).
+- the specification with the spare-cell plan (section 7.7), revision B1
+  (section 12) and the 950 MHz grade (sections 13 and 14), the interface
+  specification, and the design review with the rows of revisions B and
+  B1, the grade and the mends;
+- the reference model and both protocol models (`make model`);
+- the RTL with the mends of the register handshake, the credit counter
+  and the asynchronous `hresetn` (commit `d9fc3db`), their unit cases
+  (`make unit-ahb`, `make unit-credit`, in CI), and the patches of
+  revisions B and B1 in `eco/`;
+- synthesis, floorplan, power grid, scan, placement with the spare
+  islands, clock tree, routing and the ECO stages of revisions B and B1;
+- SIGNOFF PASS with `--record` for revision A (run 065), revision B (run
+  072) and the 950 MHz grade (run 071), the grade with the router's
+  coupled estimate met (+5.0 ps setup at SS, +2.3 ps hold at FF);
+- revision B1 routed without a violation and equivalent to the RTL patched
+  twice (`make revb1-equiv`), with the testbench passing on its routed
+  netlist and every check of sign-off but `frozen` and `goals` passing
+  (run 077); release 1.2's revision B1 is not equivalent to the mended RTL
+  (`make revb1-equiv-old`, run 076);
+- the own checks for scan shift, unknown control outputs after reset, the
+  SLVT share and the floorplan on every delivered layout, the routed path
+  budgets of revisions A and B and the grade, and the grade's drop-in
+  check, but for the misses below.
 
 Open, with their figures and causes:
 
@@ -241,15 +215,9 @@ pulse case), the testbench on the
 patched designs of revisions B and B1 and their model tests, synthesis, the
 flow through placement, the floorplan and scan check, equivalence of the
 placed netlist with the RTL, and the early sign-off run on the placed
-design. It took 20 minutes on eight threads of the same machine, with other
-runs sharing it, 26 minutes at the first cut of release 1.2 beside two
-sign-off runs, 17 minutes on commit `eb2eb80` of release 1.2 with the
-machine otherwise idle, 25 minutes on commit `2c7e277` of release 1.3
-beside the grade's sign-off run, 12 minutes on commit `cbd59e6` of
-release 1.4 with an empty HOME, 28 and 25 minutes on commits
-`0ab6d5d` and `6811515` of release 1.5 with an empty HOME, beside sign-off
-runs, and 26 minutes on commit `92f483e` of release 1.6 from a clean clone
-with an empty HOME, beside a sign-off run.
+design. It took 26 minutes on commit `92f483e` from a clean clone with an
+empty HOME, beside a sign-off run, and 17 minutes on commit `eb2eb80` with
+the machine otherwise idle.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it and the ECO of revision B1 on revision B, builds the 950 MHz
@@ -286,7 +254,8 @@ revb1-equiv-old` (release 1.2's revision B1, rebuilt from its commit, must
 fail the proof against the mended RTL), `make handoff` (views
 of all three revisions in `build/handoff/revA`, `revB` and `revB1`, with the
 comparison of the timing models and flat timing, and the chip-view sessions
-`chip_view_SS.rpt` and `chip_view_FF.rpt`), `make path-budgets`,
+`chip_view_SS.rpt` and `chip_view_FF.rpt`; it stops at revision A's
+comparison, see the open list), `make path-budgets`,
 `make crosstalk`, `make clock-arrivals`, `make picture`, `make own-checks`,
 `make sim-bench` and `make model` (outside CI).
 
@@ -296,9 +265,8 @@ session of its own, and compares the early and late arrival of `clk` and
 any difference above 0.5 ps and on a sink found in one revision only, except
 the `CTRL.HALT` flip-flop that revision B1 adds, because the chip balances
 its clock against revision B's views. The sign-off of revision B1 runs it
-among the own checks; it fails on revision B1 of release 1.6 (run 077,
-1.160 ps), passed on that of release 1.2 (run 028) and failed on that of
-release 1.1 (run 023). `ARRIVAL_REFERENCE`,
+among the own checks; it fails on the delivered revision B1 (run 077,
+1.160 ps). `ARRIVAL_REFERENCE`,
 `ARRIVAL_COMPARED`, `ARRIVAL_SPARES` and `ARRIVAL_OUT` select other
 folders.
 
