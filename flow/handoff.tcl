@@ -40,6 +40,22 @@ foreach port [all_outputs] {
 read_sdc $handoff_sdc
 read_spef $handoff_dir/${top_module}_$corner.spef
 
+# Edge cuts at input ports
+# The model writer drops every arc of a port that has a cut on one edge
+# alone, so the release of hresetn would go untimed in the chip. The model
+# is written with both edges, and the chip cuts the assertion in its own
+# constraints (Sweep engine integration notes, section 10.2).
+set channel [open $handoff_sdc]
+set sdc_text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+set edge_cuts {}
+foreach {match edge port} [regexp -all -inline -line \
+    {^set_false_path\s+-(rise|fall)_from\s+\[get_ports\s+\{?([^\s\}\]]+)\}?\]\s*$} $sdc_text] {
+  unset_path_exceptions -${edge}_from [get_ports $port]
+  lappend edge_cuts $port
+}
+puts "handoff: edge cuts written as timed arcs: [llength $edge_cuts] ([join $edge_cuts {, }])"
+
 # The routed database carries the router's timing aim, which takes late data
 # off the tables. The hooks time the hand-off by the tables alone, as chip
 # timing reads the model, so a model is not written without them.
