@@ -31,4 +31,6 @@ Document               Content
                        mended in every revision
 ``release-1.6.rst``    Release 1.6: revision B1 with the mends, on
                        new cells
+``release-1.7.rst``    Release 1.7: hand-off views of the delivered
+                       databases
 =====================  ================================================

@@ -18,16 +18,14 @@ slot serves all three, and each revision comes with its own set of views
 the Sweep engine interface specification, and the architecture and budgets
 in the Sweep engine specification.
 
-Figures in this document come from the routed databases of release 1.1,
-signed off in run 017, unless a table names another run. SRAM figures rest
-on the kit's typical-only abstract views and are estimates. Release 1.5
-laid revision A and the 950 MHz grade out again and made revision B again
-(record 018); their views were not rebuilt, so the timing, latency and
-power figures here describe the databases of the runs they name, not those
-of release 1.5. Release 1.6 made revision B1 again on revision B's new
-database, with its change logic on new cells (record 019). Its views were
-not built either, so the revision B1 rows of sections 2, 9, 10 and 11 are
-those of release 1.2's database unless a sentence gives release 1.6.
+The hand-off views and the figures of sections 2, 10 and 13.2 come from
+the delivered databases: revision A of run 065, revision B of run 072,
+revision B1 of run 077 and the 950 MHz grade of run 071, rebuilt from
+their scripts and written by ``make handoff`` in runs 081 and 082. Other
+figures come from the routed databases of release 1.1, signed off in run
+017, unless a table or sentence names another run, and describe those
+databases rather than the delivered ones. SRAM figures rest on the kit's
+typical-only abstract views and are estimates.
 
 2. Clocks
 =========
@@ -47,43 +45,40 @@ the memories. The arrival at the registers after an edge at the clock pin is
 given in the following table, in ps. The mean is taken midway between the
 early and late arrival at each register, as the port budgets of section 4
 count it. The earliest and latest arrivals carry the 5% derates of the SDC.
-Revisions A and B come from ``make handoff`` on the routed databases of run
-017, with an ideal edge at the clock pin, as the timing models are written.
-Revision B's tree is revision A's, and its figures differ by the loads of
-the three new flip-flops.
+They come from ``make handoff`` (run 081), with an ideal edge at the clock
+pin, as the timing models are written. Revision B's tree is revision A's,
+and its figures differ by the loads and wiring that its ECO adds.
 
 ========  ========  ======  ======  ========  ======
 Revision  Clock     Corner  Mean    Earliest  Latest
 ========  ========  ======  ======  ========  ======
-A         ``clk``   SS      265.9   235.2     318.1
-A         ``clk``   TT      200.8   179.0     238.6
-A         ``clk``   FF      164.5   146.4     193.5
-A         ``hclk``  SS      79.0    71.0      86.0
-A         ``hclk``  TT      59.4    53.9      65.0
-A         ``hclk``  FF      48.0    44.0      53.3
-B         ``clk``   SS      266.2   235.4     318.2
-B         ``clk``   TT      201.0   179.0     238.6
-B         ``clk``   FF      164.7   146.4     193.5
-B         ``hclk``  SS      79.2    71.1      86.1
-B         ``hclk``  TT      59.4    53.9      65.1
-B         ``hclk``  FF      48.1    44.1      53.4
-B1        ``clk``   SS      266.2   235.4     318.2
-B1        ``clk``   TT      201.0   179.0     238.6
-B1        ``clk``   FF      164.7   146.4     193.5
-B1        ``hclk``  SS      79.2    71.1      86.2
-B1        ``hclk``  TT      59.5    53.9      65.1
-B1        ``hclk``  FF      48.1    44.1      53.4
+A         ``clk``   SS      262.1   234.1     312.2
+A         ``clk``   TT      200.2   179.4     235.4
+A         ``clk``   FF      165.4   147.7     191.4
+A         ``hclk``  SS      60.6    54.7      68.8
+A         ``hclk``  TT      46.2    41.7      52.1
+A         ``hclk``  FF      38.1    34.3      42.8
+B         ``clk``   SS      263.0   234.9     313.3
+B         ``clk``   TT      201.1   179.4     236.5
+B         ``clk``   FF      166.2   147.7     192.5
+B         ``hclk``  SS      60.7    54.7      68.8
+B         ``hclk``  TT      46.2    41.7      52.1
+B         ``hclk``  FF      38.1    34.4      42.8
+B1        ``clk``   SS      263.0   234.9     313.3
+B1        ``clk``   TT      201.1   179.4     236.5
+B1        ``clk``   FF      166.2   147.7     192.5
+B1        ``hclk``  SS      60.7    54.7      68.9
+B1        ``hclk``  TT      46.2    41.7      52.2
+B1        ``hclk``  FF      38.1    34.4      42.8
 ========  ========  ======  ======  ========  ======
 
-The revision B1 rows come from ``make handoff`` on release 1.2's revision
-B1 database (runs 028 and 030) and equal revision B's to 0.1 ps. In release
-1.6 the ``CTRL.HALT`` flip-flop joins ``clknet_leaf_54_clk``, and the
-router moves 17 clock nets near the new wires. ``make clock-arrivals``
-compares the arrival at every sink of revision B1 with revision B (run
-077): ``clk`` arrives at most 1.160 ps later at SS (0.044 ps on average, 170
-sinks above 0.5 ps) and 0.843 ps at FF, and ``hclk`` at most 0.075 ps and
-0.046 ps later. A chip balanced to revision B's views should time revision
-B1 of release 1.6 from its own parasitics.
+Revision B1's tree is revision B's with the ``CTRL.HALT`` flip-flop on
+``clknet_leaf_54_clk``, and its means equal revision B's. The router moved
+17 clock nets near the new wires, and ``make clock-arrivals`` compares the
+arrival at every sink with revision B (run 077): ``clk`` arrives at most
+1.160 ps later at SS (0.044 ps on average, 170 sinks above 0.5 ps) and
+0.843 ps at FF, and ``hclk`` at most 0.075 ps and 0.046 ps later. A chip
+balanced to revision B's views should time revision B1 from its own views.
 
 The same figures stand in ``clock_latency.txt`` beside each revision's views,
 and the timing models carry the tree as clock-tree path arcs against the
@@ -412,6 +407,7 @@ Item                                          In the models
 ============================================  ================================================
 147 inputs on ``clk``, 53 on ``hclk``         Setup and hold against the clock pin
 857 outputs on ``clk``, 35 on ``hclk``        Clock to output
+``hresetn``                                   Setup and hold against ``hclk`` on both edges
 ``hreadyout``, ``hresp``                      Also a path from ``hresetn`` through logic
 ``clk``, ``hclk``                             Tree latency, minimum period and pulse width
 ``md_data[39]``, ``md_data[63:57]``           Constant 0, described as tie outputs
@@ -420,7 +416,7 @@ Item                                          In the models
 ``htrans[0]``                                 No arc, not read by the block
 ============================================  ================================================
 
-The models leave out three things, which the chip must apply itself.
+The models leave out four things, which the chip must apply itself.
 
 * The chip shares of section 4. They stand in the hand-off SDC.
 * The exceptions between ``clk`` and ``hclk``. Every crossing inside the
@@ -433,6 +429,11 @@ The models leave out three things, which the chip must apply itself.
   clocks that feed ``clk`` and ``hclk``.
 * Scan shift mode. The models are of the functional mode. Shift timing at
   the chip uses the netlist, the SPEF and ``mfe_shift.sdc``.
+* The cut of a falling ``hresetn`` (section 3). The model writer drops every
+  arc of a port that is cut on one edge alone, which would leave the release
+  untimed, so the models are written with both edges timed. The chip cuts
+  the fall on the net that drives ``hresetn``, as the hand-off SDC does at
+  the port.
 
 The setup and hold arcs carry the derates of the hand-off SDC, with which
 the block was signed off. The clock-to-output arcs and the arcs from
@@ -445,47 +446,45 @@ flat timing of the netlist follows.
 * Arcs from one output of a cell to another. The full adder ``FAx1`` and the
   half adder ``HAxp5`` have arcs from ``CON`` to ``SN`` under ``when``
   conditions, so OpenSTA times a path from an input through ``CON`` on to
-  ``SN``. Each revision holds 2,360 full adders and no half adder.
-* Arcs whose input is held by case analysis, 609 in revisions A and B and
-  616 in revision B1. OpenSTA passes the slew of such an arc on to the
-  output of the gate.
+  ``SN``. Each revision holds 2,382 full adders and no half adder.
+* Arcs whose input is held by case analysis, 616 in each revision. OpenSTA
+  passes the slew of such an arc on to the output of the gate.
 
 Chip timing of the hand-off netlist sees both kinds. A plain OpenSTA session
 that reads the kit's SS Liberty, ``mfe.v``, ``mfe_SS.spef`` and
 ``mfe_func.sdc`` of revision A as delivered, with no arc disabled, reports
-the late arrival of a rising ``fill_valid[2]`` from ``clk`` as 537.72 ps.
-The same session with the writer's arcs disabled reports 532.31 ps, as the
-model as written does (532.64 ps). ``make handoff`` runs this session for
+the late arrival of a rising ``fill_valid[2]`` from ``clk`` as 594.80 ps.
+The same session with the writer's arcs disabled reports 590.96 ps, as the
+model as written does (591.21 ps). ``make handoff`` runs this session for
 each revision at SS and FF (``flow/handoff_chip_view.tcl``, reports
 ``chip_view_SS.rpt`` and ``chip_view_FF.rpt`` beside the views); the figures
-here are those of run 021. The difference arises at ``_077568_`` (``NAND2x1``), whose
-output takes the slew of the arc from its held input, 37.7 ps, in place of
-the 22.2 ps of its own path, and the next gate is 4.8 ps slower for it.
+here are those of run 081. The difference arises at ``_073421_``
+(``OAI21x1``), whose output takes the slew of the arc from its held input,
+29.9 ps, in place of the 18.5 ps of its own path, and the next gate is 3.5
+ps slower for it.
 
-The setup of a rising ``fill_credit`` against ``clk`` runs through the two
-inverters at the port (``rebuffer14120``, ``INVx6``, and ``rebuffer275``,
-``INVx5``), ``remap21331`` (``NAND2x2``) and a chain of full adders from
-``_080065_`` to ``_092495_``, then through ``_092496_`` (``AOI32xp33``) to
-the ``D`` pin of ``u_fill_out.credit_q[4]$_DFF_P_`` (``SDFHx4``). The first
-and the last adder of the chain are passed from ``A`` through ``CON`` to
-``SN``. In revision A at SS the capture clock arrives after 245.3 ps and the
-setup time is 33.1 ps, and flat timing gives 114.67 ps. With ``CON`` to
-``SN`` disabled on every ``FAx1`` it gives 107.02 ps, as the model as
-written does (107.05 ps). The path then passes both adders from ``A`` to
-``SN`` directly, which is 6.1 ps earlier at ``_080065_`` and 1.5 ps earlier
-at ``_092495_``. Both views read the first point of the setup table, with
-no slew at the input and clock pins, so neither interpolation nor slew
-enters. The arc in each view is given in the following table, in ps.
+The setup of a rising ``fill_credit`` against ``clk`` runs through four
+inverters at the port, ``_072558_`` (``NAND2x2``) and a chain of full
+adders from ``_077041_`` to ``_077045_``, then through ``remap22360``
+(``OAI21x1``) and an inverter to the ``D`` pin of
+``u_fill_out.port_credit_q[4]$_DFF_P_``. The first adder of the chain is
+passed from ``A`` through ``CON`` to ``SN``. In revision A at SS flat timing
+gives 115.09 ps. With ``CON`` to ``SN`` disabled on every ``FAx1`` it gives
+107.47 ps, as the model as written does (107.28 ps), since the path then
+passes that adder from ``A`` to ``SN`` directly, 7.6 ps earlier. Both views
+read the first point of the setup table, with no slew at the input and
+clock pins, so neither interpolation nor slew enters. The arc in each view
+is given in the following table, in ps.
 
 ========  ======  ===========  =============  ================  ===============
 Revision  Corner  Flat timing  Writer's view  Model as written  Corrected model
 ========  ======  ===========  =============  ================  ===============
-A         SS      114.67       107.02         107.05            114.69
-A         FF      61.57        58.05          58.05             61.57
-B         SS      114.48       106.84         106.87            114.51
-B         FF      61.49        57.97          57.96             61.48
-B1        SS      114.58       106.94         106.96            114.60
-B1        FF      61.55        58.03          58.02             61.54
+A         SS      115.09       107.47         107.28            114.90
+A         FF      58.65        54.60          54.65             58.69
+B         SS      114.22       106.60         106.40            114.02
+B         FF      57.77        53.72          53.77             57.81
+B1        SS      113.94       106.32         106.13            113.75
+B1        FF      57.62        53.58          53.63             57.67
 ========  ======  ===========  =============  ================  ===============
 
 Each model is therefore corrected after the writer. Flat timing of the
@@ -505,26 +504,26 @@ and clock pins, the hand-off loads) and moves every point of its table by
 the same amount. The corrected model keeps the name ``mfe_CORNER.lib``, and
 a comment at its head and beside each moved table gives the reason.
 
-The corrections of each corner are given in the following table, from the
-hand-off comparison of release 1.2 (run 021). The other corrected arcs are the late
-clock-to-output arcs of ``fill_valid`` (16 rising, up to +5.54 ps at SS,
-and 16 falling, up to +1.23 ps), which pass a held arc, the late
-clock-to-output of a falling ``md_valid`` (up to +1.75 ps), the setup of a
-falling ``fill_credit`` (+1.51 ps at SS) and its holds (up to +0.22 ps).
-No early arc needs a correction.
+The corrections of each corner are given in the following table, from run
+081. The other corrected arcs are the late clock-to-output arcs of
+``fill_valid`` (16 rising, up to +4.01 ps at SS, and 16 falling, up to
++1.36 ps) and of ``md_valid`` (up to +4.01 ps rising and +1.36 ps
+falling), which pass a held arc, and in revisions B and B1 at SS the late
+clock-to-output of a falling ``ord_ready`` (+1.37 ps). No early arc needs
+a correction.
 
 ========  ======  ==============  ===========  ==================================
 Revision  Corner  Arcs corrected  Largest, ps  Clock to rising ``fill_valid``, ps
 ========  ======  ==============  ===========  ==================================
-A         SS      37              +7.64        +5.41
-A         TT      36              +5.07        +3.48
-A         FF      36              +3.52        +2.66
-B         SS      37              +7.64        +5.54
-B         TT      36              +5.07        +3.57
-B         FF      36              +3.52        +2.76
-B1        SS      37              +7.64        +5.54
-B1        TT      36              +5.07        +3.58
-B1        FF      36              +3.52        +2.76
+A         SS      35              +7.62        +3.84
+A         TT      35              +5.22        +2.16
+A         FF      35              +4.04        +1.46
+B         SS      36              +7.62        +4.01
+B         TT      35              +5.22        +2.23
+B         FF      35              +4.04        +1.49
+B1        SS      36              +7.62        +4.01
+B1        TT      35              +5.22        +2.23
+B1        FF      35              +4.04        +1.50
 ========  ======  ==============  ===========  ==================================
 
 The largest correction of every corner is that of the setup of a rising
@@ -553,42 +552,41 @@ writer's characterization of each table point adds up to 1.7 ps, as seen on
 setup arcs that lie exactly on a point. The tolerance is the sum of the two
 at SS, rounded up.
 
-The results of the hand-off comparison of release 1.2 are given in the
-following table, for revisions A and B from run 021 and for revision B1
-from run 030. Each corner compares 4,376 arcs (400 setup, 400 hold,
-3,568 clock-to-output and 8 from ``hresetn``). The figures are the largest
-difference of each kind between the corrected models and flat timing in
-the chip's view, model minus flat, in ps.
+The results of the hand-off comparison are given in the following table,
+from run 081. Each corner compares 4,376 arcs (400 setup, 400 hold, 3,568
+clock-to-output and 8 from ``hresetn`` through logic). The figures are the
+largest difference of each kind between the corrected models and flat
+timing in the chip's view, model minus flat, in ps.
 
 ========  ======  =====  =====  ===============  ===========  ======
 Revision  Corner  Setup  Hold   Clock to output  ``hresetn``  Result
 ========  ======  =====  =====  ===============  ===========  ======
-A         SS      +1.67  -0.26  +1.17            +0.09        pass
-A         FF      +1.69  +0.10  +0.66            +0.11        pass
-B         SS      +1.67  -0.25  +1.20            +0.09        pass
-B         FF      +1.69  +0.10  +0.66            +0.11        pass
-B1        SS      +2.06  -0.25  +1.19            +0.09        pass
-B1        FF      +1.66  +0.10  +0.66            +0.11        pass
+A         SS      +3.06  -0.22  -2.86            +0.09        pass
+A         FF      +1.84  -0.18  -1.05            +0.10        pass
+B         SS      +3.06  -0.22  -2.91            +0.09        pass
+B         FF      +1.84  -0.19  -1.08            +0.10        pass
+B1        SS      +3.06  -0.22  -2.94            +0.09        pass
+B1        FF      +1.84  -0.19  -1.08            +0.10        pass
 ========  ======  =====  =====  ===============  ===========  ======
 
 Every arc of the three revisions is within the tolerance in both
 comparisons. The models as written against the writer's view give the same
-largest differences. The largest setup difference is that of ``hready`` at
-SS and of ``hresetn`` at FF in revisions A and B, and of ``hresetn`` at SS
-and ``hsel`` at FF in revision B1. The largest hold difference is that of
-``ord_data[97]`` at SS and of ``scan_in[14]`` at FF. The largest
-clock-to-output difference is the late arc from ``clk`` to ``ord_ready``.
-The remaining differences are the writer's own and go either way. Against
-flat timing, the corrected models give clock-to-output arcs up to 0.70 ps
-early (``md_data[18]`` at SS), holds up to 0.26 ps smaller and setups up to
-0.16 ps smaller, all within the tolerance.
+largest differences to 0.1 ps. The largest setup difference is that of an
+AHB-Lite address or size bit (``haddr[1]``, ``haddr[0]``, ``hsize[0]``).
+The largest hold difference is that of ``ord_data[64]`` at SS and of
+``scan_in[0]`` at FF. The largest clock-to-output difference is the late
+arc from ``clk`` to a falling ``md_valid`` at SS and to a falling
+``fill_valid`` at FF, on which the models are early. These differences are
+the writer's own and go either way. Against flat timing, the corrected
+models give clock-to-output arcs up to 2.94 ps early, holds up to 0.22 ps
+smaller and setups up to 0.20 ps smaller, all within the tolerance.
 
 Before the correction, the written models fail the comparison with the
 chip's view in every revision. They fail on the setup of a rising
-``fill_credit`` at both corners (107.05 ps against 114.67 ps at SS in
-revision A, and 58.05 ps against 61.57 ps at FF), and at SS on the 16 late
-clock-to-output arcs of a rising ``fill_valid``, which are up to 5.10 ps
-early in revision A and up to 5.23 ps early in revision B.
+``fill_credit`` at both corners (107.28 ps against 115.09 ps at SS in
+revision A, and 54.65 ps against 58.65 ps at FF), and at SS on the late
+clock-to-output arcs of ``md_valid`` (up to 4.36 ps early) and of 32
+``fill_valid`` arcs (up to 3.90 ps early).
 
 10.3 Parasitics
 ---------------
@@ -734,29 +732,38 @@ holds the grade's abstract to revision A's outline and pins:
 The core clock is 1.052 ns; ``hclk`` and scan shift are unchanged. The grade
 has its own clock tree, so its clock latencies differ from the 850 MHz
 layout's and the chip balances its tree to them. They are given in the
-following table, in ps, from ``clock_latency.txt`` of the grade's views,
-written from the recovered database of release 1.4 (run 055).
+following table, in ps, from ``clock_latency.txt`` of the grade's views
+(run 082).
 
 =======  ========  ======  ======  ========  ======
 Layout   Clock     Corner  Mean    Earliest  Latest
 =======  ========  ======  ======  ========  ======
-Grade    ``clk``   SS      251.4   208.7     287.3
-Grade    ``clk``   TT      190.7   156.7     222.1
-Grade    ``clk``   FF      157.1   127.6     185.9
-Grade    ``hclk``  SS      63.8    57.2      70.1
-Grade    ``hclk``  TT      48.9    43.7      53.8
-Grade    ``hclk``  FF      40.5    36.1      44.7
-A        ``clk``   SS      265.9   235.2     318.1
-A        ``hclk``  SS      79.0    71.0      86.0
+Grade    ``clk``   SS      246.9   212.4     287.3
+Grade    ``clk``   TT      188.6   163.7     219.8
+Grade    ``clk``   FF      156.1   136.5     182.2
+Grade    ``hclk``  SS      60.1    54.5      66.7
+Grade    ``hclk``  TT      45.7    41.3      50.5
+Grade    ``hclk``  FF      37.6    33.8      41.3
+A        ``clk``   SS      262.1   234.1     312.2
+A        ``hclk``  SS      60.6    54.7      68.8
 =======  ========  ======  ======  ========  ======
 
-The grade's ``clk`` tree arrives 14.5 ps earlier on average at SS than
-revision A's. Its earliest sinks are the sixteen banks, which hang one
-level higher on the register tree (specification, section 14.2), so its
-spread (78.6 ps) is wider than release 1.3's (61.5 ps) and a little
-narrower than revision A's (82.9 ps). The timing models hold chip timing
-within 3.5 ps on all 4,376 port arcs at SS (largest +3.26 ps) and FF
-(+2.40 ps).
+The grade's ``clk`` tree arrives 15.2 ps earlier on average at SS than
+revision A's, with the sixteen banks one level higher on the register tree
+(specification, section 14.2), and its spread (74.9 ps) is a little
+narrower than revision A's (78.1 ps).
+
+The grade's timing models hold chip timing within 3.5 ps on all 4,376 port
+arcs at FF (largest -2.06 ps) but not at SS (run 082). There the late
+clock-to-output arcs of a rising ``md_valid`` and of the 16 rising
+``fill_valid`` are 5.2 to 6.2 ps early in the corrected models, and the
+models as written are as far from the writer's view (up to 6.27 ps), so
+the error is the writer's own and not an arc that it leaves out. At the
+table's own load points, flat timing of ``fill_valid[9]`` is at least 3 ps
+later than the table, and the interpolation between 5.76 and 23.04 fF adds
+the rest. A chip that times the grade from its SS model should add 6.2 ps
+to these 17 arcs, or time them with the netlist and SPEF. Every other arc
+is within the tolerance.
 
 Every cell placement, the wiring and the parasitics are new, and the timing
 models and the SPEF must be those of the grade. Power is given in section

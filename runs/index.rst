@@ -828,3 +828,23 @@ did not reach.
      - 0
      - 9,957.5
      - Record 019, section 4
+   * - 081
+     - 44d8d9a
+     - hand-off views of revisions A, B and B1 on the delivered databases, models written with both edges of ``hresetn``: comparison passes at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 020, sections 1 to 3
+   * - 082
+     - 44d8d9a
+     - hand-off views of the 950 MHz grade: comparison passes at FF and fails at SS on 17 late clock-to-output arcs, up to 6.17 ps early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 020, section 4

@@ -1,0 +1,110 @@
+.. ============================================================================
+.. 020-hand-off-views-of-the-delivered-databases.rst : hand-off views again
+.. ============================================================================
+
+===========================================================
+Record 020: hand-off views of the delivered databases
+===========================================================
+
+Since release 1.5, ``make handoff`` had stopped at the model comparison of
+revision A (run 079), so no hand-off views of the delivered databases
+existed. This record gives the cause, the fix and the views of revisions
+A, B and B1 and of the 950 MHz grade, for release 1.7.
+
+1. Cause
+========
+
+The databases of revision A (run 065), revision B (run 072), revision B1
+(run 077) and the grade (run 071) were rebuilt from their scripts on a
+clean build folder. The router's timing of each equalled that of its run
+(revision B1: +59.5 ps of setup at SS and +8.1 ps of hold at FF; the grade:
++64.3 ps and +8.7 ps). The comparison of revision A then failed at both
+corners, as in run 079:
+
+.. code-block:: text
+
+   FAIL  in writer only: setup hresetn rise against hclk rise
+   FAIL  in writer only: hold hresetn rise against hclk rise
+   FAIL  in writer only: input_to_output hresetn to hreadyout rise, late
+   ...
+   FAIL  no input to output arc in either view
+
+The written models held no arc of ``hresetn`` at all, the release
+included, and the pin carried only its capacitance. Since release 1.5 the
+constraints cut the fall of ``hresetn`` alone (``set_false_path
+-fall_from``), and the model writer drops every arc of a port that is cut
+on one edge. A chip timing the block from those models would not have
+timed the release of ``hresetn`` against ``hclk``.
+
+2. Fix
+======
+
+The hand-off session now reads the SDC, lifts each cut from one edge of an
+input port (``unset_path_exceptions``), and writes the model with both
+edges timed (``flow/handoff.tcl``). The hand-off SDC keeps the cut, and the
+integration notes, section 10.2, ask the chip to apply it on the net that
+drives ``hresetn``. The flat sessions of the comparison apply no exception
+either, so both views now hold the same arcs.
+
+3. Views of revisions A, B and B1
+=================================
+
+``make handoff`` wrote and read back the views of revisions A, B and B1,
+and their models pass the comparison at SS and FF (run 081). The largest
+differences between the corrected models and flat timing in the chip's
+view are given in the following table, in ps, with 4,376 arcs compared at
+each corner.
+
+========  ======  =====  =====  ===============  ===========  ======
+Revision  Corner  Setup  Hold   Clock to output  ``hresetn``  Result
+========  ======  =====  =====  ===============  ===========  ======
+A         SS      +3.06  -0.22  -2.86            +0.09        pass
+A         FF      +1.84  -0.18  -1.05            +0.10        pass
+B         SS      +3.06  -0.22  -2.91            +0.09        pass
+B         FF      +1.84  -0.19  -1.08            +0.10        pass
+B1        SS      +3.06  -0.22  -2.94            +0.09        pass
+B1        FF      +1.84  -0.19  -1.08            +0.10        pass
+========  ======  =====  =====  ===============  ===========  ======
+
+Against release 1.2's views (runs 021 and 030), the largest setup
+difference rose from +1.7 to +2.1 ps to +3.06 ps and the largest
+clock-to-output difference from +1.2 ps to -2.94 ps, on which the models
+are early (a falling ``md_valid`` at SS). Both are the writer's own and
+within the 3.5 ps tolerance, but less of it is left. The corrections of
+the arcs that the writer leaves out are at most +7.62 ps (the setup of a
+rising ``fill_credit``) and +4.01 ps (clock to a rising ``fill_valid``).
+Each revision has 2,382 full adders and 616 held arcs.
+
+4. Views of the 950 MHz grade
+=============================
+
+The grade's views were written and read back, and its models pass at FF
+(largest -2.06 ps) but fail at SS (run 082):
+
+.. code-block:: text
+
+   Clock to output      3568        -6.17  clk rise to md_valid rise, late
+   FAIL  clock_to_output clk rise to md_valid rise, late: model 520.25 ps, flat 526.42 ps
+   FAIL  clock_to_output clk rise to fill_valid[9] rise, late: model 548.47 ps, flat 553.79 ps
+   ...
+   FAIL  revision mfe_950
+
+The 17 late arcs to a rising ``md_valid`` and ``fill_valid`` are 5.2 to
+6.2 ps early in the corrected model, and 5.4 to 6.3 ps early in the model
+as written against the writer's view, so they are the writer's own error,
+not arcs that it leaves out. Each starts at
+``u_reset_sync.port_reset_q``. At the load points of its table, flat
+timing of ``fill_valid[9]`` was at least 3 ps later than the table, and
+the interpolation between 5.76 and 23.04 fF adds the rest. Release 1.4's
+grade passed this comparison (+3.26 ps at SS). The cause inside the writer
+was not traced, and the models were not corrected for it, since a
+correction from the compared figures would make the comparison pass by
+construction. The integration notes, section 13.2, tell the chip to add
+6.2 ps to these 17 arcs or to time them flat. The miss is listed in
+``signoff/pending``.
+
+5. Not run
+==========
+
+Sign-off was not run again, since no layout changed. The TT models are
+corrected but not compared, as before.

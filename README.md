@@ -21,6 +21,13 @@ database.
 
 ## Status
 
+Release 1.7 delivers the hand-off views of the delivered databases (record
+020; release note `doc/release-1.7.rst`). The timing models had lacked
+every arc of `hresetn` since release 1.5 cut its fall alone, and are now
+written with both edges timed (commit `44d8d9a`). The models of revisions
+A, B and B1 hold flat timing within 3.5 ps (run 081). The grade's SS model
+gives 17 clock-to-output arcs up to 6.17 ps early (run 082).
+
 Release 1.6 makes revision B1 again on revision B's database of release
 1.5, so that every revision carries the mends below (record 019; release
 note `doc/release-1.6.rst`). On that database the spares missed setup by
@@ -55,10 +62,7 @@ named, whose uncommitted changes touched no input of those layouts; none
 came from a clean checkout. The own checks pass on the layouts of this
 release (scan shift, unknown control outputs after reset, SLVT share,
 floorplan, drop-in, path budgets), but for the grade's hold-cell ceiling
-and its recovery check and revision B1's clock arrivals (see below). The hand-off views (`make handoff`)
-were not built again, so the timing models and the port figures of the
-integration notes are those of release 1.4 and do not describe these
-layouts. SRAM figures rest on typical-only abstract views and are
+and its recovery check and revision B1's clock arrivals (see below). SRAM figures rest on typical-only abstract views and are
 estimates. Run numbers are those of the run table in `runs/index.rst`,
 which names the record of each run.
 
@@ -127,6 +131,9 @@ Closed, for the databases delivered now:
   netlist and every check of sign-off but `frozen` and `goals` passing
   (run 077); release 1.2's revision B1 is not equivalent to the mended RTL
   (`make revb1-equiv-old`, run 076);
+- the hand-off views of revisions A, B and B1 and of the grade, read back
+  and checked (`make handoff`, runs 081 and 082), with the timing models
+  of revisions A, B and B1 within 3.5 ps of flat timing on every port arc;
 - the own checks for scan shift, unknown control outputs after reset, the
   SLVT share and the floorplan on every delivered layout, the routed path
   budgets of revisions A and B and the grade, and the grade's drop-in
@@ -175,12 +182,13 @@ Open, with their figures and causes:
   leaves 6,429 nets over its 80 ps edge limit, which raises the coupling;
   how much of the change it causes was not separated from the new
   placement. No limit asks for crosstalk margin outside the grade.
-- The hand-off views were not built from the layouts of releases 1.5 and
-  1.6: `make handoff` stops at the model comparison of revision A, where
-  the writer's view holds arcs from `hresetn` that the chip's view does not
-  since release 1.5 times only its release (run 079, not traced further).
-  The integration notes' timing models, port figures and power remain those
-  of earlier databases, as they state.
+- The grade's SS timing model gives the late clock-to-output arcs of a
+  rising `md_valid` and of the 16 rising `fill_valid` 5.2 to 6.2 ps earlier
+  than flat timing, against the tolerance of 3.5 ps (run 082, record 020,
+  section 4). The error is the model writer's own and was not traced; the
+  integration notes, section 13.2, give the margin to add. In
+  `signoff/pending`. The integration notes' power, IR-drop and crosstalk
+  figures remain those of earlier databases, as they state.
 - The slow-edge step's guard restores a driver's size where a larger one
   would slow its inputs, and the router logs a warning for each restored
   cell that is under `dont_use` (up to its limit of 1,000 messages).
@@ -254,8 +262,9 @@ revb1-equiv-old` (release 1.2's revision B1, rebuilt from its commit, must
 fail the proof against the mended RTL), `make handoff` (views
 of all three revisions in `build/handoff/revA`, `revB` and `revB1`, with the
 comparison of the timing models and flat timing, and the chip-view sessions
-`chip_view_SS.rpt` and `chip_view_FF.rpt`; it stops at revision A's
-comparison, see the open list), `make path-budgets`,
+`chip_view_SS.rpt` and `chip_view_FF.rpt`, and of the grade in
+`build/handoff/mfe_950`, whose SS comparison fails, see the open list),
+`make path-budgets`,
 `make crosstalk`, `make clock-arrivals`, `make picture`, `make own-checks`,
 `make sim-bench` and `make model` (outside CI).
 
