@@ -5,8 +5,9 @@
 # Disables, in a linked and constrained OpenSTA session, the arcs that the
 # model writer leaves out and flat timing follows: arcs from one output of a
 # cell to another (CON to SN of the full and half adders), and arcs whose
-# input case analysis holds, through which OpenSTA passes the slew of the
-# held net. Arcs held through another pin, and the conditional checks of the
+# input case analysis holds, alone or with other inputs of the cell, through
+# which OpenSTA passes the slew of the held net. Arcs held through another
+# pin, and the conditional checks of the
 # scan flops and clock gates, stay as they are. Returns the number of
 # output-to-output arcs and of held arcs disabled.
 proc disable_writer_arcs {} {
@@ -33,8 +34,10 @@ proc disable_writer_arcs {} {
 
   with_output_to_variable held { report_disabled_edges }
   foreach line [split $held "\n"] {
-    if {![regexp {^(\S+) (\S+) (\S+) constant (\S+)=[01]$} $line -> instance from to pin]} continue
-    if {$pin ne $from || [string first / $instance] >= 0} continue
+    if {![regexp {^(\S+) (\S+) (\S+) constant ((?:\S+=[01] ?)+)$} $line -> instance from to pins]} continue
+    if {[string first / $instance] >= 0} continue
+    set held_pins [lmap pair [split [string trim $pins]] { lindex [split $pair =] 0 }]
+    if {$from ni $held_pins} continue
     set_disable_timing -from $from -to $to [get_cells $instance]
     incr held_arcs
   }
