@@ -21,7 +21,7 @@ in the Sweep engine specification.
 The hand-off views and the figures of sections 2, 10 and 13.2 come from
 the delivered databases: revision A of run 065, revision B of run 072,
 revision B1 of run 077 and the 950 MHz grade of run 071, rebuilt from
-their scripts and written by ``make handoff`` in runs 081 and 082. Other
+their scripts and written by ``make handoff`` in run 083. Other
 figures come from the routed databases of release 1.1, signed off in run
 017, unless a table or sentence names another run, and describe those
 databases rather than the delivered ones. SRAM figures rest on the kit's
@@ -45,7 +45,7 @@ the memories. The arrival at the registers after an edge at the clock pin is
 given in the following table, in ps. The mean is taken midway between the
 early and late arrival at each register, as the port budgets of section 4
 count it. The earliest and latest arrivals carry the 5% derates of the SDC.
-They come from ``make handoff`` (run 081), with an ideal edge at the clock
+They come from ``make handoff`` (run 083), with an ideal edge at the clock
 pin, as the timing models are written. Revision B's tree is revision A's,
 and its figures differ by the loads and wiring that its ECO adds.
 
@@ -447,8 +447,10 @@ flat timing of the netlist follows.
   half adder ``HAxp5`` have arcs from ``CON`` to ``SN`` under ``when``
   conditions, so OpenSTA times a path from an input through ``CON`` on to
   ``SN``. Each revision holds 2,382 full adders and no half adder.
-* Arcs whose input is held by case analysis, 616 in each revision. OpenSTA
-  passes the slew of such an arc on to the output of the gate.
+* Arcs whose input is held by case analysis, alone or with other inputs of
+  the cell, 2,142 in each revision, 1,526 of them at the tied inputs of
+  spare cells. OpenSTA passes the slew of such an arc on to the output of
+  the gate.
 
 Chip timing of the hand-off netlist sees both kinds. A plain OpenSTA session
 that reads the kit's SS Liberty, ``mfe.v``, ``mfe_SS.spef`` and
@@ -458,7 +460,7 @@ The same session with the writer's arcs disabled reports 590.96 ps, as the
 model as written does (591.21 ps). ``make handoff`` runs this session for
 each revision at SS and FF (``flow/handoff_chip_view.tcl``, reports
 ``chip_view_SS.rpt`` and ``chip_view_FF.rpt`` beside the views); the figures
-here are those of run 081. The difference arises at ``_073421_``
+here are those of run 083. The difference arises at ``_073421_``
 (``OAI21x1``), whose output takes the slew of the arc from its held input,
 29.9 ps, in place of the 18.5 ps of its own path, and the next gate is 3.5
 ps slower for it.
@@ -505,7 +507,7 @@ the same amount. The corrected model keeps the name ``mfe_CORNER.lib``, and
 a comment at its head and beside each moved table gives the reason.
 
 The corrections of each corner are given in the following table, from run
-081. The other corrected arcs are the late clock-to-output arcs of
+083. The other corrected arcs are the late clock-to-output arcs of
 ``fill_valid`` (16 rising, up to +4.01 ps at SS, and 16 falling, up to
 +1.36 ps) and of ``md_valid`` (up to +4.01 ps rising and +1.36 ps
 falling), which pass a held arc, and in revisions B and B1 at SS the late
@@ -553,7 +555,7 @@ setup arcs that lie exactly on a point. The tolerance is the sum of the two
 at SS, rounded up.
 
 The results of the hand-off comparison are given in the following table,
-from run 081. Each corner compares 4,376 arcs (400 setup, 400 hold, 3,568
+from run 083. Each corner compares 4,376 arcs (400 setup, 400 hold, 3,568
 clock-to-output and 8 from ``hresetn`` through logic). The figures are the
 largest difference of each kind between the corrected models and flat
 timing in the chip's view, model minus flat, in ps.
@@ -733,7 +735,7 @@ The core clock is 1.052 ns; ``hclk`` and scan shift are unchanged. The grade
 has its own clock tree, so its clock latencies differ from the 850 MHz
 layout's and the chip balances its tree to them. They are given in the
 following table, in ps, from ``clock_latency.txt`` of the grade's views
-(run 082).
+(run 083).
 
 =======  ========  ======  ======  ========  ======
 Layout   Clock     Corner  Mean    Earliest  Latest
@@ -754,16 +756,14 @@ revision A's, with the sixteen banks one level higher on the register tree
 narrower than revision A's (78.1 ps).
 
 The grade's timing models hold chip timing within 3.5 ps on all 4,376 port
-arcs at FF (largest -2.06 ps) but not at SS (run 082). There the late
-clock-to-output arcs of a rising ``md_valid`` and of the 16 rising
-``fill_valid`` are 5.2 to 6.2 ps early in the corrected models, and the
-models as written are as far from the writer's view (up to 6.27 ps), so
-the error is the writer's own and not an arc that it leaves out. At the
-table's own load points, flat timing of ``fill_valid[9]`` is at least 3 ps
-later than the table, and the interpolation between 5.76 and 23.04 fF adds
-the rest. A chip that times the grade from its SS model should add 6.2 ps
-to these 17 arcs, or time them with the netlist and SPEF. Every other arc
-is within the tolerance.
+arcs at SS (largest +3.11 ps) and FF (+1.85 ps), run 083. Its corrections
+are larger than those of the 850 MHz layouts. The late clock-to-output arcs
+of a rising ``md_valid`` and ``fill_valid`` are corrected by up to +8.72 ps
+at SS, because the port reset register ``u_reset_sync.port_reset_q``
+reaches them through ``_058083_`` (``AOI21x1``), whose inputs ``A1`` and
+``B`` are held. OpenSTA passes the slew of the held inputs on to the
+output (55.5 ps, against 28.2 ps of the path's own input), and the model
+writer does not.
 
 Every cell placement, the wiring and the parasitics are new, and the timing
 models and the SPEF must be those of the grade. Power is given in section

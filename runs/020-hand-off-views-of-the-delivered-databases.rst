@@ -78,8 +78,8 @@ Each revision has 2,382 full adders and 616 held arcs.
 4. Views of the 950 MHz grade
 =============================
 
-The grade's views were written and read back, and its models pass at FF
-(largest -2.06 ps) but fail at SS (run 082):
+The grade's views were written and read back, and its models passed at FF
+(largest -2.06 ps) but failed at SS (run 082):
 
 .. code-block:: text
 
@@ -89,19 +89,25 @@ The grade's views were written and read back, and its models pass at FF
    ...
    FAIL  revision mfe_950
 
-The 17 late arcs to a rising ``md_valid`` and ``fill_valid`` are 5.2 to
-6.2 ps early in the corrected model, and 5.4 to 6.3 ps early in the model
-as written against the writer's view, so they are the writer's own error,
-not arcs that it leaves out. Each starts at
-``u_reset_sync.port_reset_q``. At the load points of its table, flat
-timing of ``fill_valid[9]`` was at least 3 ps later than the table, and
-the interpolation between 5.76 and 23.04 fF adds the rest. Release 1.4's
-grade passed this comparison (+3.26 ps at SS). The cause inside the writer
-was not traced, and the models were not corrected for it, since a
-correction from the compared figures would make the comparison pass by
-construction. The integration notes, section 13.2, tell the chip to add
-6.2 ps to these 17 arcs or to time them flat. The miss is listed in
-``signoff/pending``.
+The 17 late arcs to a rising ``md_valid`` and ``fill_valid`` were 5.2 to
+6.2 ps early, in the models as written against the writer's view too. Each
+starts at ``u_reset_sync.port_reset_q`` and passes ``_058083_``
+(``AOI21x1``), whose inputs ``A1`` and ``B`` are both held. At its output
+OpenSTA gave a falling slew of 55.5 ps, the router's timer 28.2 ps, which
+made the next buffer 5.4 ps slower in OpenSTA. The writer's view was meant
+to disable such held arcs, but the script matched only the lines of the
+timer's report of disabled arcs that name one held pin, and this cell's
+line names two.
+
+The writer's view now disables an arc whenever its input is among the held
+pins of the line (commit 9052a2d). That adds six arcs of three cells of the
+grade and those of the spare cells, whose inputs are tied (1,526 arcs in
+every layout). All four layouts then pass at SS and FF (run 083). The
+grade's corrections grow to +8.72 ps on a rising ``md_valid`` and +7.38 ps
+on a rising ``fill_valid`` at SS, and its largest differences are +3.11 ps
+of setup, +0.16 ps of hold and +1.07 ps of clock to output. The figures of
+revisions A, B and B1 are those of run 081 to the last digit, since the
+spare cells drive no port path.
 
 5. Not run
 ==========

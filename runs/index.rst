@@ -848,3 +848,13 @@ did not reach.
      - -
      - -
      - Record 020, section 4
+   * - 083
+     - 9052a2d
+     - hand-off views of all four layouts with the writer's view mended for cells with several held inputs: comparison passes at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 020, section 4

@@ -24,9 +24,10 @@ database.
 Release 1.7 delivers the hand-off views of the delivered databases (record
 020; release note `doc/release-1.7.rst`). The timing models had lacked
 every arc of `hresetn` since release 1.5 cut its fall alone, and are now
-written with both edges timed (commit `44d8d9a`). The models of revisions
-A, B and B1 hold flat timing within 3.5 ps (run 081). The grade's SS model
-gives 17 clock-to-output arcs up to 6.17 ps early (run 082).
+written with both edges timed (commit `44d8d9a`), and the comparison's
+view of the arcs that the writer leaves out was mended for cells with
+several held inputs (commit `9052a2d`). The models of all four layouts hold
+flat timing within 3.5 ps on every port arc (run 083).
 
 Release 1.6 makes revision B1 again on revision B's database of release
 1.5, so that every revision carries the mends below (record 019; release
@@ -132,8 +133,8 @@ Closed, for the databases delivered now:
   (run 077); release 1.2's revision B1 is not equivalent to the mended RTL
   (`make revb1-equiv-old`, run 076);
 - the hand-off views of revisions A, B and B1 and of the grade, read back
-  and checked (`make handoff`, runs 081 and 082), with the timing models
-  of revisions A, B and B1 within 3.5 ps of flat timing on every port arc;
+  and checked (`make handoff`, run 083), with timing models within 3.5 ps
+  of flat timing on every port arc;
 - the own checks for scan shift, unknown control outputs after reset, the
   SLVT share and the floorplan on every delivered layout, the routed path
   budgets of revisions A and B and the grade, and the grade's drop-in
@@ -182,13 +183,8 @@ Open, with their figures and causes:
   leaves 6,429 nets over its 80 ps edge limit, which raises the coupling;
   how much of the change it causes was not separated from the new
   placement. No limit asks for crosstalk margin outside the grade.
-- The grade's SS timing model gives the late clock-to-output arcs of a
-  rising `md_valid` and of the 16 rising `fill_valid` 5.2 to 6.2 ps earlier
-  than flat timing, against the tolerance of 3.5 ps (run 082, record 020,
-  section 4). The error is the model writer's own and was not traced; the
-  integration notes, section 13.2, give the margin to add. In
-  `signoff/pending`. The integration notes' power, IR-drop and crosstalk
-  figures remain those of earlier databases, as they state.
+- The integration notes' power, IR-drop and crosstalk figures remain those
+  of earlier databases, as they state.
 - The slow-edge step's guard restores a driver's size where a larger one
   would slow its inputs, and the router logs a warning for each restored
   cell that is under `dont_use` (up to its limit of 1,000 messages).
@@ -263,7 +259,7 @@ fail the proof against the mended RTL), `make handoff` (views
 of all three revisions in `build/handoff/revA`, `revB` and `revB1`, with the
 comparison of the timing models and flat timing, and the chip-view sessions
 `chip_view_SS.rpt` and `chip_view_FF.rpt`, and of the grade in
-`build/handoff/mfe_950`, whose SS comparison fails, see the open list),
+`build/handoff/mfe_950`),
 `make path-budgets`,
 `make crosstalk`, `make clock-arrivals`, `make picture`, `make own-checks`,
 `make sim-bench` and `make model` (outside CI).
