@@ -18,14 +18,14 @@ slot serves all three, and each revision comes with its own set of views
 the Sweep engine interface specification, and the architecture and budgets
 in the Sweep engine specification.
 
-The hand-off views and the figures of sections 2, 10 and 13.2 come from
-the delivered databases: revision A of run 065, revision B of run 072,
-revision B1 of run 077 and the 950 MHz grade of run 071, rebuilt from
-their scripts and written by ``make handoff`` in run 083. Other
-figures come from the routed databases of release 1.1, signed off in run
-017, unless a table or sentence names another run, and describe those
-databases rather than the delivered ones. SRAM figures rest on the kit's
-typical-only abstract views and are estimates.
+The hand-off views and the figures of this document come from the
+delivered databases: revision A of run 065, revision B of run 072,
+revision B1 of run 077 and the 950 MHz grade of run 071, rebuilt from their
+scripts. The views were written by ``make handoff`` in run 083, the scan
+chains and crosstalk estimates come from run 084, and the static drop and
+power from the sign-off of runs 085 to 087. A table or sentence that
+names an earlier run describes an earlier database. SRAM figures rest on
+the kit's typical-only abstract views and are estimates.
 
 2. Clocks
 =========
@@ -212,17 +212,17 @@ in the path, and the block's figure below no longer holds.
 The specification allows 3% of the 0.70 V supply (21 mV) on each rail, from
 the chip's supply to the cells. The drops of the chip grid and of the block
 add, and the chip's share is what the block leaves of the limit. The shares
-are given in the following table, from sign-off of revision A in run 017 at
-the typical corner with the testbench workload (77.1 mW in all).
+are given in the following table, from sign-off of revision A in run 085 at
+the typical corner with the testbench workload (76.4 mW in all).
 
 ======  ===================  =====================
-Rail    Block drop, run 017  Left to the chip grid
+Rail    Block drop, run 085  Left to the chip grid
 ======  ===================  =====================
 VDD     12.0 mV (1.71%)      9.0 mV (1.29%)
-VSS     11.4 mV (1.63%)      9.6 mV (1.37%)
+VSS     11.4 mV (1.62%)      9.6 mV (1.38%)
 ======  ===================  =====================
 
-Sign-off of revision B in run 017 gave the same drops to 0.1 mV (12.0 mV,
+Sign-off of revision B in run 086 gave the same drops to 0.1 mV (12.0 mV,
 1.71%, on VDD and 11.4 mV, 1.63%, on VSS). The chip grid must hold its drop
 to every point of the block's M9 pins within these shares.
 
@@ -231,7 +231,7 @@ to every point of the block's M9 pins within these shares.
 
 The power of each SRAM instance at the testbench workload is given in the
 following table, in mW, from sign-off's power report of revision A in run
-017 (typical corner, 0.70 V, ``clk`` at 1.176 ns). The SRAM views are
+085 (typical corner, 0.70 V, ``clk`` at 1.176 ns). The SRAM views are
 typical-only abstracts, so every figure of the table is an estimate.
 
 =======================================  ==================  ========  =========  =======  =====
@@ -241,9 +241,9 @@ Instance                                 Macro               Internal  Switching
 ``g_bank[1].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.421
 ``g_bank[2].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
 ``g_bank[3].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
-``g_bank[4].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[4].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.420
 ``g_bank[5].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.003      0.129    2.421
-``g_bank[6].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.419
+``g_bank[6].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[7].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[8].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[9].u_bank_port.u_sram.u_ram``   ``fakeram_256x64``  2.289     0.002      0.129    2.420
@@ -252,7 +252,7 @@ Instance                                 Macro               Internal  Switching
 ``g_bank[12].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[13].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
 ``g_bank[14].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
-``g_bank[15].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.420
+``g_bank[15].u_bank_port.u_sram.u_ram``  ``fakeram_256x64``  2.289     0.002      0.129    2.419
 ``u_directory.u_ask_sram.u_ram``         ``fakeram7_64x28``  2.291     0.001      0.129    2.421
 ``u_directory.u_bid_sram.u_ram``         ``fakeram7_64x28``  2.291     0.003      0.129    2.423
 =======================================  ==================  ========  =========  =======  =====
@@ -260,8 +260,7 @@ Instance                                 Macro               Internal  Switching
 These are the figures of the macros' Liberty views alone, 43.6 mW for the 18
 instances. For its power figure and the IR analysis, sign-off adds the
 specification's 1.5 mW to each bank and 0.4 mW to each directory, which
-gives the 68.4 mW of macro power in run 017. Revision B's power report of
-run 017 gives the same figures to 0.001 mW.
+gives the 68.4 mW of macro power in run 085.
 
 8. Scan and test
 ================
@@ -272,28 +271,27 @@ has 16 scan chains, cut along each clock tree once the tree is built, so that
 a shift path launches and captures on one leaf or on neighbouring leaves. The
 chains are given in the following table, with their lengths and the inversion
 between ``scan_in`` and ``scan_out``, from the scan shift check of the
-netlists of run 017.
+delivered netlists (run 084).
 
 ==========================  ========  ===================  ===================  ===================
 Chains                      Clock     Revision A           Revision B           Revision B1
 ==========================  ========  ===================  ===================  ===================
-0                           ``clk``   875, not inverted    875, not inverted    875, not inverted
-5                           ``clk``   875, inverted        878, not inverted    879, inverted
-10                          ``clk``   875, inverted        875, inverted        875, inverted
-14                          ``clk``   876, inverted        876, inverted        876, inverted
-1 to 4, 6 to 9, 11 to 13    ``clk``   876, not inverted    876, not inverted    876, not inverted
+0                           ``clk``   876, inverted        876, inverted        876, inverted
+2                           ``clk``   876, not inverted    879, inverted        879, inverted
+3                           ``clk``   876, not inverted    876, not inverted    877, inverted
+4, 9                        ``clk``   877, inverted        877, inverted        877, inverted
+14                          ``clk``   877, not inverted    877, not inverted    877, not inverted
+1, 5 to 8, 10 to 13         ``clk``   876, not inverted    876, not inverted    876, not inverted
 15                          ``hclk``  96, not inverted     96, not inverted     96, not inverted
 ==========================  ========  ===================  ===================  ===================
 
 Revision B's three new flip-flops follow ``u_regs.cfg_enable`` and
-``u_sequencer.stp_q`` in chain 5 (section 9), which adds three flip-flops and
-one inversion there. In revision B1 of release 1.2 the ``CTRL.HALT``
-flip-flop, a spare flip-flop on the clock leaf ``clknet_leaf_66_clk``,
-follows ``u_regs.count_low_q[12]`` in the same chain and adds one more
-flip-flop and one more inversion. In release 1.6 it is the new cell
-``eco_b1_cell_1`` on ``clknet_leaf_54_clk`` and follows
-``u_regs.credit_load``; the scan shift check passes through all 16 chains
-(13,243 flip-flops).
+``u_sequencer.stp_q`` in chain 2 (section 9), which adds three flip-flops
+and one inversion there. In revision B1 the ``CTRL.HALT`` flip-flop
+``eco_b1_cell_1``, on the clock leaf ``clknet_leaf_54_clk``, follows
+``u_regs.credit_load`` in chain 3 and adds one flip-flop and one inversion.
+The scan shift check passes through all 16 chains of each revision (13,239,
+13,242 and 13,243 flip-flops).
 
 ``scan_in[15:0]`` are on the west edge and ``scan_out[15:0]`` on the east
 edge. In functional mode each ``scan_out`` follows the last flip-flop of its
@@ -620,53 +618,33 @@ them.
 =============
 
 The block is signed off without coupling between wires, and no limit of its
-specification asks for crosstalk margin. The router's coupling model gives
-the exposure of the final databases in the following table (``make
-crosstalk``, router's extraction): revisions A and B of run 017, revision B1
-of run 028. The figures are estimates, not sign-off results.
+specification asks for crosstalk margin outside the 950 MHz grade. The
+router's coupling model gives the exposure of the delivered databases in
+the following table (``make crosstalk``, router's extraction, run 084). The
+figures are estimates, not sign-off results.
 
 ========  ================  ======================  ======================
 Revision  Check             Without coupling        With coupling
 ========  ================  ======================  ======================
-A         Setup, SS         +66.9 ps, 0 failing     -46.4 ps, 13 failing
-A         Hold, FF          +7.2 ps, 0 failing      -31.4 ps, 239 failing
-B         Setup, SS         +66.9 ps, 0 failing     -48.4 ps, 9 failing
-B         Hold, FF          +6.9 ps, 0 failing      -31.4 ps, 234 failing
-B1        Setup, SS         +66.9 ps, 0 failing     -173.5 ps, 43 failing
-B1        Hold, FF          +6.9 ps, 0 failing      -31.4 ps, 234 failing
+A         Setup, SS         +78.2 ps, 0 failing     -104.0 ps, 186 failing
+A         Hold, FF          +8.1 ps, 0 failing      -37.0 ps, 368 failing
+B         Setup, SS         +78.2 ps, 0 failing     -108.1 ps, 206 failing
+B         Hold, FF          +8.1 ps, 0 failing      -37.5 ps, 383 failing
+B1        Setup, SS         +59.5 ps, 0 failing     -322.0 ps, 282 failing
+B1        Hold, FF          +8.1 ps, 0 failing      -37.5 ps, 381 failing
 ========  ================  ======================  ======================
 
-Release 1.0 estimated -143.5 ps of setup on 697 endpoints and -48.4 ps of
-hold on 1,461 for revision A. The failing endpoints were sorted by cause
-(record 010): every victim is a data net, none a clock net, and the losses
-come from slow edges on long nets at SS and from the slow early edges of
-delay cells at FF. The base now takes the HB4 delay cell alone, a hold
-uncertainty of 30 ps on the memory inputs during repair, a slew limit of
-80 ps on long nets with less than 400 ps of slack, and buffers by the driver
-of frozen nets that an ECO extends. The remaining hold failures are mostly
-at ports (output ports up to -11 ps) and at a few registers and memory
-inputs on long nets.
-
-Revision B1 of release 1.6 reads -322.0 ps of coupled setup at SS (282
-failing endpoints) at ``u_sequencer.status_quantity_q[4]``, against +59.5 ps
-without coupling, and -37.5 ps of hold at FF (run 077): the new nets of the
-quantity paths run long on M2 to M5 from x1 and x2 gates. The rest of this
-paragraph describes release 1.2's database, which added no cell of its own
-making. Of its 43 failing setup
-endpoints, 32 are registers of the halted take (the sequencer's status and
-state registers and the walker's three registers) and 11 are revision B's
-own (``make crosstalk`` on the revision B1 database of run 028, sorted in
-``crosstalk_sort.rpt``). The worst path, -173.5 ps at
-``u_walker.active_q``, runs from ``u_regs.cfg_band_base[0]`` through the
-band check to the next-state net of ``u_sequencer.state_q[2]``, which the
-halt logic reads, and reaches it with 168 ps of coupling loss on revision
-B's own wiring. The new wires add 103 ps, 73 ps of it on ``eco_b1_net_64``,
-133 um on M4 from the spare buffer by that net's driver to the walker's
-decode, with 59% of its capacitance coupled (record 015, section 4). Every
-victim is a data net. Hold with coupling is that of revision B. A chip
-sign-off that times crosstalk should time the block from its SPEF together
-with the chip's wires over it, and can expect revision B1's halt logic to
-need attention first.
+Every victim is a data net, none a clock net (``crosstalk_sort.rpt`` beside
+each report). In revision A the setup failures lie on register and memory
+inputs, the worst at the address of a directory SRAM, and two at output
+ports (``ord_ready``, -71.8 ps). Of the hold failures at FF, 174 are paths
+from ports into registers (up to -37.0 ps, into a scan input) and 173 paths
+between registers. Revision
+B1's worst setup endpoint is ``u_sequencer.status_quantity_q[4]``, reached
+through the new nets of the quantity paths, which run long on M2 to M5 from
+x1 and x2 gates. A chip sign-off that times crosstalk should time the block
+from its SPEF together with the chip's wires over it, and can expect
+revision B1's halt logic to need attention first.
 
 12. Spare cells
 ===============
@@ -797,34 +775,32 @@ synchronizer, as in the 850 MHz layouts (specification, section 13.8).
 ------------------------
 
 The grade's power on the testbench workload at 950 MHz, from its sign-off
-(run 060, typical corner), is given against release 1.3's (run 059) and
-revision A's at 850 MHz (run 017) in the following table, in mW. Macro
+(run 087, typical corner), is given against release 1.4's grade (run 060)
+and revision A's at 850 MHz (run 085) in the following table, in mW. Macro
 power rests on the abstract SRAM models and the specification's memory
 power (1.68 mW per bank and 0.45 mW per directory at 950 MHz) and is an
 estimate.
 
 =======================  ==========  ===========  ===========
-Item                     Revision A  Grade, 1.3   Grade, 1.4
+Item                     Revision A  Grade, 1.4   Grade
 =======================  ==========  ===========  ===========
-Total                    77.14       85.67        85.47
+Total                    76.44       85.47        85.68
 Macros                   68.37       76.21        76.21
-Clock network            3.45        3.28         3.28
-Registers                -           3.99         3.99
-Combinational cells      -           2.00         1.90
-Hold cells               -           0.20         0.10
-Leakage                  2.44        2.53         2.44
-Standard-cell leakage    0.12        0.205        0.116
-SLVT share of cells      2.0%        15.9%        1.7%
+Clock network            2.90        3.28         3.50
+Registers                3.58        3.99         3.99
+Combinational cells      1.60        1.90         1.98
+Leakage                  2.42        2.44         2.44
+SLVT share of cells      1.3%        1.7%         2.3%
 =======================  ==========  ===========  ===========
 
-The static drop on the unchanged grid is 1.89% on VDD (13.2 mV) and 1.79%
-on VSS (12.5 mV), against 1.71% and 1.63% at 850 MHz, so the chip grid
+The static drop on the unchanged grid is 1.87% on VDD (13.1 mV) and 1.77%
+on VSS (12.4 mV), against 1.71% and 1.62% at 850 MHz, so the chip grid
 keeps about 1.1% of the 3% per rail (section 7.2).
 
-The router's coupled estimate of the grade (``make mfe-950-crosstalk``,
-run 055) reads +2.9 ps of setup at SS and +2.2 ps of hold at FF. The
-level-update ports stay the closest: ``md_valid`` keeps +4.6 ps and the
-enable of the level-update head clock gate from ``md_ready`` +10.8 ps, and
-a build with another placer seed missed by 11.7 ps there (record 017,
-section 5), so a chip that times crosstalk with its own wires over the
-block should look at those ports first.
+The router's coupled estimate of the delivered grade (``make
+mfe-950-crosstalk``, run 084) reads +5.0 ps of setup at SS and +2.3 ps of
+hold at FF. The ports keep +9.9 ps at the outputs (``md_data[33]``) and
++10.4 ps at the inputs. In release 1.4 a build with another placer seed
+missed by 11.7 ps at the level-update ports (record 017, section 5), so a
+chip that times crosstalk with its own wires over the block should look at
+those ports first.

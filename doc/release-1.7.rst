@@ -23,9 +23,11 @@ B1        run 077, commit 5452337       within 3.5 ps at SS and FF          083
 mfe_950   run 071, commit 0ab6d5d       within 3.5 ps at SS and FF          083
 ========  ============================  ==================================  ====
 
-The sign-off of each layout is that of release 1.6: SIGNOFF PASS with
-``--record`` for revisions A and B and the grade, and SIGNOFF OPEN for
-revision B1 with its misses listed. No ``--release`` run was made.
+Revisions A and B and the grade, rebuilt from their scripts, gave SIGNOFF
+PASS with ``--release`` (runs 085, 086 and 087), with the figures of their
+``--record`` runs of release 1.5. Revision B1 keeps the SIGNOFF OPEN of
+release 1.6 with its misses listed and was not run with ``--release``,
+which they would fail.
 
 2. Changes
 ==========
@@ -41,8 +43,9 @@ Views of every layout                       Written from the delivered databases
 Comparison of the models                    Arcs of a held input disabled in the
                                             writer's view where a cell has several
                                             held inputs
-Integration notes, sections 2, 10 and 13.2  Clock latencies, corrections and model
-                                            comparison of the delivered databases
+Integration notes                           Clock latencies, timing models, power,
+                                            static drop, scan chains and crosstalk
+                                            estimates of the delivered databases
 ==========================================  ==========================================
 
 3. Open items
@@ -51,6 +54,4 @@ Integration notes, sections 2, 10 and 13.2  Clock latencies, corrections and mod
 The open items of release 1.6 stand, as ``signoff/pending`` and records 019
 and 020 list them: revision B1's misses of the targets of a fix in metal
 alone and its coupled estimate, and the grade's hold cells, recovery
-check, slot-bit budget and coupled estimates. The power, IR-drop and
-crosstalk figures of the integration notes remain those of earlier
-databases.
+check, slot-bit budget and robustness.

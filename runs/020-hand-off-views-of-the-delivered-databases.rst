@@ -109,8 +109,34 @@ of setup, +0.16 ps of hold and +1.07 ps of clock to output. The figures of
 revisions A, B and B1 are those of run 081 to the last digit, since the
 spare cells drive no port path.
 
-5. Not run
+5. Sign-off with ``--release`` and figures of the integration notes
+===================================================================
+
+Revisions A and B were signed off with ``--release`` on the rebuilt
+databases, in the working tree at commit 1b2bdb1, whose uncommitted changes
+touched documents alone: SIGNOFF PASS for revision A (run 085, 24 minutes at
+-j 8) and revision B (run 086). Their figures equal those of runs 065 and
+072, as the following lines of run 085 show.
+
+.. code-block:: text
+
+   figures: ... power_mw=76.445 period_ns=1.176 setup_slack_ns=0.085276 hold_slack_ns=0.007659 ...
+   SIGNOFF PASS mfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The grade gave SIGNOFF PASS with ``--release`` too (run 087): +45.3 ps of
+setup at SS, +8.7 ps of hold at FF and 85.68 mW, as in run 071. Its own
+checks of the hold-cell ceiling and the recovery stay failed and listed.
+The power and static drop of these runs now stand in the integration
+notes, sections 7 and 13.4.
+
+Revision B1 was not run with ``--release``, since its listed misses would
+fail it. The scan shift check of the delivered netlists and the router's
+crosstalk estimates were run again for the integration notes (run 084).
+Revision A's chains hold 13,239 flip-flops, revision B's 13,242 and
+revision B1's 13,243. The coupled estimates equal those of release 1.6.
+
+6. Not run
 ==========
 
-Sign-off was not run again, since no layout changed. The TT models are
-corrected but not compared, as before.
+The TT models are corrected but not compared, as before. The reset and
+SLVT own checks were not run again, since no layout changed.

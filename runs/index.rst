@@ -858,3 +858,43 @@ did not reach.
      - -
      - -
      - Record 020, section 4
+   * - 084
+     - 1b2bdb1
+     - scan shift check and router's crosstalk estimates on the delivered databases of revisions A, B and B1 and the grade: chains pass, coupled figures as in release 1.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Record 020, section 5
+   * - 085
+     - 1b2bdb1
+     - revision A rebuilt from its scripts, sign-off with ``--release``: SIGNOFF PASS
+     - +85.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 9,932.8
+     - Record 020, section 5
+   * - 086
+     - 1b2bdb1
+     - revision B rebuilt by its ECO, sign-off with ``--release``: SIGNOFF PASS
+     - +85.2
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 9,951.5
+     - Record 020, section 5
+   * - 087
+     - 1b2bdb1
+     - 950 MHz grade rebuilt from its scripts, sign-off with ``--release``: SIGNOFF PASS
+     - +45.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,419.1
+     - Record 020, section 5

@@ -27,7 +27,11 @@ every arc of `hresetn` since release 1.5 cut its fall alone, and are now
 written with both edges timed (commit `44d8d9a`), and the comparison's
 view of the arcs that the writer leaves out was mended for cells with
 several held inputs (commit `9052a2d`). The models of all four layouts hold
-flat timing within 3.5 ps on every port arc (run 083).
+flat timing within 3.5 ps on every port arc (run 083). Revisions A and B
+and the 950 MHz grade, rebuilt from their scripts, gave **SIGNOFF PASS**
+with `--release` (runs 085, 086 and 087), and the integration notes now
+give the power, static drop, scan chains and crosstalk estimates of the
+delivered databases.
 
 Release 1.6 makes revision B1 again on revision B's database of release
 1.5, so that every revision carries the mends below (record 019; release
@@ -56,7 +60,7 @@ grade laid out again. Three faults of the layout scripts that the new
 layouts exposed were mended on the way (record 018, sections 2, 4 and 5).
 Sign-off gave **SIGNOFF PASS** with `--record` for revision A (run 065,
 commit `031e064`), for revision B (run 072, commit `3d59f62`), and for the 950 MHz grade (run 071,
-commit `0ab6d5d`). The `--release` runs were not made in this release.
+commit `0ab6d5d`).
 
 The layouts were built and signed off in the working tree at the commits
 named, whose uncommitted changes touched no input of those layouts; none
@@ -125,8 +129,9 @@ Closed, for the databases delivered now:
 - synthesis, floorplan, power grid, scan, placement with the spare
   islands, clock tree, routing and the ECO stages of revisions B and B1;
 - SIGNOFF PASS with `--record` for revision A (run 065), revision B (run
-  072) and the 950 MHz grade (run 071), the grade with the router's
-  coupled estimate met (+5.0 ps setup at SS, +2.3 ps hold at FF);
+  072) and the 950 MHz grade (run 071), and with `--release` on the
+  rebuilt databases (runs 085 to 087), the grade with the router's coupled
+  estimate met (+5.0 ps setup at SS, +2.3 ps hold at FF);
 - revision B1 routed without a violation and equivalent to the RTL patched
   twice (`make revb1-equiv`), with the testbench passing on its routed
   netlist and every check of sign-off but `frozen` and `goals` passing
@@ -183,8 +188,6 @@ Open, with their figures and causes:
   leaves 6,429 nets over its 80 ps edge limit, which raises the coupling;
   how much of the change it causes was not separated from the new
   placement. No limit asks for crosstalk margin outside the grade.
-- The integration notes' power, IR-drop and crosstalk figures remain those
-  of earlier databases, as they state.
 - The slow-edge step's guard restores a driver's size where a larger one
   would slow its inputs, and the router logs a warning for each restored
   cell that is under `dont_use` (up to its limit of 1,000 messages).
