@@ -21,53 +21,35 @@ database.
 
 ## Status
 
-Release 1.7 delivers the hand-off views of the delivered databases (record
-020; release note `doc/release-1.7.rst`). The timing models had lacked
-every arc of `hresetn` since release 1.5 cut its fall alone, and are now
-written with both edges timed (commit `44d8d9a`), and the comparison's
-view of the arcs that the writer leaves out was mended for cells with
-several held inputs (commit `9052a2d`). The models of all four layouts hold
-flat timing within 3.5 ps on every port arc (run 083). Revisions A and B
-and the 950 MHz grade, rebuilt from their scripts, gave **SIGNOFF PASS**
-with `--release` (runs 085, 086 and 087), and the integration notes now
-give the power, static drop, scan chains and crosstalk estimates of the
-delivered databases.
+Revisions A and B and the 950 MHz grade are signed off: **SIGNOFF PASS**
+with `--release` on databases rebuilt from their scripts (runs 085, 086 and
+087; release note `doc/release-1.7.rst`), as with `--record` before (runs
+065, 072 and 071, commits `031e064`, `3d59f62` and `0ab6d5d`).
 
-Release 1.6 makes revision B1 again on revision B's database of release
-1.5, so that every revision carries the mends below (record 019; release
-note `doc/release-1.6.rst`). On that database the spares missed setup by
-425.8 ps after a clean metal-only route (run 075), so revision B1's 61
-gates and its `CTRL.HALT` flip-flop are now new cells, legalized with
-every cell of revision B locked (commit `5452337`). Its netlist is
-equivalent to the RTL patched twice, and release 1.2's is not (`make
-revb1-equiv-old`). **Revision B1 is not signed off:** sign-off with
-`--record` (run 077) gave SIGNOFF FAIL on the targets of a fix in metal
-alone (62 cells added, base layers and V5 to M7 changed, 871 nets
-with changed wiring against 119), and SIGNOFF OPEN once they were listed
-(run 080); `make clock-arrivals` fails at
-1.160 ps against 0.5 ps; every other check and own check passes. These
-misses stand in `signoff/pending`. The metal-only method's scripts ran at
-commit `fa607eb` and stay in the tree, outside the build.
+**Revision B1 is not signed off.** Its change logic stands on 62 new cells
+on revision B's database (commit `5452337`, run 077), since the spares of
+that base left setup 425.8 ps short after a clean metal-only route (run
+075). Sign-off gives SIGNOFF OPEN (run 080), with the targets of a fix in
+metal alone listed as missed in `signoff/pending`: 62 cells added, base
+layers and V5 to M7 changed, and 871 nets with changed wiring against 119.
+`make clock-arrivals` fails at 1.160 ps against 0.5 ps. Every other check
+passes, and its netlist is equivalent to the RTL patched twice (record
+019). The metal-only method's scripts ran at commit `fa607eb` and stay in
+the tree, outside the build.
 
-Release 1.5 mends three faults at the ports (design review rows P-1 to
-P-3; record 018; release note `doc/release-1.5.rst`): a write answered
-ERROR across a short core reset took effect, a stray `fill_credit` pulse
-early in a sweep was taken as a credit, and an `hresetn` falling at the
-edge of a raise could tear the held request. The RTL that every revision
-carries was changed at each cause (commit `d9fc3db`), so revision A was
-laid out again, revision B made again by its ECO on it, and the 950 MHz
-grade laid out again. Three faults of the layout scripts that the new
-layouts exposed were mended on the way (record 018, sections 2, 4 and 5).
-Sign-off gave **SIGNOFF PASS** with `--record` for revision A (run 065,
-commit `031e064`), for revision B (run 072, commit `3d59f62`), and for the 950 MHz grade (run 071,
-commit `0ab6d5d`).
+Every revision carries the mends of the register handshake, the credit
+counter and `hresetn` (commit `d9fc3db`, record 018). `make handoff` builds
+the views of all four layouts, and their timing models hold flat timing
+within 3.5 ps on every port arc (run 083, record 020).
 
 The layouts were built and signed off in the working tree at the commits
-named, whose uncommitted changes touched no input of those layouts; none
-came from a clean checkout. The own checks pass on the layouts of this
-release (scan shift, unknown control outputs after reset, SLVT share,
-floorplan, drop-in, path budgets), but for the grade's hold-cell ceiling
-and its recovery check and revision B1's clock arrivals (see below). SRAM figures rest on typical-only abstract views and are
+named, whose uncommitted changes touched no input of those layouts; those
+of runs 085 to 087 were rebuilt at commit `1b2bdb1` in an empty build
+folder, and none came from a clean checkout. The own checks pass on the
+delivered layouts (scan shift, unknown control outputs after reset, SLVT
+share, floorplan, drop-in, path budgets), but for the grade's hold-cell
+ceiling and its recovery check and revision B1's clock arrivals (see
+below). SRAM figures rest on typical-only abstract views and are
 estimates. Run numbers are those of the run table in `runs/index.rst`,
 which names the record of each run.
 
