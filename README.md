@@ -204,9 +204,9 @@ pulse case), the testbench on the
 patched designs of revisions B and B1 and their model tests, synthesis, the
 flow through placement, the floorplan and scan check, equivalence of the
 placed netlist with the RTL, and the early sign-off run on the placed
-design. It took 26 minutes on commit `92f483e` from a clean clone with an
-empty HOME, beside a sign-off run, and 17 minutes on commit `eb2eb80` with
-the machine otherwise idle.
+design. It took 13 minutes on commit `14279ff` from a clean clone with an
+empty HOME and the machine otherwise idle, and 26 minutes on commit
+`92f483e` beside a sign-off run.
 
 `make signoff` rebuilds revision A to the GDS, runs the ECO of revision B on
 it and the ECO of revision B1 on revision B, builds the 950 MHz
