@@ -137,7 +137,10 @@ Open, with their figures and causes:
   after a router pass but missed setup by 425.8 ps (run 075), and new cells
   under held wiring left 17 pins without access (run 078). Setup at SS is
   42.0 ps below revision B's, against the 15 ps that section 12.4 aims at.
-  In `signoff/pending`, but for the aim.
+  In `signoff/pending`, but for the aim. Routing the new cells under held
+  wiring, with only the nets over the 17 blocked pins freed, was not tried;
+  it could reduce the layer, net and clock-arrival misses, not the added
+  cells.
 - Revision B1's coupled estimate reads -322.0 ps of setup at SS (282
   endpoints) on the new quantity nets; no limit asks for it.
 - The grade holds 7,666 hold cells against the ceiling of 7,000 of the
